@@ -223,7 +223,7 @@ Ports of ``rx_module``
      - in, out
      - 1 each
      - ``core_clk``
-     - BIST start level and completion
+     - BIST run level and completion; the macros belong to the BIST engine while ``bist_mode`` and ``bist_run`` are high and ``test_mode`` is low
    * - ``bist_fail``
      - out
      - 8
@@ -277,6 +277,8 @@ Realign handshake
 3. Each enabled, locked module then restarts writing at its first frame start that follows at least *G* idle groups, and raises ``status_restarted``. The idle groups are counted whether or not the drop has been seen, so modules that see the drop at different times within one gap restart on the same flit.
 4. The top accepts the alignment when all four restarts are seen within *W* core cycles of each other. Otherwise it counts a rejected alignment and starts again at step 1.
 
+The window opens at the first restart that the top sees. The alignment is accepted in the cycle in which the fourth restart is seen, if that is at most *W* cycles after the first, and rejected in the cycle in which the count reaches *W* with a restart still missing. There is no time-out before the first restart or while the top waits for acknowledgements, so a module whose receive clock has stopped holds the handshake until its clock returns or it is disabled. The top raises ``ctrl_realign`` again only after every acknowledgement of the previous request is low. A module clears ``status_restarted`` no later than it raises ``status_realign_ack``.
+
 Modules that restart on different frame starts are at least 1 + *G*/4 = 9 core cycles apart at their ports. At the top that is at least 9 - *S* - 2 = 5 cycles, more than *W*, so such an alignment is always rejected. The link must send an idle gap of at least *G* groups at least once every 4,000 UI after a realign request, as it does while it retrains. A module skew up to *S* is always accepted. A skew of 6 core cycles or more is always rejected. Between the two the outcome depends on the clock phases.
 
 Heartbeat
@@ -302,7 +304,7 @@ Release stops, the matching ``ERROR`` bit is set, capture stops and a realign st
 - no heartbeat change for 16 core cycles (clock stopped);
 - more than 8 unreleased entries in any module (occupancy).
 
-A realign also starts when the core reset ends, when ``CONTROL.realign`` is written with 1, when a module is enabled, and when memory BIST mode ends. While any module is disabled, no realign is attempted and nothing is released.
+A realign also starts when the core reset ends, when ``CONTROL.realign`` is written with 1, when a module's enable bit changes from 0 to 1, and when memory BIST mode ends. While any module is disabled, no realign is attempted and nothing is released. Release stops in the cycle after a ``CONTROL`` write that disables a module. The stop conditions above are judged only while aligned. The heartbeat condition is 16 consecutive core cycles without a change of the synchronized heartbeat. Occupancy is the binary write pointer minus the read pointer, and it is judged from registered values, so it is reported one or two cycles late. When an abort (memory BIST, a disable or a ``CONTROL.realign`` write) comes in the same cycle as the outcome of an alignment, the abort wins and neither count changes.
 
 Configuration packets
 ~~~~~~~~~~~~~~~~~~~~~
@@ -418,7 +420,7 @@ Registers
 
 Unlisted fields read 0 and ignore writes. An unlisted address, or a write to a read-only register, is a bad request.
 
-A write to a guarded ``THRESHOLD_k`` or ``DESKEW_k_j`` is answered *not permitted* unless module *k* is disabled in ``CONTROL`` and its ``status_enabled`` shows it (``STATUS[4+k]`` low). A deskew field of ``DESKEW_UI`` or more is answered *bad value*, and the whole write is dropped. A read of ``CAPTURE_DATA`` is answered *not permitted* while capture runs. Reads of the guarded settings are always permitted.
+A write to a guarded ``THRESHOLD_k`` or ``DESKEW_k_j`` is answered *not permitted* unless module *k* is disabled in ``CONTROL`` and its ``status_enabled`` shows it (``STATUS[4+k]`` low). A deskew field of ``DESKEW_UI`` or more is answered *bad value*, and the whole write is dropped. A read of ``CAPTURE_DATA`` is answered *not permitted* while capture runs and while memory BIST mode is on. When several errors apply, bad request is answered first, then not permitted, then bad value. ``FLIT_COUNT`` counts cycles with ``flit_valid`` high. ``STATUS[9]`` is high from the moment a realign is wanted until it is accepted, including while the top waits for a disabled module or for memory BIST to end, and it is 1 after reset. Any threshold from 0 to 15 is allowed. Even the largest leaves the 128-entry buffer far from full, because the occupancy limit of 8 entries stops release first. Reads of the guarded settings are always permitted.
 
 Capture buffer
 ~~~~~~~~~~~~~~
@@ -430,7 +432,7 @@ Capture runs after reset. While it runs, every released flit is written to the n
 - when release stops on an error (any of the conditions under alignment and release);
 - when memory BIST mode starts.
 
-Once stopped, the buffer holds the last flits released before the stop, the matching flit included. The oldest is at ``CAPTURE_STATUS`` next entry when all 64 have been written, else at entry 0. Writing ``CAPTURE_CONTROL.start`` clears the status and starts again at entry 0.
+Once stopped, the buffer holds the last flits released before the stop, the matching flit included. A stop on an error waits for the flits already released (at most three), so the newest entry is the last flit delivered on ``flit_data``. Trigger, match and memory BIST stop at once. The cause bits of ``CAPTURE_STATUS`` show every cause present in the stop cycle. A write with both start and trigger applies the start first, which leaves capture stopped by trigger at entry 0. A start while memory BIST mode is on stops again at once with bit 3 set. The flit released in the cycle of a start write is not part of the new capture. Every write to ``CAPTURE_CONTROL`` also writes match enable. The oldest is at ``CAPTURE_STATUS`` next entry when all 64 have been written, else at entry 0. Writing ``CAPTURE_CONTROL.start`` clears the status and starts again at entry 0.
 
 Test access port
 ~~~~~~~~~~~~~~~~
@@ -456,7 +458,7 @@ The TAP follows IEEE 1149.1 with a 4-bit instruction register. The chip's own bo
      - ``BYPASS``
      - 1 bit, captures 0
 
-Capture-IR loads 0101. Data registers shift from ``tdi`` into their most significant bit and out of bit 0. ``tdo`` changes on the falling edge of ``tck`` and is low outside Shift-IR and Shift-DR. ``MBIST_CTRL`` captures its current value and updates on Update-DR. The TAP's registers reset asynchronously while ``trst_n`` is low, which puts the TAP in Test-Logic-Reset with ``IDCODE`` selected and ``MBIST_CTRL`` cleared. ``trst_n`` must be low at power-up.
+Capture-IR loads 0101. Data registers shift from ``tdi`` into their most significant bit and out of bit 0. ``tdo`` changes on the falling edge of ``tck`` and is low outside Shift-IR and Shift-DR. ``MBIST_CTRL`` captures its current value and updates on Update-DR. The TAP's registers reset asynchronously while ``trst_n`` is low, which puts the TAP in Test-Logic-Reset with ``IDCODE`` selected and ``MBIST_CTRL`` cleared. Entering Test-Logic-Reset through ``tms`` clears ``MBIST_CTRL`` as well, so the block never stays in memory BIST mode after a TAP reset. The instruction register and ``MBIST_CTRL`` take their new values on the rising ``tck`` edge that leaves Update-IR or Update-DR. ``trst_n`` must be low at power-up.
 
 Fail bit *m* of ``MBIST_STATUS`` (m = 0 to 39) is macro *m mod 8* of partition *m / 8* for m below 32, and capture macro *m - 32* for the rest. Buffer macro *j* of a partition holds lanes 2j and 2j+1. Capture macro *j* holds ``flit_data[256*j + 255 : 256*j]``.
 
@@ -465,8 +467,8 @@ Memory BIST
 
 Memory BIST runs March C- (w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; r0) on all 40 macros in parallel, with a solid data background. The sequence through the TAP is:
 
-1. Write ``MBIST_CTRL`` with mode 1, start 0. Release and capture stop, and in each partition the macros' write ports move to ``core_clk`` and the BIST engine.
-2. Write ``MBIST_CTRL`` with mode 1, start 1. The controller starts the five engines at least 8 core cycles after it has seen the mode, because the write-clock muxes switch without regard to the clocks.
+1. Write ``MBIST_CTRL`` with mode 1, start 0. Release and capture stop once the top has seen the mode.
+2. Write ``MBIST_CTRL`` with mode 1, start 1. The controller raises ``bist_run`` to the five engines at least 8 core cycles after it has seen the mode. Every macro pin, and in each partition the macros' write clock, moves to the BIST engine while ``bist_run`` and ``bist_mode`` are both high and ``test_mode`` is low. Release has stopped by then, so no flit is read from a buffer whose write clock is switching. The write-clock mux switches without regard to the clocks, and a write that the switch corrupts is overwritten by the march.
 3. Read ``MBIST_STATUS`` until done is 1. A macro's fail bit is set on any mismatch.
 4. Write ``MBIST_CTRL`` with 0. A realign follows. The buffers' contents are lost.
 

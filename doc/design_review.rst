@@ -1,0 +1,129 @@
+Design review
+=============
+
+The plan was checked against the statement of work before design work began, by working concrete cases through it and recomputing its budgets. Each row below is a case that failed, with the fix now in the plan or the Interface specification and the test or run that covers it. Rows R1 to R19 come from the review of the first plan. Rows R20 to R23 come from the review of the fixed plan. Test names are the testbench's runs (``test=NAME``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 33 20
+
+   * - row
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - With ``DESKEW_UI`` at 48, a lane deskewed by 44 UI and a frame phase of 8, the word waits three receive cycles in the gearbox. The budget had also left out the pointer wire and the macro's input edge, and the word reached ``flit_data`` after 14.2 core cycles.
+     - serious
+     - The second gearbox register is the write register, and no register may be added to the flit path. The worst case is now 11.2 cycles at 32 UI and 12.2 at 48 UI, including the cycle added by R22 (plan, section Latency).
+     - ``test=workload``, worst latency over every lane at the largest deskew and a nonzero frame phase
+   * - R2
+     - In mbist mode the register files' read pins were driven only by the idle release path. The first r0 of March C- read nothing useful, and all 32 register files reported a failure.
+     - serious
+     - The BIST engine reaches the read pins as well as the write pins through multiplexers, and both ports run on ``core_clk`` in mbist mode.
+     - ``test=mbist`` on RTL, on both levels' netlists and on the final flat netlist. ``test=mbist_stuck`` sets exactly the fail bit of the macro with the planted fault.
+   * - R3
+     - The realign request reaches the four receive domains up to about 2 ns apart. A burst starting in that window is a frame start for some modules and not for others, and flits made of slices of flit *j* and flit *j* + 4 were released without an error.
+     - serious
+     - ``ctrl_realign`` is a level held until every module acknowledges it. The top accepts the alignment only if the four restarts arrive within *W* core cycles of each other, and realigns otherwise.
+     - ``test=realign_race``, repeated with random receive clock phases and bursts
+   * - R4
+     - The valid detector classified whole 32-UI words. A single-flit burst at frame phase 8 gives words that are neither all valid nor all idle, so lock was never declared.
+     - serious
+     - Every 8-UI group at the found phase is classified as idle, valid or malformed, and lock and loss count consecutive groups.
+     - ``test=bursts``, one to four flits at every frame phase with idle gaps of 8, 16 and 24 UI
+   * - R5
+     - ``flit_valid`` was part of the clock-gated output register. After a burst it stayed high and the last flit was delivered again in every idle cycle. During reset the gate stayed closed, so it was never reset.
+     - serious
+     - ``flit_valid`` is a separate register on the free-running clock with a synchronous reset. A gated register that must reset has its gate opened by the reset.
+     - ``test=bursts``, flits counted exactly, and the four-state simulation
+   * - R6
+     - The TAP took its reset through a TCK synchronizer. With TCK stopped at power-up the TAP state and ``mbist_mode`` stayed unknown, and after ``trst_n`` rose the first TCK edges were lost.
+     - serious
+     - The TAP registers are reset asynchronously by ``trst_n``. The multiplexers use ``mbist_mode & ~test_mode``. ``trst_n`` must be low at power-up.
+     - the four-state simulation with TCK stopped and ``trst_n`` pulsed, and ``test=tap`` with an access in the first TCK cycle after ``trst_n`` rises
+   * - R7
+     - When ``rx_clk_2`` stopped in mid-traffic, lock was still shown. Release stalled while capture ran on and overwrote the flits before the failure.
+     - serious
+     - Each partition drives a heartbeat. No change for 16 core cycles counts as a stopped clock, which stops release and capture.
+     - ``test=errors``, one receive clock stopped in mid-traffic, with the status and the 64 captured flits checked
+   * - R8
+     - A deskew write one cycle after module 2 was disabled reached the gearboxes before the partition had seen the disable, so they worked with a half-changed select.
+     - serious
+     - Each module acknowledges the disable. A write to its settings is answered *not permitted* until the acknowledgement is seen, and release stops while any module is disabled.
+     - ``test=config``
+   * - R9
+     - The rows in the register-file channels are closed by macros on both sides. The stock tap insertion left them without taps, so every cell there broke the tap distance.
+     - serious
+     - The floorplan script places a tap in every row piece that has none.
+     - ``signoff run --early`` on the placed partition in CI, and the partition's placement check in the sign-off run
+   * - R10
+     - TDO changes on the falling edge of TCK. A 10 ns output delay counted from the rising edge left no time in any mode.
+     - serious
+     - ``tdo`` is launched on the falling edge and its 10 ns budget counts from that edge, with the reason written in the constraints.
+     - the full sign-off run's timing check on ``tdo`` in all four modes, and ``test=tap``
+   * - R11
+     - Capture readback collides with capture writes on the single-port macros.
+     - minor
+     - A ``CAPTURE_DATA`` read is answered *not permitted* while capture runs.
+     - ``test=config``, with a read during capture
+   * - R12
+     - The register files have their pins on the 33.6 um edge, and the first macro row was wider than the outline.
+     - minor
+     - The partition width is derived from a row of four mirrored pairs (plan, section Partition outline).
+     - the floorplan check (``scripts/check_floorplan``), macro orientation and pin edges
+   * - R13
+     - The outline was sized on the synthesized area, before the scan swap, clock tree and repair, so the routed block would stand above 56%.
+     - minor
+     - The height is computed from the area after those steps.
+     - the floorplan check (``scripts/check_floorplan``) on the routed partition's utilization
+   * - R14
+     - The partition's 0.6% drop is tight at the register files, which draw several mA through their M4 supply stripes.
+     - minor
+     - M5 straps at 2.16 um pitch cross every register file and join each M4 stripe at about four places per net.
+     - the full sign-off run's ir check on the partition
+   * - R15
+     - Memory BIST with the link up let BIST data leave as flits, and the write-clock multiplexer switches without regard to the clocks.
+     - minor
+     - Release and capture stop in mbist mode, leaving the mode starts a realign, and BIST starts at least 8 core cycles after the mode changes.
+     - ``test=mbist_traffic``, BIST in mid-traffic and traffic again afterwards
+   * - R16
+     - A large lock threshold together with the largest module skew could leave too little room in the buffer.
+     - minor
+     - Thresholds are 4-bit fields. Writing starts only at a restart after an accepted realign, and release stops above 8 unreleased entries, far below the 128 entries of the buffer (plan, section Occupancy limit).
+     - ``test=skew`` at the largest threshold and skew
+   * - R17
+     - The top's BIST engine needs multiplexers onto the capture macros' pins, which capture writes and readback also use.
+     - minor
+     - BIST multiplexers sit on every capture macro pin, and capture stops in mbist mode.
+     - ``test=mbist``, fail bits 32 to 39
+   * - R18
+     - Sign-off adds ``[power] macro_mw`` to the macros' own Liberty power, which the placeholder views already set. Adding 3 mW or 4 mW per macro would count the macros twice.
+     - minor
+     - The views already give about 5.9 mW per register file and 4.5 mW per capture macro, so ``macro_mw`` is 0 and the result is conservative (plan, section Power).
+     - the full sign-off run's power figures per macro instance and its ir check
+   * - R19
+     - At the top the receive clocks have no registers of their own, so the point from which the 0.4 ns PHY budget counts was unclear.
+     - minor
+     - The budget counts at the top's ports, and the partition's share is derived from it (plan, section Port budgets).
+     - ``signoff run --early`` on the top in CI, and the full sign-off run's timing check with the PHY input paths read
+   * - R20
+     - One-flit bursts with one idle group between them put frame starts 40 UI apart. Modules that saw ``ctrl_realign`` fall on either side of one frame start restarted one flit apart, and the restarts arrived at the top within *W*, so a misaligned link was accepted.
+     - serious
+     - A module restarts only at a frame start that follows at least *G* = 32 idle groups, counted whether or not it has seen the fall. Restarts on different frame starts then appear at least 5 core cycles apart at the top, more than *W* = 4, and are rejected.
+     - ``test=realign_race``
+   * - R21
+     - A single bit error on the valid lane made one group malformed while the detector stayed locked. The module lost or gained a flit, and every later flit was shifted by one flit against the other modules.
+     - serious
+     - Any malformed group, or an idle group inside a flit, while writing freezes the pointer, sets the sticky ``status_fault`` and starts a realign.
+     - ``test=errors``
+   * - R22
+     - The Gray pointer was loaded with the write register, one receive edge before the macro write. A receive clock that stopped between the two edges left the top with a pointer over an unwritten entry, which it released.
+     - serious
+     - ``wr_ptr_gray`` is registered on the edge that performs the macro write. The latency grows by one receive cycle, to 11.2 core cycles at 32 UI and 12.2 at 48 UI, still within 14.
+     - ``test=errors`` with a receive clock stopped in mid-traffic, and ``test=workload`` for the latency
+   * - R23
+     - A receive reset cleared the write pointer at once. The jump to zero is not a one-bit Gray step, so the synchronizers could show a pointer that seemed to advance, and the top could release unwritten entries before it saw the module go down.
+     - serious
+     - The module clears its status on the first receive edge in reset and holds ``wr_ptr_gray`` for four more receive edges before clearing it, so release stops before the pointer changes (plan, section Resets).
+     - ``test=resets``, each reset alone, in mid-traffic and with an access in the first cycle after it ends

@@ -1,0 +1,647 @@
+Plan
+====
+
+Guillemot-RXDK receives one UCIe link of four modules in ASAP7 at 1.0 GHz. Every module delivers 16 data lanes and one valid lane, 32 UI per lane in each cycle of its own forwarded clock. A receive partition (``rx_module``) locks onto the valid framing of one module, deskews its lanes and writes one 512-bit slice per flit into an elastic buffer. The same layout is placed four times. The top (``rxdk_top``) lines the four modules up on a common flit boundary and releases one 2048-bit flit per core cycle on ``flit_data``.
+
+The behaviour at the ports and registers is stated in the Interface specification and is not repeated here.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - module
+     - instances
+     - layers
+   * - partition
+     - ``rx_module``
+     - ``u_module_0`` to ``u_module_3``, one layout
+     - M1 to M6
+   * - top
+     - ``rxdk_top``
+     - the block handed to chip integration
+     - M1 to M7 for signals, M8 and M9 for power
+
+The partitions are four separate instances rather than a generate loop, so that their names in netlists and DEF need no escapes. The supplies are ``VDD`` and ``VSS``.
+
+Data flow
+---------
+
+Partition pipeline
+~~~~~~~~~~~~~~~~~~
+
+Almost all of the partition runs on ``rx_clk``. A flit is complete when the word that holds its last UI on the valid lane has been sampled, on receive edge *n*. It then moves through these stages:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - receive edge
+     - contents
+   * - input register
+     - *n*
+     - ``phy_data`` (16 lanes of 32 UI) and ``phy_valid``
+   * - deskew stage
+     - *n* + 1
+     - every lane shifted by its deskew, from a window of the newest word and the ``DESKEW_UI`` - 1 UI before it
+   * - write register
+     - *n* + 2
+     - the flit's 32 UI of every lane, picked at the frame phase from the last two deskewed words, with the write address
+   * - macro write
+     - *n* + 3
+     - entry written, ``wr_ptr_gray`` advanced on the same edge
+
+A word that holds an earlier UI of the flit waits in the input register and the deskew history until edge *n* (see Latency). The write register is loaded only when a flit completes.
+
+The valid-pattern detector works beside the gearboxes on the valid lane of the input register. It finds the 8-UI group phase, classifies each group, counts lock and loss, and marks frame starts with their frame phase. The frame phase selects the flit's position in the write register, and the lane's deskew sets the shift of the deskew stage. ``DESKEW_UI`` is 32. The history and the width of the shifters grow with it, which is why it moves the partition's size more than anything else. Values from 16 to 48 keep the throughput and stay inside the latency limit (see Latency).
+
+The buffer is eight ``fakeregfile_128x64`` register files (``u_ram_0`` to ``u_ram_7``). Register file *j* holds lanes 2\ *j* and 2\ *j* + 1, so one buffer entry is the module's whole 512-bit slice of a flit. Every write is a full word. The write pointer has seven address bits and a wrap bit. Its Gray copy leaves on ``wr_ptr_gray`` from a register clocked on the same edge as the macro write. A pointer seen by the top therefore never covers an unwritten entry, even when the receive clock stops between two edges.
+
+``ctrl_enable`` and ``ctrl_realign`` are levels that are synchronized into the receive domain and answered on ``status_enabled`` and ``status_realign_ack``. The deskew and threshold wires are held static by the top and change only while the module shows itself disabled. A heartbeat register toggles every four receive cycles, so that the top can see a stopped forwarded clock.
+
+The core-clock part of the partition is small. It contains the read ports of the eight register files, driven by ``rd_en`` and ``rd_addr``, whose outputs leave unregistered on ``rd_data``. It also contains the partition's BIST engine (March C- on all eight register files at once, with a sticky fail bit per macro) and the clock multiplexers that put every write port on ``core_clk`` in mbist mode. Each SRAM, clock gate, clock multiplexer and synchronizer sits behind its own wrapper module.
+
+Top pipeline
+~~~~~~~~~~~~
+
+The top runs on ``core_clk``, apart from the TAP. A written entry reaches ``flit_data`` through these steps:
+
+#. The partition's ``wr_ptr_gray`` crosses a two-stage synchronizer, one per module, placed beside the release controller. Status and heartbeat bits cross synchronizers of their own.
+#. The release controller compares the four synchronized pointers with the common read pointer. The entry at the read pointer is released when every module's pointer is past it, and the decision is registered.
+#. The decision is copied into one register stage per partition, placed at that partition's north pins. This stage drives ``rd_en`` and ``rd_addr``. The chip-wide one-cycle loop thus becomes a local loop in the middle of the top plus one pipeline stage to each partition.
+#. The register files sample ``rd_en`` and ``rd_addr`` on the next core edge, and their read data go straight up into the output register. The output register holds 2048 bits as four 512-bit slices, one above each partition. Each slice is clock-gated by the delayed release.
+#. ``flit_valid`` is a separate register on the free-running clock with a synchronous reset. It is loaded in every cycle, so it falls in the first cycle without a flit.
+
+The module-alignment controller sits beside the release controller. It holds ``ctrl_realign`` until all four modules acknowledge, then accepts the alignment only if the four restarts arrive within the window *W*. Pointers are trusted only after an accepted alignment, because the return of a pointer to zero is not a one-bit Gray step. A lost lock, a frame fault, a module that goes down, a stopped heartbeat or too many unreleased entries stop release and capture and start a realign.
+
+The capture buffer consists of eight ``fakeram7_64x256`` macros, two above each partition. Capture macro *j* holds ``flit_data[256*j+255 : 256*j]``, so the pair above partition *k* stores that partition's slice. Every released flit is written at a circular pointer in the cycle after it leaves the output register. The configuration registers with their packet interface, the MBIST controller and the IEEE 1149.1 TAP complete the top.
+
+Test logic
+~~~~~~~~~~
+
+Scan uses eight chains in every partition and eight through the top's own flip-flops. Top chain *k* runs from ``scan_in[k]`` through chain *k* of partitions 0 to 3 and the top's own segment *k* to ``scan_out[k]``. Flip-flops are mapped to the ``DFFHQNx1`` family and swapped to ``SDFHx1`` after the floorplan. ``SDFH`` has only a QN output, so the chains invert. A lockup latch (``DLLx1``) ends every chain and sits at every change of clock inside a chain. The TAP registers are reset asynchronously by ``trst_n`` and have no scan twin, so they are not scanned. The reset synchronizers are not scanned either, because ``test_mode`` bypasses them.
+
+Memory BIST runs March C- on all 40 macros in parallel. The MBIST controller at the top starts the four partition engines and its own engine for the capture macros, and gathers the 40 fail bits for the TAP. Release and capture stop in mbist mode, and leaving the mode starts a realign.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - top port
+     - partition port
+     - func, capture, mbist
+     - shift
+     - drives
+   * - ``core_clk``
+     - ``core_clk``
+     - ``core_clk``
+     - 1.0 ns
+     - 10 ns
+     - top logic, capture macros, all read ports, BIST engines
+   * - ``rx_clk_0`` to ``rx_clk_3``
+     - ``rx_clk_k``
+     - ``rx_clk``
+     - 1.0 ns
+     - 10 ns
+     - receive logic and write ports of partition *k*
+   * - ``tck``
+     - ``tck``
+     - none
+     - 20 ns
+     - 20 ns
+     - TAP only
+
+The five 1.0 GHz clocks share a reference frequency but have unknown phase, so all clocks are asynchronous to each other in func, capture and mbist. In shift mode the tester pulses every scan clock from one 100 MHz source, and the shift constraints give them one common waveform so that the lockup-latch paths between domains are timed. Setup uncertainty is 30 ps and hold uncertainty 8 ps in every mode. Timing is closed at SS (0.63 V, 100 C) for setup and at SS and FF for hold, and power is taken at TT.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ``test_mode``
+     - ``scan_en``
+     - ``mbist_mode``
+     - what is closed
+   * - ``func``
+     - 0
+     - 0
+     - 0
+     - every functional path at 1 GHz, port budgets
+   * - ``shift``
+     - 1
+     - 1
+     - 0
+     - scan chains at 100 MHz, lockup latches
+   * - ``capture``
+     - 1
+     - 0
+     - 0
+     - launch-off-capture at 1 GHz inside each of the five domains
+   * - ``mbist``
+     - 0
+     - 0
+     - 1
+     - BIST engines to every macro at 1 GHz, both register-file ports on ``core_clk``
+
+Capture must close at the functional clock because some defects show only at speed. In the production-test study Digital IC Test Research Using Custom Chips (section N-Detect Test Sets), the same 313-pattern stuck-fault test let 3 defective parts escape at the characterized speed, 5 at a third of it and 7 at a thirtieth. In capture mode the domains remain asynchronous to one another, so a pattern pulses one domain at a time or masks the flip-flops that capture across domains.
+
+``mbist_mode`` is a TAP register. The mbist constraints set it by case analysis on that register's output pin, so the register keeps its name through synthesis. The multiplexers are steered by ``mbist_mode & ~test_mode``, which keeps shift and capture independent of the TAP's state.
+
+Port budgets
+~~~~~~~~~~~~
+
+The PHY, flit, configuration and TAP budgets at the top's ports are the specification's limits. They hold in func, capture and mbist, and the TAP budgets hold in all four modes. The scan budget is set here, at half the shift period.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - budget
+     - edge
+   * - ``phy_data_k``, ``phy_valid_k``
+     - ``rx_clk_k``
+     - input 0.4 ns
+     - south, under partition *k*
+   * - ``rx_clk_k``, ``rx_rst_n_k``
+     -
+     - clock, asynchronous reset
+     - south, under partition *k*
+   * - ``flit_data``, ``flit_valid``
+     - ``core_clk``
+     - output 0.5 ns
+     - north, slice *k* above partition *k*
+   * - ``cfg_in_*``, ``cfg_out_*``
+     - ``core_clk``
+     - 0.45 ns in both directions
+     - north, centre
+   * - ``core_clk``, ``core_rst_n``
+     -
+     - clock, asynchronous reset
+     - north, centre
+   * - ``tms``, ``tdi``, ``tdo``
+     - ``tck``
+     - 10 ns, ``tdo`` counted from the falling edge
+     - west
+   * - ``tck``, ``trst_n``
+     -
+     - clock, asynchronous reset
+     - west
+   * - ``scan_in``, ``scan_out``
+     - scan clocks
+     - 5 ns in shift
+     - west
+   * - ``scan_en``, ``test_mode``
+     -
+     - constant in each mode
+     - west
+
+The partition's own budgets follow from these and from the top's wiring. They are estimates until the first top placement, and the flat timing check across the hierarchy has the final word.
+
+.. list-table:: Partition port budgets (estimates)
+   :header-rows: 1
+
+   * - ports
+     - budget at the partition pin
+     - derivation
+   * - ``phy_data``, ``phy_valid``
+     - input 0.45 ns
+     - the top's 0.4 ns plus about 0.05 ns for the south-strip buffer and its 4 um of wire
+   * - ``rd_en``, ``rd_addr``
+     - input 0.25 ns
+     - launched by the read-address stage placed just above the pins
+   * - ``rd_data``
+     - output 0.4 ns
+     - the top needs a few um of wire, the slice's setup and the uncertainty, and the partition keeps 0.6 ns for the clock tree, the macro's 0.218 ns clock-to-output and its wire to the pin
+   * - ``wr_ptr_gray``, ``status_*``
+     - 0.2 ns from the launching register to the top's first synchronizer stage, datapath only
+     - the pointer wire assumed in the latency budget
+   * - ``ctrl_enable``, ``ctrl_realign``
+     - 1.0 ns to the first synchronizer stage, datapath only
+     - levels that cross into ``rx_clk``
+   * - ``ctrl_deskew``, ``ctrl_*_threshold``, ``bist_mode``
+     - not timed, with the reason written in the constraints
+     - they change only while the module shows ``status_enabled`` low, or before BIST starts
+   * - ``bist_run``, ``bist_done``, ``bist_fail``
+     - 0.5 ns in each direction
+     - the MBIST controller is up to about 200 um away in the middle of the top
+
+Resets
+------
+
+The block has six asynchronous reset inputs: ``core_rst_n``, ``rx_rst_n_0`` to ``rx_rst_n_3`` and ``trst_n``. Each level has one reset synchronizer for ``core_clk``, and each partition has one for its ``rx_clk``. ASAP7 scan flip-flops have no asynchronous reset, so every register except those of the TAP takes a synchronous reset from its domain's synchronizer. In the scan modes ``test_mode`` bypasses the synchronizers and the reset inputs act directly. A clock-gated register that must reset has its gate opened by the reset. The TAP registers use ``DFFASRHQNx1`` and are reset by ``trst_n`` without a synchronizer, so the TAP is in Test-Logic-Reset whenever ``trst_n`` is low, even with ``tck`` stopped. ``trst_n`` must be low at power-up, and every reset must be held for at least 8 cycles of each clock. The Interface specification (section Resets) states what each reset alone does.
+
+A receive reset must not let the top release an entry on a pointer that is about to jump. The module lowers its status bits on the first receive edge in reset and holds ``wr_ptr_gray`` for four more receive edges before clearing it. With both signals crossing on the same kind of wire and synchronizer, the top has seen the status fall at most 3.2 core cycles after that first edge (a metastable first stage included), and release is blocked from the next edge. The pointer clears on the fifth receive edge after the first, and the cleared value cannot reach the synchronizer outputs before about 6 cycles after the first edge. Release has therefore stopped about two core cycles before the jump can be seen, and the pointers are ignored until the next alignment is accepted.
+
+Floorplan
+---------
+
+Partition
+~~~~~~~~~
+
+The eight register files stand in one row under the north edge, as four mirrored pairs. In each pair the left file is mirrored (``MY``), so the pin edges of both files (M4, on the 33.6 um side) face one channel of 12 um. Neighbouring pairs stand back to back. A gap of 1.08 um (20 sites) between the second and third pair takes ``core_clk`` and ``core_rst_n``. The write register, the BIST multiplexers and the write-clock multiplexers of a pair sit in its channel, and the read data rise from the register files straight to the north pins above the channel.
+
+.. list-table:: Register-file row (x in um, from the west edge)
+   :header-rows: 1
+
+   * - pair
+     - left file (``MY``)
+     - channel
+     - right file (``R0``)
+     - lanes
+   * - 0
+     - ``u_ram_0`` at 0.00
+     - 8.36 to 20.36
+     - ``u_ram_1`` at 20.36
+     - 0 to 3
+   * - 1
+     - ``u_ram_2`` at 28.72
+     - 37.08 to 49.08
+     - ``u_ram_3`` at 49.08
+     - 4 to 7
+   * - 2
+     - ``u_ram_4`` at 58.52
+     - 66.88 to 78.88
+     - ``u_ram_5`` at 78.88
+     - 8 to 11
+   * - 3
+     - ``u_ram_6`` at 87.24
+     - 95.60 to 107.60
+     - ``u_ram_7`` at 107.60
+     - 12 to 15
+
+Below the row, the input registers sit along the south edge and the gearboxes fill the middle band. Lane order runs from west to east in both, so each lane's cells lie under the channel that writes it. The south edge is cut into 17 equal slots, lanes 0 to 7 in the first eight, the valid lane in the ninth and lanes 8 to 15 in the rest, with ``rx_clk`` and ``rx_rst_n`` within 1 um of the centre. The north pins of each pair lie over its channel (see Pins per edge).
+
+The channel rows are short and closed by macros on both sides. The stock tap insertion leaves them without a tap, so the floorplan script adds one at the west end of every row piece that has none. Rows keep a 1 um halo from the macros. The power grid uses M1 and M2 rails and M5 and M6 straps at 5.4 um pitch, with the block's supply pins on M6. Over the register files a second set of M5 straps at 2.16 um pitch joins every horizontal M4 supply stripe of a macro at about four places per net.
+
+Top
+~~~
+
+The top is about 490 um wide and 150 um high. From south to north it is built in bands:
+
+.. list-table:: Top bands (y in um, estimates until the partition height is set)
+   :header-rows: 1
+
+   * - band
+     - y
+     - contents
+   * - south strip
+     - 0 to 4
+     - input buffers of the PHY ports, under their partition
+   * - partitions
+     - 4 to 90.9
+     - ``u_module_0`` to ``u_module_3`` from west to east, 5 um apart
+   * - output register
+     - 91.9 to 96.0
+     - one 512-bit slice above each partition, with its read-address stage at the partition's pins
+   * - capture macros
+     - 97.0 to 143.8
+     - two ``fakeram7_64x256`` per partition as a mirrored pair around a 12 um channel, with the top logic beside them
+   * - north strip
+     - 146 to 150
+     - output buffers of ``flit_data`` and the configuration ports
+
+The partitions start at x = 5.5, 126.5, 247.5 and 368.5 um. The release controller, the synchronizers and the alignment controller sit in the middle of the capture band, between the macro pairs of partitions 1 and 2. The configuration block sits near its pins at the north centre. The TAP and the test control sit at the west end, near their pins. The flit bits of slice *k* leave the north edge above partition *k*. Macros block M1 to M4 only, so the flit wires and the capture write data cross the capture macros on M5 and M7.
+
+Power enters from bumps at 45 um pitch onto M9 straps that alternate between ``VDD`` and ``VSS``. M8 straps spread it, and M7 straps join the partitions' M6 pins. Sign-off is given the bump positions as the only feed points. A 45 um grid over the outline holds about 33 bumps in three rows, 16 or 17 per net.
+
+Sizes and margins
+-----------------
+
+Figures that rest on the planned cell counts or on the placeholder macro views are estimates and are marked so. Measured figures replace them in the README's table of targets as the runs produce them.
+
+Latency
+~~~~~~~
+
+With no skew between modules, a lane word must reach ``flit_data`` within 14 core cycles of the receive edge that samples it. The worst word lies on the lane with the largest deskew and arrives with a nonzero frame phase, because it waits in the input register and the deskew history until the latest lane completes the flit. That wait is *w* = ceil((``DESKEW_UI`` - 1 + 31) / 32) receive cycles. The receive and core clocks have the same frequency, so cycles of the two add directly, and the phase between them is covered by the pointer step. The wire from the pointer register to the top's first synchronizer stage is estimated at 0.2 ns for about 200 um of buffered route.
+
+.. list-table:: Latency in cycles
+   :header-rows: 1
+
+   * - step
+     - clock
+     - 16 UI
+     - 32 UI
+     - 48 UI
+   * - wait for the flit's last UI, *w*
+     - receive
+     - 2
+     - 2
+     - 3
+   * - deskew stage
+     - receive
+     - 1
+     - 1
+     - 1
+   * - write register
+     - receive
+     - 1
+     - 1
+     - 1
+   * - macro write and ``wr_ptr_gray``
+     - receive
+     - 1
+     - 1
+     - 1
+   * - pointer wire and first synchronizer stage, with the phase
+     - core
+     - 1.2
+     - 1.2
+     - 1.2
+   * - second synchronizer stage
+     - core
+     - 1
+     - 1
+     - 1
+   * - release decision register
+     - core
+     - 1
+     - 1
+     - 1
+   * - read-address stage at the partition
+     - core
+     - 1
+     - 1
+     - 1
+   * - macro samples ``rd_en`` and ``rd_addr``
+     - core
+     - 1
+     - 1
+     - 1
+   * - read data into the output register
+     - core
+     - 1
+     - 1
+     - 1
+   * - total
+     -
+     - 11.2
+     - 11.2
+     - 12.2
+   * - total with a metastable first stage
+     -
+     - 12.2
+     - 12.2
+     - 13.2
+   * - margin to 14, worst case
+     -
+     - 1.8
+     - 1.8
+     - 0.8
+
+Registering the Gray pointer on the macro write edge costs one receive cycle against a pointer loaded with the write register. Even so, the whole accepted range of ``DESKEW_UI`` stays inside the limit. At 48 UI the margin is 0.8 cycles, so no further register may enter the flit path, and every 0.1 ns added to the pointer wire comes straight off that margin. Alignment works on the pointers and never delays the data. The workload run measures the figure (``FIGURE latency_cycles``) as the worst over every lane, at the largest deskew and a nonzero frame phase.
+
+Alignment window and realign gap
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tolerated module skew is *S* = 2 core cycles (64 UI). A restart event crosses a two-stage synchronizer, which places it on one of two core edges by phase and can add one more cycle when the first stage goes metastable. Two restarts on the same frame start therefore appear at most *S* + 2 cycles apart at the top, and the window is set to *W* = *S* + 2 = 4 so that such an alignment is always accepted.
+
+A module restarts only at a frame start that follows at least *G* idle groups. Two different frame starts that both qualify are separated by at least one flit (4 groups) and the *G* idle groups after it, which is (4 + *G*) x 8 UI, or 1 + *G*/4 core cycles. At the top the skew can take up to *S* cycles off that distance and the synchronizers up to 2 more. Restarts on different frame starts must still appear more than *W* apart:
+
+   1 + *G*/4 - *S* - 2 > *W*, that is *G* > 4 (*W* + *S* + 1) = 28 groups.
+
+We take *G* = 32 groups (256 UI). Restarts on different frame starts then appear at least 9 - 2 - 2 = 5 core cycles apart, one cycle more than *W*, and such an alignment is always rejected. Because the idle groups are counted whether or not the module has seen ``ctrl_realign`` fall, modules that see the fall at different times during one gap still restart on the same flit. The link sends such a gap when it retrains, and the Interface specification (section Realign handshake) states how often it must.
+
+The heartbeat time-out follows the same reasoning. The heartbeat toggles every four receive cycles and its synchronizer adds up to two cycles of spread, so a running clock shows a change at least every 6 core cycles. A time-out of 16 core cycles leaves more than twice that, and a stopped clock is reported within about 19 cycles.
+
+Occupancy limit
+~~~~~~~~~~~~~~~
+
+While the link is aligned with back-to-back flits, the earliest module holds more unreleased entries than the latest one. We count the entries that the top can see in the earliest module:
+
+.. list-table::
+   :header-rows: 1
+
+   * - contribution
+     - entries
+   * - module skew *S*
+     - 2
+   * - synchronizer spread between two modules
+     - 2
+   * - entry seen in the latest module but not yet released
+     - 1
+   * - release decision register
+     - 1
+   * - largest occupancy in normal operation
+     - 6
+   * - limit
+     - 8
+
+The limit of 8 leaves 2 entries for normal operation to spare, and a module that drifts beyond the tolerated skew is caught. It is also far below the 128 entries of the buffer. Release stops within two core cycles of the first occupancy of 9, long before the earliest module could overwrite an unreleased entry, which takes 119 more writes. Writing starts only after an accepted realign, so the lock threshold adds nothing to the occupancy.
+
+Partition outline
+~~~~~~~~~~~~~~~~~
+
+The width follows from the register-file row:
+
+   4 x (2 x 8.36 + 12.0) + 1.08 = 115.96 um, or 115.992 um on the 0.054 um site grid.
+
+The height follows from 56% utilization of the area that the block will have after the scan swap, the lockup latches, the clock tree and repair, so that the routed block stands at 56%. The floorplan script computes it from the synthesized netlist:
+
+   height = (1.10 x (A\ :sub:`cells` + A\ :sub:`swap` + A\ :sub:`lockup`) + A\ :sub:`macros` + A\ :sub:`taps`) / (0.56 x width),
+
+rounded up to a pair of rows (0.54 um). The factor 1.10 is the allowance for the clock tree and repair. The area therefore comes from synthesis, and the table below is an estimate from the planned 21,000 cells, of which about 4,000 are flip-flops. The mean area of the other cells (0.09 um\ :sup:`2`) is assumed.
+
+.. list-table:: Partition area (estimate)
+   :header-rows: 1
+
+   * - item
+     - derivation
+     - um\ :sup:`2`
+   * - flip-flops
+     - 4,000 x 0.2916 (``DFFHQNx1``)
+     - 1,166
+   * - other cells
+     - 17,000 x 0.09
+     - 1,530
+   * - scan swap
+     - 4,000 x (0.3645 - 0.2916), ``SDFHx1`` against ``DFFHQNx1``
+     - 292
+   * - lockup latches
+     - 16 x 0.2187
+     - 3
+   * - after clock tree and repair
+     - 1.10 x the sum of the above
+     - 3,291
+   * - register files
+     - 8 x 8.36 x 33.6
+     - 2,247
+   * - taps
+     - 10 per row, 322 rows, 0.0292 each
+     - 94
+   * - total at 56%
+     - 5,632 / 0.56
+     - 10,057
+
+The estimate gives 10,057 / 115.992 = 86.7 um, or 86.94 um on the row grid, so the outline is about 116.0 x 86.9 um. A ``DESKEW_UI`` of 48 adds 16 history bits per lane (256 flip-flops) and wider shifters, which raises the height and leaves the width unchanged.
+
+Channels
+~~~~~~~~
+
+The register-file channel is 12 um wide. The busiest channel carries 181 north pins (its 128 read-data bits, 24 deskew bits and 4 scan pins, and the 25 pointer, status and control pins), and at one M5 track each these need 181 x 0.048 = 8.7 um. With a 1 um halo on each side that is 10.7 um. About 330 wires run vertically in the channel: read data up to the pins, write data and addresses from the gearboxes, and the deskew bits down to them. The channel offers 333 M3 tracks and 250 M5 tracks, a little fewer under the straps, so about half of the vertical tracks stay free. The cells are small by comparison. 128 write-register flip-flops, about 160 BIST multiplexers and two clock multiplexers take about 70 um\ :sup:`2` of the 403 um\ :sup:`2` channel. The width is set by pins and wires.
+
+The channel between the two capture macros above each partition is also 12 um. It holds the BIST multiplexers on the macros' pins (about 2 x 264) and the readback multiplexer, about 120 um\ :sup:`2` of cells in 562 um\ :sup:`2`. The capture write data reach the pins over the macros on M5 and M7, so they need no vertical tracks in the channel.
+
+The partitions stand 5 um apart, against the limit of 10 um. No signal crosses between partitions below the output-register band, so the gap holds only the two 1 um halos and a few rows for taps and fill.
+
+Pins per edge
+~~~~~~~~~~~~~
+
+In the technology LEF M3 and M5 are vertical (pitch 0.036 um and 0.048 um) and M4 is horizontal (0.048 um). Pins on the north and south edges therefore use M3 and M5, and pins on the east and west edges use M4. We count the M5 tracks alone, which is the stricter case.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - edge
+     - pins
+     - length (um)
+     - M5 tracks
+     - tracks used
+   * - partition
+     - south
+     - 546 (512 lanes, 32 valid, clock, reset)
+     - 116.0
+     - 2,416
+     - 23%
+   * - partition
+     - north, per channel
+     - up to 181 (672 in all)
+     - 11.0 usable
+     - 229
+     - 79%
+   * - top
+     - south
+     - 2,184 (546 per partition)
+     - 490
+     - 10,208
+     - 21%
+   * - top
+     - north
+     - 2,183 (2049 flit, 132 configuration, clock, reset)
+     - 490
+     - 10,208
+     - 21%
+   * - top
+     - west
+     - 23 (TAP and scan)
+     - 150
+     - 3,125 (M4)
+     - under 1%
+
+On the partition's south edge each lane's 32 pins share one slot of 6.8 um, which holds 121 M5 tracks, so every pin has about four tracks. The north channels are the densest place. They fit on M5 alone with one track per pin, and M3 adds 305 tracks in the same 11 um. The register files' own pins are on M4 along the 33.6 um edge, 210 pins on 700 tracks, and the capture macros have 521 pins on 975 tracks along their 46.8 um edge.
+
+Top outline
+~~~~~~~~~~~
+
+The width is 4 x 116.0 + 3 x 5 = 479 um of partitions and gaps, plus about 5.5 um at each end, or 490 um. The height is the sum of the bands: 4 (south strip) + 86.9 (partition) + 1 + 4.05 (output slice, 15 rows) + 1 + 46.8 (capture macros) + 1 + 4 (north strip) = 148.8 um, which we round to 150 um. The output slice needs about 512 x 0.3645 / 0.56 / 116 = 2.9 um of rows and gets 4.05 um. The top's own logic (16,000 cells planned) needs about 3,000 um\ :sup:`2` at 56%, while the capture band leaves about 7,000 um\ :sup:`2` beside the macros. The top's size is therefore set by the partitions and the capture macros, not by its logic.
+
+IR drop
+~~~~~~~
+
+The specification allows a static drop of 3% per rail at 1.25 times the power of back-to-back scrambled flits on all modules. The drop is linear in the current, so the allowance is 3% / 1.25 = 2.4% at the workload's power, which is where sign-off measures it. The partition's drop counts from its M6 pins and the top's drop from the bumps to those pins, so the two add. We give the partition 0.6% and the top 1.8%. At the typical 0.7 V these are 4.2 mV and 12.6 mV. The top carries the current of the whole block, about 0.37 A at 1.25 times the estimated power, or about 23 mA per ``VDD`` bump. A partition carries about 56 mA over a short distance, but its register files draw their current through thin M4 stripes, hence the dense M5 straps over them.
+
+Power
+~~~~~
+
+.. list-table:: Power at TT, workload of back-to-back scrambled flits (estimate)
+   :header-rows: 1
+
+   * - level
+     - logic (mW)
+     - macros (mW)
+     - total (mW)
+   * - one partition
+     - 15
+     - 24 (8 x 3)
+     - 39
+   * - four partitions
+     - 60
+     - 96
+     - 156
+   * - top
+     - 20
+     - 32 (8 x 4)
+     - 52
+   * - block
+     - 80
+     - 128
+     - 208
+
+The block takes about 0.21 W, or 2.8 W/mm\ :sup:`2` over its 0.0735 mm\ :sup:`2`, and 0.26 W at 1.25 times the workload. The macro figures are the specification's 3 mW per active register file and 4 mW per capture macro while capturing.
+
+Sign-off adds ``[power] macro_mw`` to the power that a macro's own Liberty gives, so the setting must be derived from those views. The placeholder views charge 1.345 pJ on each edge of every clock pin (2.69 mW per clock pin at 1 GHz), 0.013 pJ per data-pin transition and 0.129 mW of leakage. A register file has two running clock pins and 64 write-data pins, so its view already gives about 5.9 mW. A capture macro has one clock pin and 256 write-data pins, half of which toggle with scrambled data, and its view gives about 4.5 mW. Both exceed the specification's figures, so ``macro_mw`` is 0 for both macros. The sign-off power is then conservative by about 2.9 mW per register file and 0.5 mW per capture macro. The workload power judged by sign-off is about 0.3 W against the 0.21 W above, and the IR-drop check is judged at that higher power.
+
+Scan chains
+~~~~~~~~~~~
+
+.. list-table:: Flip-flops (estimate)
+   :header-rows: 1
+
+   * - level
+     - main groups
+     - flip-flops
+   * - partition
+     - lane registers from the input register to the write register 2,528 (158 per lane), BIST engine about 530, valid lane, detector, frame and write control, synchronizers about 400
+     - about 3,500, planned as 4,000
+   * - top
+     - output register 2,049, configuration registers about 750, synchronizers, alignment, release, capture and BIST control about 250
+     - about 3,000
+
+The partition's count grows by 16 flip-flops per lane for every 16 UI of ``DESKEW_UI``, and the plan of 4,000 covers 48 UI and what synthesis adds. The top's count assumes that its BIST engine reduces each capture macro's 256-bit read word to its compare result before registering it. An engine that registered every read bit would add 2,048 flip-flops.
+
+.. list-table:: Chains (estimate)
+   :header-rows: 1
+
+   * - level
+     - chains
+     - mean length
+     - longest allowed (1.05 x mean)
+     - lockup latches
+   * - partition
+     - 8
+     - 500
+     - 525
+     - 16 (chain ends and one change of clock per chain)
+   * - top's own segments
+     - 8
+     - 375
+     - 394
+     - 8 (chain ends)
+   * - full chain from ``scan_in[k]`` to ``scan_out[k]``
+     - 8
+     - 2,375
+     -
+     -
+
+The stitching cuts each level's flip-flops into eight vertical strips of equal count, so chain lengths differ by at most one flip-flop and meet the 1.05 bound by construction. Loading one pattern takes 2,375 shift cycles at 100 MHz, or about 24 us.
+
+Memory BIST time
+~~~~~~~~~~~~~~~~
+
+March C- performs 10 operations per address, one per core cycle, on every macro at once. The register files need 10 x 128 = 1,280 cycles and the capture macros 10 x 64 = 640, so the run is set by the register files at about 1,284 core cycles with the engine's start and read pipeline. The TAP runs at 50 MHz, so one TCK cycle is 20 core cycles, and the TAP traffic dominates:
+
+.. list-table:: TAP sequence (estimate)
+   :header-rows: 1
+
+   * - step
+     - TCK cycles
+   * - Test-Logic-Reset to Run-Test/Idle
+     - 1
+   * - instruction scan, ``MBIST_CTRL``
+     - 10
+   * - data scan, mode 1 and start 0
+     - 7
+   * - data scan, mode 1 and start 1
+     - 7
+   * - instruction scan, ``MBIST_STATUS``
+     - 10
+   * - three 42-bit data scans until done reads 1
+     - 141
+   * - instruction scan and data scan that end the mode
+     - 17
+   * - total
+     - 193
+
+The first status capture comes 12 TCK cycles (240 core cycles) after the start and the second at 1,180 core cycles, both before the engines finish. The third finds done. The whole sequence takes 193 x 20 = 3,860 core cycles, under the planned 5,000 and far below the specification's 20,000. The two mode writes are 140 core cycles apart, well beyond the 8 cycles that the write-clock multiplexers need before BIST starts. The BIST run measures the figure (``FIGURE mbist_cycles``).
