@@ -21,7 +21,7 @@ Parameters
      - value
      - meaning
    * - ``DESKEW_UI``
-     - 32
+     - 48
      - deskew range of every lane, 0 to ``DESKEW_UI - 1`` UI
    * - tolerated module skew *S*
      - 2 core cycles (64 UI)

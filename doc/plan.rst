@@ -52,7 +52,7 @@ Almost all of the partition runs on ``rx_clk``. A flit is complete when the word
 
 A word that holds an earlier UI of the flit waits in the input register and the deskew history until edge *n* (see Latency). The write register is loaded only when a flit completes.
 
-The valid-pattern detector works beside the gearboxes on the valid lane of the input register. It finds the 8-UI group phase, classifies each group, counts lock and loss, and marks frame starts with their frame phase. The frame phase selects the flit's position in the write register, and the lane's deskew sets the shift of the deskew stage. ``DESKEW_UI`` is 32. The history and the width of the shifters grow with it, which is why it moves the partition's size more than anything else. Values from 16 to 48 keep the throughput and stay inside the latency limit (see Latency).
+The valid-pattern detector works beside the gearboxes on the valid lane of the input register. It finds the 8-UI group phase, classifies each group, counts lock and loss, and marks frame starts with their frame phase. The frame phase selects the flit's position in the write register, and the lane's deskew sets the shift of the deskew stage. ``DESKEW_UI`` is 48, the largest accepted value, because the partition came out under its planned size at every setting (see Size). The history and the width of the shifters grow with it, which is why it moves the partition's size more than anything else. Values from 16 to 48 keep the throughput and stay inside the latency limit (see Latency).
 
 The buffer is eight ``fakeregfile_128x64`` register files (``u_ram_0`` to ``u_ram_7``). Register file *j* holds lanes 2\ *j* and 2\ *j* + 1, so one buffer entry is the module's whole 512-bit slice of a flit. Every write is a full word. The write pointer has seven address bits and a wrap bit. Its Gray copy leaves on ``wr_ptr_gray`` from a register clocked on the same edge as the macro write. A pointer seen by the top therefore never covers an unwritten entry, even when the receive clock stops between two edges.
 
