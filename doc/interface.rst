@@ -245,10 +245,12 @@ Lock
 
 The detector searches all eight group phases. It declares lock at phase *p* after ``ctrl_lock_threshold`` consecutive valid groups at that phase, and raises ``status_lock``. While locked it classifies every group at phase *p*. It loses lock after ``ctrl_loss_threshold`` consecutive malformed groups, lowers ``status_lock`` and searches again. A valid or idle group clears the malformed count. A threshold of 0 acts as 1. Idle groups alone neither lock nor unlock. Reset values are 4 for lock and 2 for loss.
 
+The lock decision is taken once per receive word. Any idle or malformed group at a phase ends that phase's run of valid groups, so a lock threshold above 4 needs bursts longer than one flit. Runs are counted at all eight phases at all times, and when two phases reach the threshold in one word the lower phase wins. Lock is declared at the end of the word in which a run reaches the threshold, and framing starts with the following word. The malformed count runs only while locked and clears at each lock.
+
 Frames
 ~~~~~~
 
-While locked, a *frame start* is a valid group that follows an idle group. The flit then covers that group and the next three, which must be valid. A further valid group right after them starts the next flit of the same burst. The frame phase (0 to 31) is the position of the frame start's first UI in its 32-UI word. Because bursts start on any group, the frame phase can change from one burst to the next. The link must send whole flits.
+While locked, a *frame start* is a valid group that follows an idle group. The flit then covers that group and the next three, which must be valid. A further valid group right after them starts the next flit of the same burst. The frame phase (0 to 31) is the position of the frame start's first UI in its 32-UI word. Because bursts start on any group, the frame phase can change from one burst to the next. The link must send whole flits. After a malformed group, valid groups start no flit until an idle group has been seen, and framing starts afresh at every lock. The realign gap counts consecutive idle groups at the locked phase just before the frame start, only while locked.
 
 Deskew
 ~~~~~~
@@ -269,11 +271,14 @@ Writing stops, and the pointer freezes, when any of these happens while writing:
 
 Writing resumes only through the next realign. A single bit error on the valid lane therefore costs a realign, and never shifts one module against the others.
 
+``status_lock_lost`` is set by any loss of lock from the restart until the next realign, even after a fault has already stopped writing. ``status_fault`` is set only while writing. A flit is written only if ``status_enabled`` was high when its last group was framed, so at most one flit is still written after ``status_enabled`` falls.
+
 Realign handshake
 ~~~~~~~~~~~~~~~~~
 
 1. The top raises ``ctrl_realign``. Each module, once it sees it, stops writing, clears its write pointer to 0, clears ``status_lock_lost``, ``status_fault`` and ``status_restarted``, and raises ``status_realign_ack``.
 2. When the top sees all four acknowledgements, it lowers ``ctrl_realign``. Each module lowers ``status_realign_ack`` when it sees the drop.
+   The write pointer clears and ``status_realign_ack`` rises on the same receive edge. A flit still on its way to the macros at that edge is not counted.
 3. Each enabled, locked module then restarts writing at its first frame start that follows at least *G* idle groups, and raises ``status_restarted``. The idle groups are counted whether or not the drop has been seen, so modules that see the drop at different times within one gap restart on the same flit.
 4. The top accepts the alignment when all four restarts are seen within *W* core cycles of each other. Otherwise it counts a rejected alignment and starts again at step 1.
 
@@ -487,7 +492,7 @@ Every reset input is asynchronous. Each level synchronizes ``core_rst_n`` to ``c
    * - ``core_rst_n``
      - Clears the top's core logic and the partitions' read ports and BIST engines. Registers return to their reset values. ``cfg_in_ready``, ``cfg_out_valid`` and ``flit_valid`` are low from the first core edge of the reset until it ends. ``flit_data`` holds its value. When the reset ends, ``cfg_in_ready`` is high within 3 core cycles and a realign starts. The receive domains run on. Settings that return to their reset values while a module is enabled do no harm, because the realign that follows discards everything written before it.
    * - ``rx_rst_n_k``
-     - Module *k* lowers ``status_enabled``, ``status_lock``, ``status_restarted`` and ``status_realign_ack`` on its first receive edge in reset and stops writing. ``wr_ptr_gray`` holds its value for four more receive edges and then clears, so the top stops release before the pointer jumps. The top sets ``ERROR`` module down, stops release and capture, and realigns once the module is out of reset. The other modules and the configuration port are unaffected.
+     - Module *k* clears every status output (heartbeat, lock lost and fault included) on its first receive edge in reset and stops writing from that edge. ``wr_ptr_gray`` holds its value for four more receive edges and is 0 after the sixth, so the top stops release before the pointer jumps. The top sets ``ERROR`` module down, stops release and capture, and realigns once the module is out of reset. The other modules and the configuration port are unaffected.
    * - ``trst_n``
      - Puts the TAP in Test-Logic-Reset and clears ``MBIST_CTRL``. If memory BIST mode was on, it ends and a realign follows. Traffic is otherwise unaffected.
 
