@@ -8,6 +8,7 @@
     "rtl/common/rxdk_regfile_128x64.sv",
     "rtl/common/rxdk_mbist_engine.sv",
     "rtl/rx_module/rx_frame_control.sv",
+    "rtl/rx_module/rx_input_capture.sv",
     "rtl/rx_module/rx_lane_gearbox.sv",
     "rtl/rx_module/rx_valid_detector.sv",
     "rtl/rx_module/rx_write_control.sv",

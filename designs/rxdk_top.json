@@ -9,6 +9,7 @@
     "rtl/common/rxdk_ram_64x256.sv",
     "rtl/common/rxdk_mbist_engine.sv",
     "rtl/rx_module/rx_frame_control.sv",
+    "rtl/rx_module/rx_input_capture.sv",
     "rtl/rx_module/rx_lane_gearbox.sv",
     "rtl/rx_module/rx_valid_detector.sv",
     "rtl/rx_module/rx_write_control.sv",

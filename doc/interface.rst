@@ -6,7 +6,7 @@ Guillemot-RXDK receives the four modules of one UCIe link. Each module's PHY del
 Conventions
 -----------
 
-- UI numbering. Word *n* of a lane is sampled on receive edge *n* and holds UI 32n to 32n+31. Bit ``32*l + i`` of ``phy_data`` is lane *l*, UI 32n+i, so bit 0 of a lane is its earliest UI. ``phy_valid[i]`` is the valid lane at UI 32n+i.
+- UI numbering. Word *n* of a lane is sampled on receive edge *n* and holds UI 32n to 32n+31. The PHY launches the word on the rising edge before, and it is valid from 400 ps after that edge until the edge itself. The partition captures it on the falling edge in between and retimes it onto edge *n*, so the PHY's zero hold time costs no delay cells. Latency counts from edge *n*. Bit ``32*l + i`` of ``phy_data`` is lane *l*, UI 32n+i, so bit 0 of a lane is its earliest UI. ``phy_valid[i]`` is the valid lane at UI 32n+i.
 - Groups. The valid lane is read in groups of 8 UI. A group is *valid* when it carries 1111_0000 (its first four UI high, its last four low), *idle* when all eight UI are low, and *malformed* otherwise.
 - Flits. A flit occupies 32 UI on every lane, that is four consecutive valid groups. The module's slice of a flit is 512 bits, lane *l* UI *u* at bit ``32*l + u``. Module *k*'s slice is ``flit_data[512*k + 511 : 512*k]``.
 - All configuration fields are little-endian bit ranges of 32-bit registers.

@@ -1,0 +1,80 @@
+# Checks that stop a stage: each raises an error, so make and CI fail.
+
+proc check_macros {} {
+    set block [ord::get_db_block]
+    set die [$block getDieArea]
+    set grid [[ord::get_db_tech] getManufacturingGrid]
+    set macros {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        set name [$inst getName]
+        if {![$inst isPlaced]} {
+            error "macro $name is not placed"
+        }
+        set box [$inst getBBox]
+        if {[$box xMin] < [$die xMin] || [$box yMin] < [$die yMin] ||
+            [$box xMax] > [$die xMax] || [$box yMax] > [$die yMax]} {
+            error "macro $name lies outside the die"
+        }
+        lassign [$inst getOrigin] x y
+        if {$x % $grid != 0 || $y % $grid != 0} {
+            error "macro $name is off the manufacturing grid"
+        }
+        foreach other $macros {
+            set other_box [$other getBBox]
+            if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax] &&
+                [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+                error "macro $name overlaps [$other getName]"
+            }
+        }
+        lappend macros $inst
+    }
+    puts "check: [llength $macros] macros inside the die, on grid, without overlap"
+}
+
+# Every supply pin of every instance is on a supply net of its own kind.
+proc check_supply_pins {} {
+    set block [ord::get_db_block]
+    set open 0
+    foreach inst [$block getInsts] {
+        foreach iterm [$inst getITerms] {
+            set kind [[$iterm getMTerm] getSigType]
+            if {$kind ne "POWER" && $kind ne "GROUND"} {
+                continue
+            }
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ne $kind} {
+                puts "check: [$inst getName]/[[$iterm getMTerm] getName] is not on a $kind net"
+                incr open
+            }
+        }
+    }
+    if {$open > 0} {
+        error "$open supply pins unconnected"
+    }
+    foreach net {VDD VSS} {
+        check_power_grid -net $net
+    }
+    puts "check: every supply pin connected"
+}
+
+proc check_floorplan {} {
+    check_macros
+    check_supply_pins
+}
+
+# Timing constraints: every endpoint is constrained and every object that the
+# constraints name exists. Both warnings go to a report, which must be empty.
+proc check_constraints {report} {
+    check_setup -unconstrained_endpoints -verbose > $report
+    set channel [open $report]
+    set text [string trim [read $channel]]
+    close $channel
+    if {$text ne ""} {
+        puts $text
+        error "unconstrained endpoints, see $report"
+    }
+    puts "check: no unconstrained endpoint"
+}

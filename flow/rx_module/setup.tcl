@@ -1,0 +1,72 @@
+set thread_count 8
+set design_name rx_module
+
+# PLATFORM
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set lib_dir $platform_dir/lib/NLDM
+set lef_dir $platform_dir/lef
+set site_name asap7sc7p5t
+set rc_script $platform_dir/setRC.tcl
+set tracks_script $platform_dir/openRoad/make_tracks.tcl
+set extraction_rules $platform_dir/rcx_patterns.rules
+
+# THRESHOLD VOLTAGES
+# LVT comes first and gives the flip-flops, clock buffers, taps and ties; SLVT
+# is kept for late paths and is held to 28% of the cells.
+set vt_flavours {LVT SLVT}
+set primary_vt L
+
+# LIBERTY BY CORNER
+set corner_names {slow fast typical}
+array set corner_suffix {slow SS fast FF typical TT}
+foreach corner $corner_names {
+    set cell_libs($corner) {}
+    foreach flavour $vt_flavours {
+        foreach group {AO INVBUF OA SIMPLE SEQ} {
+            set found [glob -nocomplain $lib_dir/asap7sc7p5t_${group}_${flavour}_$corner_suffix($corner)_nldm_*.lib*]
+            lappend cell_libs($corner) {*}[lsort $found]
+        }
+    }
+    set macro_libs($corner) [list $lib_dir/fakeregfile_128x64.lib]
+}
+set synth_cell_libs $cell_libs(slow)
+
+# LEF
+set tech_lef $lef_dir/asap7_tech_1x_201209.lef
+set cell_lefs {}
+foreach flavour $vt_flavours {
+    set tag [string map {VT {}} $flavour]
+    lappend cell_lefs $lef_dir/asap7sc7p5t_28_${tag}_1x_220121a.lef
+}
+set macro_lefs [list $lef_dir/fakeregfile_128x64.lef]
+
+# CELLS BARRED
+# DFFHQx4 and the negative-edge flops have no scan twin of the same polarity, so
+# every flop comes from the DFFHQN family and is swapped to SDFH after the floorplan.
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ*}
+set synth_dont_use $dont_use
+set tap_cell TAPCELL_ASAP7_75t_$primary_vt
+set tie_high TIEHIx1_ASAP7_75t_$primary_vt
+set tie_low TIELOx1_ASAP7_75t_$primary_vt
+set lockup_cell DLLx1_ASAP7_75t_$primary_vt
+set scan_chain_count 8
+set scan_excluded {}
+set hold_buffer BUFx2_ASAP7_75t_$primary_vt
+set fill_cells {}
+foreach flavour $vt_flavours {
+    set tag [string map {VT {}} $flavour]
+    foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+        lappend fill_cells ${cell}_ASAP7_75t_$tag
+    }
+}
+
+# LAYERS
+set signal_layers M2-M6
+set clock_layers M4-M6
+set pin_layers_vertical {M3 M5}
+set pin_layers_horizontal {M4}
+set top_routing_layer M6
+
+# PLACEMENT
+set place_density 0.62
+set max_fanout 24

@@ -1,0 +1,50 @@
+# Layout flow of the top, included after flow/flow.mk. The top takes the same
+# stage scripts as the partition, with rx_module as a hardened block.
+
+$(eval $(call design_rules,rxdk_top))
+
+# RTL FILES
+# rx_module is a block of its own, so its RTL stays out of the top's synthesis,
+# which takes the partition from its timing model.
+rxdk_top_RTL = $(wildcard rtl/common/*.sv) $(wildcard rtl/top/*.sv)
+
+# PARTITION VIEWS
+# The abstract comes from the partition's floorplan, which fixes the outline
+# and pins; the timing models come from the stage named here, one corner a
+# session.
+RX_MODULE_MODEL_STAGE ?= cts
+export PARTITION_VIEWS := $(rxdk_top_BUILD)/abstract
+PARTITION_LIBS := $(foreach corner,slow fast typical,$(PARTITION_VIEWS)/rx_module_$(corner).lib)
+
+$(PARTITION_VIEWS)/rx_module.lef: $(rx_module_BUILD)/floorplan.odb $(FLOW_DIR)/rxdk_top/partition_lef.tcl
+	@mkdir -p $(dir $@) $(rxdk_top_BUILD)/logs
+	env PARTITION_SETUP=$(rx_module_SETUP) PARTITION_DB=$< OUTPUT=$@ \
+		$(call PNR_RUN,$(FLOW_DIR)/rxdk_top/partition_lef.tcl,$(rxdk_top_BUILD)/logs/partition_lef.log) \
+		|| { tail -20 $(rxdk_top_BUILD)/logs/partition_lef.log; exit 1; }
+
+$(PARTITION_VIEWS)/rx_module_%.lib: $(rx_module_BUILD)/$(RX_MODULE_MODEL_STAGE).odb $(FLOW_DIR)/rxdk_top/partition_model.tcl
+	@mkdir -p $(dir $@) $(rxdk_top_BUILD)/logs
+	env PARTITION_SETUP=$(rx_module_SETUP) PARTITION_DB=$< PARTITION_SDC=$(rx_module_SDC) \
+		CORNER=$* OUTPUT=$@ \
+		$(call PNR_RUN,$(FLOW_DIR)/rxdk_top/partition_model.tcl,$(rxdk_top_BUILD)/logs/partition_model_$*.log) \
+		|| { tail -20 $(rxdk_top_BUILD)/logs/partition_model_$*.log; exit 1; }
+
+views-rx_module: $(PARTITION_VIEWS)/rx_module.lef $(PARTITION_LIBS)
+
+$(rxdk_top_BUILD)/synth.v: $(PARTITION_VIEWS)/rx_module_slow.lib
+$(rxdk_top_BUILD)/floorplan.odb: $(PARTITION_VIEWS)/rx_module.lef $(PARTITION_LIBS)
+
+# REVIEW OF THE PLACEMENT
+# Utilization, channels, the PHY input paths and a picture of the placed top.
+$(rxdk_top_BUILD)/reports/review.rpt: $(rxdk_top_BUILD)/place.odb $(FLOW_DIR)/rxdk_top/review.tcl
+	env $(rxdk_top_ENV) \
+		$(call PNR_RUN,$(FLOW_DIR)/rxdk_top/review.tcl,$(rxdk_top_BUILD)/logs/review.log) \
+		|| { tail -20 $(rxdk_top_BUILD)/logs/review.log; exit 1; }
+
+$(rxdk_top_BUILD)/place.png: $(rxdk_top_BUILD)/place.odb $(FLOW_DIR)/rxdk_top/image.tcl
+	env QT_QPA_PLATFORM=offscreen SETUP_TCL=$(rxdk_top_SETUP) FLOW_DIR=$(FLOW_DIR) \
+		DEF=$(rxdk_top_BUILD)/place.def IMAGE=$@ \
+		openroad -no_splash -exit $(FLOW_DIR)/rxdk_top/image.tcl > $(rxdk_top_BUILD)/logs/image.log 2>&1 \
+		|| { tail -20 $(rxdk_top_BUILD)/logs/image.log; exit 1; }
+
+review-rxdk_top: $(rxdk_top_BUILD)/reports/review.rpt $(rxdk_top_BUILD)/place.png

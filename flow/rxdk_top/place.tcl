@@ -1,0 +1,143 @@
+# PARTITION SEGMENTS
+# Top chain k runs from scan_in[k] through chain k of partitions 0 to 3 and
+# then through the top's own segment k to scan_out[k]. The stitcher has joined
+# scan_in[k] to the first flop of the top's segment, so the partitions are put
+# in between. Each partition chain ends in its own lockup latch, so no latch
+# is needed where the chain leaves a partition.
+set block [ord::get_db_block]
+set spliced {}
+for {set chain 0} {$chain < 8} {incr chain} {
+    set in_net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    set head ""
+    foreach iterm [$in_net getITerms] {
+        if {[[$iterm getMTerm] getName] eq "SI"} {
+            set head $iterm
+        }
+    }
+    if {$head eq ""} {
+        error "scan: scan_in\[$chain\] reaches no scan flop"
+    }
+    $head disconnect
+    set previous_net $in_net
+    for {set k 0} {$k < 4} {incr k} {
+        set partition [$block findInst u_module_$k]
+        set chain_in [$partition findITerm "scan_in\[$chain\]"]
+        set tie_net [$chain_in getNet]
+        $chain_in disconnect
+        if {$tie_net ne "NULL" && [llength [$tie_net getITerms]] == 1 && [llength [$tie_net getBTerms]] == 0} {
+            set tie [[lindex [$tie_net getITerms] 0] getInst]
+            odb::dbInst_destroy $tie
+            odb::dbNet_destroy $tie_net
+        }
+        $chain_in connect $previous_net
+        set chain_out [$partition findITerm "scan_out\[$chain\]"]
+        set previous_net [$chain_out getNet]
+        if {$previous_net eq "NULL"} {
+            set previous_net [odb::dbNet_create $block "scan_chain_${chain}_module_$k"]
+            $chain_out connect $previous_net
+        }
+    }
+    $head connect $previous_net
+    lappend spliced "chain $chain: scan_in\[$chain\], u_module_0 to u_module_3, [[$head getInst] getName]"
+}
+
+# SCAN PORT BUFFERS
+# The chains are complete only now, so the scan ports get their buffers here.
+set port_buffers 0
+for {set chain 0} {$chain < 8} {incr chain} {
+    foreach port [list "scan_in\[$chain\]" "scan_out\[$chain\]"] {
+        set net [[$block findBTerm $port] getNet]
+        insert_buffer -buffer_cell $port_buffer -net [$net getName] \
+            -buffer_name scan_port_buffer_$port_buffers -net_name scan_port_net_$port_buffers
+        incr port_buffers
+    }
+}
+
+set channel [open $reports/scan_chains.rpt a]
+puts $channel "partition segments, ahead of the top's own:"
+foreach line $spliced {
+    puts $channel "  $line"
+}
+close $channel
+puts "scan: chains threaded through the four partitions, $port_buffers scan port buffers"
+
+# REGIONS
+# The placer pulls each output slice up into its capture channel and towards
+# the north pins, the read stages towards the middle, the BIST engine's
+# compare registers to the engine, and many output buffers down beside the
+# macros. So each is held in a region: a slice in the band between its
+# partition and its capture macros, a read stage in that band over the
+# partition's rd_en pin, the compare registers of a macro pair in its channel,
+# where the read data leave the macros, and the output buffers in the north
+# strip. The regions are made here because the scan swap replaces the flops
+# after the floorplan.
+proc hold_in_region {name boxes members} {
+    global dbu
+    set region [odb::dbRegion_create [ord::get_db_block] $name]
+    foreach box $boxes {
+        lassign [lmap value $box {expr {round($value * $dbu)}}] x0 y0 x1 y1
+        odb::dbBox_create $region $x0 $y0 $x1 $y1
+    }
+    set group [odb::dbGroup_create $region $name]
+    foreach inst $members {
+        $group addInst $inst
+    }
+    if {[llength $members] == 0} {
+        error "place: region $name has no members"
+    }
+    puts "place: region $name holds [llength $members] instances"
+}
+
+proc instances_matching {pattern} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[regexp $pattern [$inst getName]] && ![[$inst getMaster] isBlock]} {
+            lappend found $inst
+        }
+    }
+    return $found
+}
+
+proc box_um {box} {
+    global dbu
+    return [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {double($value) / $dbu}}]
+}
+
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set ram_box [box_um [[$block findInst {u_capture_ram_0\/u_macro}] getBBox]]
+set read_stage_width 20.0
+for {set k 0} {$k < 4} {incr k} {
+    set partition [$block findInst u_module_$k]
+    lassign [box_um [$partition getBBox]] x0 y0 x1 y1
+    lassign [box_um [[$partition findITerm rd_en] getBBox]] pin_x0 pin_y0 pin_x1 pin_y1
+    set stage_x0 [expr {($pin_x0 + $pin_x1 - $read_stage_width) / 2.0}]
+    set stage_x1 [expr {$stage_x0 + $read_stage_width}]
+    set band_y1 [lindex $ram_box 1]
+    hold_in_region output_slice_$k [list [list $x0 $y1 $stage_x0 $band_y1] [list $stage_x1 $y1 $x1 $band_y1]] \
+        [instances_matching "^u_output_slice_$k\\W"]
+    hold_in_region read_stage_$k [list [list $stage_x0 $y1 $stage_x1 $band_y1]] \
+        [instances_matching "^u_read_stage_$k\\W"]
+}
+
+for {set k 0} {$k < 4} {incr k} {
+    set left [$block findInst "u_capture_ram_[expr {2 * $k}]\\/u_macro"]
+    set right [$block findInst "u_capture_ram_[expr {2 * $k + 1}]\\/u_macro"]
+    lassign [box_um [$left getBBox]] x0 y0 x1 y1
+    set channel_x1 [lindex [box_um [$right getBBox]] 0]
+    set pattern [format {^u_mbist_engine\W+(all_ones|any_one)_q\\?\[(%d|%d)\\?\]} [expr {2 * $k}] [expr {2 * $k + 1}]]
+    hold_in_region bist_compare_$k [list [list $x1 $y0 $channel_x1 $y1]] [instances_matching $pattern]
+}
+
+lassign [box_um [$block getDieArea]] die_x0 die_y0 die_x1 die_y1
+
+set output_buffers {}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] eq "OUTPUT" && [lindex [box_um [$bterm getBBox]] 3] >= $die_y1} {
+        foreach iterm [[$bterm getNet] getITerms] {
+            if {[$iterm isOutputSignal]} {
+                lappend output_buffers [$iterm getInst]
+            }
+        }
+    }
+}
+hold_in_region north_strip [list [list $die_x0 [lindex $ram_box 3] $die_x1 $die_y1]] $output_buffers

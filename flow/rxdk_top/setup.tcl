@@ -1,0 +1,81 @@
+set thread_count 8
+set design_name rxdk_top
+
+# PLATFORM
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set lib_dir $platform_dir/lib/NLDM
+set lef_dir $platform_dir/lef
+set site_name asap7sc7p5t
+set rc_script [file join [file dirname [info script]] rc.tcl]
+set tracks_script $platform_dir/openRoad/make_tracks.tcl
+set extraction_rules $platform_dir/rcx_patterns.rules
+
+# PARTITION VIEWS
+# The abstract and timing models of rx_module, one Liberty file per corner.
+set partition_views build/rxdk_top/abstract
+if {[info exists ::env(PARTITION_VIEWS)]} {
+    set partition_views $::env(PARTITION_VIEWS)
+}
+
+# THRESHOLD VOLTAGES
+set vt_flavours {LVT SLVT}
+set primary_vt L
+
+# LIBERTY BY CORNER
+set corner_names {slow fast typical}
+array set corner_suffix {slow SS fast FF typical TT}
+foreach corner $corner_names {
+    set cell_libs($corner) {}
+    foreach flavour $vt_flavours {
+        foreach group {AO INVBUF OA SIMPLE SEQ} {
+            set found [glob -nocomplain $lib_dir/asap7sc7p5t_${group}_${flavour}_$corner_suffix($corner)_nldm_*.lib*]
+            lappend cell_libs($corner) {*}[lsort $found]
+        }
+    }
+    set macro_libs($corner) [list $lib_dir/fakeram7_64x256.lib $partition_views/rx_module_$corner.lib]
+}
+set synth_cell_libs $cell_libs(slow)
+
+# LEF
+set tech_lef $lef_dir/asap7_tech_1x_201209.lef
+set cell_lefs {}
+foreach flavour $vt_flavours {
+    set tag [string map {VT {}} $flavour]
+    lappend cell_lefs $lef_dir/asap7sc7p5t_28_${tag}_1x_220121a.lef
+}
+set macro_lefs [list $lef_dir/fakeram7_64x256.lef $partition_views/rx_module.lef]
+
+# CELLS BARRED
+# As in the partition: every flop comes from the DFFHQN family, which has a
+# scan twin of the same polarity.
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ*}
+set synth_dont_use $dont_use
+set tap_cell TAPCELL_ASAP7_75t_$primary_vt
+set tie_high TIEHIx1_ASAP7_75t_$primary_vt
+set tie_low TIELOx1_ASAP7_75t_$primary_vt
+set lockup_cell DLLx1_ASAP7_75t_$primary_vt
+set scan_chain_count 8
+set hold_buffer BUFx2_ASAP7_75t_$primary_vt
+set port_buffer BUFx2_ASAP7_75t_$primary_vt
+# The TAP stays out of the chains, so that it keeps its own clock in every
+# mode; most of its registers have an asynchronous reset in any case.
+set scan_excluded {^u_tap\W}
+set fill_cells {}
+foreach flavour $vt_flavours {
+    set tag [string map {VT {}} $flavour]
+    foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+        lappend fill_cells ${cell}_ASAP7_75t_$tag
+    }
+}
+
+# LAYERS
+# Signals use M1 to M7; M8 and M9 carry only power.
+set signal_layers M2-M7
+set clock_layers M4-M7
+set pin_layers_vertical {M3 M5}
+set pin_layers_horizontal {M4}
+set top_routing_layer M7
+
+# PLACEMENT
+set place_density 0.60
+set max_fanout 24

@@ -1,0 +1,15 @@
+set mode mbist
+set sdc_dir [file dirname [info script]]
+source [file join $sdc_dir clocks.tcl]
+
+# CASE ANALYSIS
+set_case_analysis 0 [get_ports test_mode]  ;# resets through their synchronizers
+set_case_analysis 0 [get_ports scan_en]    ;# scan flops take their functional input
+
+# Memory BIST mode on. The TAP register stores its value and drives it
+# inverted on QN, so QN at 0 is the mode set. Every partition's buffer ports
+# and the capture RAM's pins then follow the BIST engines.
+set_case_analysis 0 [get_pins u_tap/mbist_mode_q*/QN]
+
+source [file join $sdc_dir interfaces.tcl]
+source [file join $sdc_dir crossings.tcl]

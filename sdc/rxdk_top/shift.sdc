@@ -1,0 +1,11 @@
+set mode shift
+set sdc_dir [file dirname [info script]]
+source [file join $sdc_dir clocks.tcl]
+
+# CASE ANALYSIS
+# The TAP's mode stays free, since test_mode holds every mux that it drives.
+set_case_analysis 1 [get_ports test_mode]  ;# resets straight from their pins
+set_case_analysis 1 [get_ports scan_en]    ;# scan flops shift, the output clock gates are open
+
+source [file join $sdc_dir interfaces.tcl]
+source [file join $sdc_dir crossings.tcl]

@@ -1,0 +1,125 @@
+include = "signoff/rx_module.limits.toml"
+design = "designs/rx_module.json"
+
+[files]
+synth = "build/rx_module/synth.v"
+def = "build/rx_module/finish.def"
+gds = "build/rx_module/finish.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["sdc/rx_module/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["sdc/rx_module/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["sdc/rx_module/capture.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["sdc/rx_module/mbist.sdc"]
+
+# PORT BUDGETS
+# Derived from the top's budgets and wiring. Ports that cross to
+# another clock at the top are bounded by set_max_delay instead.
+[[timing.port]]
+name = "phy_*"
+input_ns = [0.0, 0.45]
+against = "pin"
+
+[[timing.port]]
+name = "rd_en"
+input_ns = [0.0, 0.25]
+
+[[timing.port]]
+name = "rd_addr*"
+input_ns = [0.0, 0.25]
+
+[[timing.port]]
+name = "rd_data*"
+output_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = "bist_run"
+input_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = "bist_done"
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = "bist_fail*"
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_ns = [0.0, 5.5]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
+
+# MACROS
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["macros/fakeregfile_128x64.sv"]
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["ctrl_enable", "ctrl_realign"]
+reason = "levels from core_clk registers at the top, each taken by a two-stage synchronizer on rx_clk"
+
+[[crossing]]
+scheme = "static"
+from = ["ctrl_deskew", "ctrl_lock_threshold", "ctrl_loss_threshold"]
+reason = "written only while the module shows itself disabled, and read only after the enable that follows has passed its synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rx_rst_n", "core_rst_n"]
+modes = ["func", "mbist"]
+reason = "asynchronous resets, each released through its own two-stage synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rx_rst_n", "core_rst_n"]
+modes = ["shift", "capture"]
+reason = "test_mode bypasses the reset synchronizers, so the tester drives every reset straight from its pin and holds it through shift and capture"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flops are swapped to scan flops after the floorplan and stitched after placement; the ports stand in the RTL with the outputs tied low"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches at each change of clock domain and at the end of every chain"
+
+[[allow]]
+what = "latch"
+names = ["u_write_clock_gate/enable_latched*"]
+reason = "the enable latch of the clock gate on the write register"
+
+# POWER
+# The register file's Liberty already gives 5.51 mW at 1 GHz (1.345 pJ on each
+# edge of both clock pins, and 0.13 mW of leakage), above the 3 mW that the
+# specification takes for an active macro. Nothing is added, so the figure is
+# conservative by 2.5 mW a macro.
+[power]
+workload = "test=workload"
+macro_mw.fakeregfile_128x64 = 0.0

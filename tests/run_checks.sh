@@ -1,0 +1,70 @@
+#!/bin/bash
+cd "$(dirname "$0")/.." || exit 1
+cases=tests/cases
+passed=0
+failed=0
+
+# A good case must pass every item. A bad case must exit non-zero with a FAIL
+# line that names its own fault, so that it cannot pass by failing elsewhere.
+expect() {
+    local outcome=$1 fault=$2
+    shift 2
+    local output status
+    output=$("$@" 2>&1)
+    status=$?
+    if [ "$outcome" = pass ] && [ $status -eq 0 ] && ! grep -q '^FAIL' <<<"$output"; then
+        result=ok
+    elif [ "$outcome" = fail ] && [ $status -ne 0 ] && grep '^FAIL' <<<"$output" | grep -qF -- "$fault"; then
+        result=ok
+    else
+        result=mismatch
+    fi
+    if [ $result = ok ]; then
+        passed=$((passed + 1))
+        echo "ok        expected $outcome: ${*#scripts/}"
+    else
+        failed=$((failed + 1))
+        echo "mismatch  expected $outcome${fault:+ ($fault)}, exit $status: ${*#scripts/}"
+        grep '^FAIL' <<<"$output" | head -3 | sed 's/^/          /'
+    fi
+}
+
+# FLOORPLAN
+floorplan=$cases/floorplan
+expect pass "" scripts/check_floorplan.py rx_module $floorplan/good.def $floorplan/setup.tcl $floorplan/cells.lef
+expect fail "macro pair 1" scripts/check_floorplan.py rx_module $floorplan/bad_orientation.def $floorplan/setup.tcl $floorplan/cells.lef
+expect fail "pins every other pin" scripts/check_floorplan.py rx_module $floorplan/bad_pin_side.def $floorplan/setup.tcl $floorplan/cells.lef
+expect fail "keep-out u_ram_0" scripts/check_floorplan.py rx_module $floorplan/bad_keepout.def $floorplan/setup.tcl $floorplan/cells.lef
+expect fail "utilization" scripts/check_floorplan.py rx_module $floorplan/bad_utilization.def $floorplan/setup.tcl $floorplan/cells.lef
+expect fail "signal_layers" scripts/check_floorplan.py rx_module $floorplan/good.def $floorplan/bad_layers_setup.tcl $floorplan/cells.lef
+expect fail "cannot run" scripts/check_floorplan.py rx_module $floorplan/bad_truncated.def $floorplan/setup.tcl $floorplan/cells.lef
+
+# SCAN
+scan=$cases/scan
+expect pass "" scripts/check_scan.py $scan/good.tsv
+expect pass "" scripts/check_scan.py $scan/good_top.tsv
+expect fail "chain 5 length" scripts/check_scan.py $scan/bad_long_chain.tsv
+expect fail "chain 0 lockups" scripts/check_scan.py $scan/bad_no_lockup.tsv
+expect fail "chain 3 end" scripts/check_scan.py $scan/bad_sync_end.tsv
+expect fail "cannot run" scripts/check_scan.py $scan/bad_format.tsv
+
+# THRESHOLD VOLTAGES
+expect pass "" scripts/check_vt.py $cases/vt/good.def
+expect fail "SLVT share" scripts/check_vt.py $cases/vt/bad.def
+expect fail "cannot run" scripts/check_vt.py $cases/vt/missing.def
+
+# CHANNELS
+channels=$cases/channels
+expect pass "" scripts/check_channels.py $channels/good.def $channels/rx_module.lef
+expect fail "channel u_module_1 to u_module_2" scripts/check_channels.py $channels/bad.def $channels/rx_module.lef
+expect fail "cannot run" scripts/check_channels.py $channels/good.def $channels/missing.lef
+
+# IR DROP
+ir=$cases/ir_sum
+expect pass "" scripts/check_ir_sum.py $ir/partition.json $ir/top.json
+expect fail "static IR drop" scripts/check_ir_sum.py $ir/partition.json $ir/top_high.json
+expect fail "no figure ir_drop_pct" scripts/check_ir_sum.py $ir/partition.json $ir/top_without_figure.json
+expect fail "cannot read" scripts/check_ir_sum.py $ir/missing.json $ir/top.json
+
+echo "$passed passed, $failed failed"
+[ $failed -eq 0 ]
