@@ -6,36 +6,41 @@ $(eval $(call design_rules,rxdk_top))
 # RTL FILES
 # rx_module is a block of its own, so its RTL stays out of the top's synthesis,
 # which takes the partition from its timing model.
-rxdk_top_RTL = $(wildcard rtl/common/*.sv) $(wildcard rtl/top/*.sv)
+rxdk_top_RTL = $(filter-out rtl/rx_module/%,$(call rtl_files,rxdk_top))
 
 # PARTITION VIEWS
-# The abstract comes from the partition's floorplan, which fixes the outline
-# and pins; the timing models come from the stage named here, one corner a
-# session.
+# Until the partition flow writes its own views, an abstract stands in: the
+# LEF from the partition's floorplan, which fixes the outline and pins, and
+# one timing model per corner from the stage named here, each in a session of
+# its own. PARTITION_VIEWS=build/rx_module/views takes the partition's views.
 RX_MODULE_MODEL_STAGE ?= cts
-export PARTITION_VIEWS := $(rxdk_top_BUILD)/abstract
-PARTITION_LIBS := $(foreach corner,slow fast typical,$(PARTITION_VIEWS)/rx_module_$(corner).lib)
+PARTITION_ABSTRACT := $(rxdk_top_BUILD)/abstract
+PARTITION_VIEWS ?= $(PARTITION_ABSTRACT)
+export PARTITION_VIEWS
+PARTITION_VIEW_FILES = $(PARTITION_VIEWS)/rx_module.lef \
+	$(foreach corner,slow fast typical,$(PARTITION_VIEWS)/rx_module_$(corner).lib)
 
-$(PARTITION_VIEWS)/rx_module.lef: $(rx_module_BUILD)/floorplan.odb $(FLOW_DIR)/rxdk_top/partition_lef.tcl
+$(PARTITION_ABSTRACT)/rx_module.lef: $(rx_module_BUILD)/floorplan.odb $(FLOW_DIR)/rxdk_top/partition_lef.tcl
 	@mkdir -p $(dir $@) $(rxdk_top_BUILD)/logs
 	env PARTITION_SETUP=$(rx_module_SETUP) PARTITION_DB=$< OUTPUT=$@ \
 		$(call PNR_RUN,$(FLOW_DIR)/rxdk_top/partition_lef.tcl,$(rxdk_top_BUILD)/logs/partition_lef.log) \
 		|| { tail -20 $(rxdk_top_BUILD)/logs/partition_lef.log; exit 1; }
 
-$(PARTITION_VIEWS)/rx_module_%.lib: $(rx_module_BUILD)/$(RX_MODULE_MODEL_STAGE).odb $(FLOW_DIR)/rxdk_top/partition_model.tcl
+$(PARTITION_ABSTRACT)/rx_module_%.lib: $(rx_module_BUILD)/$(RX_MODULE_MODEL_STAGE).odb $(FLOW_DIR)/rxdk_top/partition_model.tcl
 	@mkdir -p $(dir $@) $(rxdk_top_BUILD)/logs
 	env PARTITION_SETUP=$(rx_module_SETUP) PARTITION_DB=$< PARTITION_SDC=$(rx_module_SDC) \
 		CORNER=$* OUTPUT=$@ \
 		$(call PNR_RUN,$(FLOW_DIR)/rxdk_top/partition_model.tcl,$(rxdk_top_BUILD)/logs/partition_model_$*.log) \
 		|| { tail -20 $(rxdk_top_BUILD)/logs/partition_model_$*.log; exit 1; }
 
-views-rx_module: $(PARTITION_VIEWS)/rx_module.lef $(PARTITION_LIBS)
+.PHONY: views-rxdk_top review-rxdk_top
+views-rxdk_top: $(PARTITION_VIEW_FILES)
 
 $(rxdk_top_BUILD)/synth.v: $(PARTITION_VIEWS)/rx_module_slow.lib
-$(rxdk_top_BUILD)/floorplan.odb: $(PARTITION_VIEWS)/rx_module.lef $(PARTITION_LIBS)
+$(rxdk_top_BUILD)/floorplan.odb: $(PARTITION_VIEW_FILES)
 
 # REVIEW OF THE PLACEMENT
-# Utilization, channels, the PHY input paths and a picture of the placed top.
+# Utilization, channels, unit positions, the PHY input paths and a picture.
 $(rxdk_top_BUILD)/reports/review.rpt: $(rxdk_top_BUILD)/place.odb $(FLOW_DIR)/rxdk_top/review.tcl
 	env $(rxdk_top_ENV) \
 		$(call PNR_RUN,$(FLOW_DIR)/rxdk_top/review.tcl,$(rxdk_top_BUILD)/logs/review.log) \

@@ -96,14 +96,12 @@ for {set k 1} {$k < 4} {incr k} {
 set ram_channel 12.0
 set ram_y [snap_down [expr {$die_height - $north_strip - $ram_height}] 0.048]
 set pair_width [expr {2 * $ram_width + $ram_channel}]
-set ram_channels {}
 for {set k 0} {$k < 4} {incr k} {
     set centre [expr {[lindex $partition_x $k] + $partition_width / 2.0}]
     set left_x [snap_nearest [expr {$centre - $pair_width / 2.0}] $track_grid]
     set right_x [expr {$left_x + $ram_width + $ram_channel}]
     place_macro -macro_name [[lindex $rams [expr {2 * $k}]] getName] -location "$left_x $ram_y" -orientation MY -exact
     place_macro -macro_name [[lindex $rams [expr {2 * $k + 1}]] getName] -location "$right_x $ram_y" -orientation R0 -exact
-    lappend ram_channels [list [expr {$left_x + $ram_width}] $right_x]
 }
 foreach inst [concat $partitions $rams] {
     $inst setPlacementStatus FIRM
@@ -232,9 +230,10 @@ for {set k 0} {$k < 4} {incr k} {
 # OTHER PINS
 # The core clock and reset enter at the north centre, with the configuration
 # ports and flit_valid beside them. TAP and test pins use the west edge above
-# the partitions, next to the TAP.
+# the partitions. The TAP itself stays by the MBIST controller in the middle:
+# its 41 result bits must cross within one core period, while its own pins
+# have 10 ns.
 set centre_x [expr {$die_width / 2.0}]
-
 set_io_pin_constraint -pin_names {core_clk core_rst_n} \
     -region [format "top:%.3f-%.3f" [expr {$centre_x - 0.5}] [expr {$centre_x + 0.5}]]
 set config_pins {cfg_in_valid cfg_in_ready cfg_out_valid cfg_out_ready flit_valid}
@@ -254,8 +253,12 @@ place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical -
 # PORT BUFFERS
 # Every switching port gets a buffer: the PHY inputs in the south strip under
 # their partition, the flit and configuration outputs in the north strip.
-# The scan ports get theirs once the chains are stitched.
+# The scan ports get theirs once the chains are stitched. buffer_ports leaves
+# out inputs under case analysis, so test_mode gets its buffer here; scan_en
+# gets its tree after the scan swap, which joins every SE pin to the port.
 buffer_ports -inputs -outputs -buffer_cell $port_buffer
+insert_buffer -buffer_cell $port_buffer -net [[[$block findBTerm test_mode] getNet] getName] \
+    -buffer_name test_mode_buffer -net_name test_mode_buffered
 
 # The buffers are left at their ports, off the rows, so they are unplaced
 # for global placement to put them in the strips.

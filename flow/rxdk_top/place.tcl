@@ -6,7 +6,7 @@
 # is needed where the chain leaves a partition.
 set block [ord::get_db_block]
 set spliced {}
-for {set chain 0} {$chain < 8} {incr chain} {
+for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
     set in_net [[$block findBTerm "scan_in\[$chain\]"] getNet]
     set head ""
     foreach iterm [$in_net getITerms] {
@@ -24,9 +24,9 @@ for {set chain 0} {$chain < 8} {incr chain} {
         set chain_in [$partition findITerm "scan_in\[$chain\]"]
         set tie_net [$chain_in getNet]
         $chain_in disconnect
-        if {$tie_net ne "NULL" && [llength [$tie_net getITerms]] == 1 && [llength [$tie_net getBTerms]] == 0} {
-            set tie [[lindex [$tie_net getITerms] 0] getInst]
-            odb::dbInst_destroy $tie
+        if {$tie_net ne "NULL" && [llength [$tie_net getITerms]] == 1 && [llength [$tie_net getBTerms]] == 0 &&
+            [[lindex [$tie_net getITerms] 0] isOutputSignal]} {
+            odb::dbInst_destroy [[lindex [$tie_net getITerms] 0] getInst]
             odb::dbNet_destroy $tie_net
         }
         $chain_in connect $previous_net
@@ -44,7 +44,7 @@ for {set chain 0} {$chain < 8} {incr chain} {
 # SCAN PORT BUFFERS
 # The chains are complete only now, so the scan ports get their buffers here.
 set port_buffers 0
-for {set chain 0} {$chain < 8} {incr chain} {
+for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
     foreach port [list "scan_in\[$chain\]" "scan_out\[$chain\]"] {
         set net [[$block findBTerm $port] getNet]
         insert_buffer -buffer_cell $port_buffer -net [$net getName] \
@@ -63,14 +63,13 @@ puts "scan: chains threaded through the four partitions, $port_buffers scan port
 
 # REGIONS
 # The placer pulls each output slice up into its capture channel and towards
-# the north pins, the read stages towards the middle, the BIST engine's
-# compare registers to the engine, and many output buffers down beside the
-# macros. So each is held in a region: a slice in the band between its
-# partition and its capture macros, a read stage in that band over the
-# partition's rd_en pin, the compare registers of a macro pair in its channel,
-# where the read data leave the macros, and the output buffers in the north
-# strip. The regions are made here because the scan swap replaces the flops
-# after the floorplan.
+# the north pins, the read stages towards the middle, and many output buffers
+# down beside the macros. So each is held in a region: a slice in the band
+# between its partition and its capture macros, a read stage in that band
+# over the partition's rd_en pin, and the output buffers in the north strip.
+# A region keeps every other cell out, so a flop's region takes the inverter
+# on its QN as well, which synthesis adds for the true output. The regions
+# are made here because the scan swap replaces the flops after the floorplan.
 proc hold_in_region {name boxes members} {
     global dbu
     set region [odb::dbRegion_create [ord::get_db_block] $name]
@@ -98,6 +97,24 @@ proc instances_matching {pattern} {
     return $found
 }
 
+proc with_output_inverters {flops} {
+    set found $flops
+    foreach flop $flops {
+        set output [$flop findITerm QN]
+        if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+            continue
+        }
+        set net [$output getNet]
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isInputSignal] && [string match INV* [[$inst getMaster] getName]]} {
+                lappend found $inst
+            }
+        }
+    }
+    return $found
+}
+
 proc box_um {box} {
     global dbu
     return [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {double($value) / $dbu}}]
@@ -114,18 +131,9 @@ for {set k 0} {$k < 4} {incr k} {
     set stage_x1 [expr {$stage_x0 + $read_stage_width}]
     set band_y1 [lindex $ram_box 1]
     hold_in_region output_slice_$k [list [list $x0 $y1 $stage_x0 $band_y1] [list $stage_x1 $y1 $x1 $band_y1]] \
-        [instances_matching "^u_output_slice_$k\\W"]
+        [with_output_inverters [instances_matching "^u_output_slice_$k\\W"]]
     hold_in_region read_stage_$k [list [list $stage_x0 $y1 $stage_x1 $band_y1]] \
-        [instances_matching "^u_read_stage_$k\\W"]
-}
-
-for {set k 0} {$k < 4} {incr k} {
-    set left [$block findInst "u_capture_ram_[expr {2 * $k}]\\/u_macro"]
-    set right [$block findInst "u_capture_ram_[expr {2 * $k + 1}]\\/u_macro"]
-    lassign [box_um [$left getBBox]] x0 y0 x1 y1
-    set channel_x1 [lindex [box_um [$right getBBox]] 0]
-    set pattern [format {^u_mbist_engine\W+(all_ones|any_one)_q\\?\[(%d|%d)\\?\]} [expr {2 * $k}] [expr {2 * $k + 1}]]
-    hold_in_region bist_compare_$k [list [list $x1 $y0 $channel_x1 $y1]] [instances_matching $pattern]
+        [with_output_inverters [instances_matching "^u_read_stage_$k\\W"]]
 }
 
 lassign [box_um [$block getDieArea]] die_x0 die_y0 die_x1 die_y1

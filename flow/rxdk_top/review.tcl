@@ -102,8 +102,10 @@ foreach unit {u_release_control u_align_control u_module_sync_0 u_module_sync_1 
 
 # TIMING
 puts $report "\nTIMING"
-puts $report "setup: worst slack [format %.1f [sta::worst_slack -max]] ps, total negative slack [format %.1f [sta::total_negative_slack -max]] ps"
-puts $report "hold: worst slack [format %.1f [sta::worst_slack -min]] ps, total negative slack [format %.1f [sta::total_negative_slack -min]] ps"
+foreach {label side} {setup max hold min} {
+    puts $report [format "%s: worst slack %.1f ps, total negative slack %.1f ps, %d failing endpoints" $label \
+        [sta::worst_slack -$side] [sta::total_negative_slack -$side] [sta::endpoint_violation_count $side]]
+}
 close $report
 
 # PHY INPUT PATHS

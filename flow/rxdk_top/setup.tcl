@@ -11,7 +11,7 @@ set tracks_script $platform_dir/openRoad/make_tracks.tcl
 set extraction_rules $platform_dir/rcx_patterns.rules
 
 # PARTITION VIEWS
-# The abstract and timing models of rx_module, one Liberty file per corner.
+# The LEF abstract of rx_module and one timing model per corner
 set partition_views build/rxdk_top/abstract
 if {[info exists ::env(PARTITION_VIEWS)]} {
     set partition_views $::env(PARTITION_VIEWS)
@@ -69,7 +69,8 @@ foreach flavour $vt_flavours {
 }
 
 # LAYERS
-# Signals use M1 to M7; M8 and M9 carry only power.
+# Signals are routed on M2 to M7 and reach the cells on M1; M8 and M9 carry
+# only power.
 set signal_layers M2-M7
 set clock_layers M4-M7
 set pin_layers_vertical {M3 M5}
