@@ -55,13 +55,15 @@
       "rtl/top/rxdk_top.sv",
       "model/rxdk_model_pkg.sv",
       "tb/rxdk_tb_pkg.sv",
+      "tb/rxdk_bench_if.sv",
       "tb/rxdk_cfg_if.sv",
       "tb/rxdk_tap_if.sv",
+      "tb/rxdk_agents_pkg.sv",
+      "tb/rxdk_bench_pkg.sv",
+      "tb/rxdk_tests_pkg.sv",
       "tb/rxdk_tb.sv"
     ],
-    "inc": [
-      "tb"
-    ],
+    "inc": [],
     "data": [],
     "seconds": 40,
     "instance": "dut.u_module_0",

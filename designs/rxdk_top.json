@@ -95,13 +95,15 @@
     "files": [
       "model/rxdk_model_pkg.sv",
       "tb/rxdk_tb_pkg.sv",
+      "tb/rxdk_bench_if.sv",
       "tb/rxdk_cfg_if.sv",
       "tb/rxdk_tap_if.sv",
+      "tb/rxdk_agents_pkg.sv",
+      "tb/rxdk_bench_pkg.sv",
+      "tb/rxdk_tests_pkg.sv",
       "tb/rxdk_tb.sv"
     ],
-    "inc": [
-      "tb"
-    ],
+    "inc": [],
     "data": [],
     "seconds": 40,
     "plusargs": [
