@@ -3,7 +3,6 @@
   "files": [
     "rtl/common/rxdk_sync.sv",
     "rtl/common/rxdk_reset_sync.sv",
-    "rtl/common/rxdk_clock_gate.sv",
     "rtl/common/rxdk_clock_mux.sv",
     "rtl/common/rxdk_regfile_128x64.sv",
     "rtl/common/rxdk_mbist_engine.sv",

@@ -1,7 +1,7 @@
 Timing constraints
 ==================
 
-Each level has one SDC per mode (``func.sdc``, ``shift.sdc``, ``capture.sdc`` and ``mbist.sdc`` in ``sdc/rx_module/`` and ``sdc/rxdk_top/``), in ps and fF. A mode file sets the mode's case analysis and sources the shared parts: ``clocks.tcl`` (clocks, uncertainty, derates), ``interfaces.tcl`` (drivers, loads and the budgets of every port group) and, at the top, ``crossings.tcl`` (the bounds between clock domains inside the block). Port budgets use ``at_mean_arrival`` from the sign-off helper, so they count from the mean clock arrival at the level's own registers once the tree is built.
+Each level has one SDC per mode (``func.sdc``, ``shift.sdc``, ``capture.sdc`` and ``mbist.sdc`` in ``sdc/rx_module/`` and ``sdc/rxdk_top/``), in ps and fF. A mode file sets the mode's case analysis and sources the shared parts: ``clocks.tcl`` (clocks, uncertainty, derates), ``interfaces.tcl`` (drivers, loads and the budgets of every port group) and, at the top, ``crossings.tcl`` (the bounds between clock domains inside the block) and ``readback.tcl`` (the two-cycle select of the capture readback). Port budgets use ``at_mean_arrival`` from the sign-off helper, so they count from the mean clock arrival at the level's own registers once the tree is built.
 
 Clocks and modes
 ----------------
@@ -31,7 +31,7 @@ The TAP's mode register is a ``DFFASRHQNx1`` that keeps its value and drives it 
 
 Synthesis builds the write-clock multiplexer of the register files from an ``OA222`` with a consensus term, which passes both clocks whatever the select. Case analysis alone therefore leaves both clocks on ``wclk``. Each partition mode stops the clock that the select leaves out at the eight ``wclk`` pins (``core_clk`` in func, shift and capture, ``rx_clk`` in mbist), so in mbist both ports of every register file run on ``core_clk``.
 
-The clock-gate wrapper maps to a ``DLLx1`` latch and an ``AND2``, since the integrated clock-gate cells are not used, and the timer checks the ``AND2`` as a clock gate. In func, capture and mbist the lockup-latch paths between domains are timed as if the clocks shared one waveform. The latch opens half a period after the launching edge, which meets that with about 400 ps to spare, so they need no exception.
+In func, capture and mbist the lockup-latch paths between domains are timed as if the clocks shared one waveform. The latch opens half a period after the launching edge, which meets that with about 400 ps to spare, so they need no exception.
 
 Port budgets at the top
 -----------------------
@@ -167,6 +167,11 @@ Every crossing and asynchronous input keeps a bound: ``set_max_delay -ignore_clo
    * - ``trst_n``
      - 10,000
      - every TAP register sees the release within half a ``tck`` period, with ``tms`` held high
+
+Capture readback
+----------------
+
+A readback picks one 32-bit word from the 64 words of the eight capture macros in two registered steps. The word within a macro pair is picked by ``readback_word_q``, which spans the whole top to reach all four pairs, and is loaded into ``pair_word_q`` two core edges after the select itself was loaded with the request. The configuration port holds ``cfg_in_ready`` low until ``readback_valid``, so no second request can change the select in between. ``readback.tcl`` therefore gives the paths from ``readback_word_q`` to ``pair_word_q`` two cycles for setup, with hold kept on the launching edge. The macro data into ``pair_word_q`` and the pair select into ``readback_data`` keep one cycle.
 
 Macro power in sign-off
 -----------------------

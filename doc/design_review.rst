@@ -35,7 +35,7 @@ The plan was checked against the statement of work before design work began, by 
    * - R5
      - ``flit_valid`` was part of the clock-gated output register. After a burst it stayed high and the last flit was delivered again in every idle cycle. During reset the gate stayed closed, so it was never reset.
      - serious
-     - ``flit_valid`` is a separate register on the free-running clock with a synchronous reset. A gated register that must reset has its gate opened by the reset.
+     - ``flit_valid`` is a separate register on the free-running clock with a synchronous reset. The output slices now load on an enable from the free clock as well, so no gate has to open for the reset.
      - ``test=bursts``, flits counted exactly, and the four-state simulation
    * - R6
      - The TAP took its reset through a TCK synchronizer. With TCK stopped at power-up the TAP state and ``mbist_mode`` stayed unknown, and after ``trst_n`` rose the first TCK edges were lost.

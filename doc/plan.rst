@@ -50,7 +50,7 @@ Almost all of the partition runs on ``rx_clk``. A flit is complete when the word
      - *n* + 3
      - entry written, ``wr_ptr_gray`` advanced on the same edge
 
-A word that holds an earlier UI of the flit waits in the input register and the deskew history until edge *n* (see Latency). The write register is loaded only when a flit completes.
+A word that holds an earlier UI of the flit waits in the input register and the deskew history until edge *n* (see Latency). The write register loads on every receive edge, and the register files take it only on the edge after a flit completes.
 
 The valid-pattern detector works beside the gearboxes on the valid lane of the input register. It finds the 8-UI group phase, classifies each group, counts lock and loss, and marks frame starts with their frame phase. The frame phase selects the flit's position in the write register, and the lane's deskew sets the shift of the deskew stage. ``DESKEW_UI`` is 48, the largest accepted value, because the partition came out under its planned size at every setting (see Size). The history and the width of the shifters grow with it, which is why it moves the partition's size more than anything else. Values from 16 to 48 keep the throughput and stay inside the latency limit (see Latency).
 
@@ -58,7 +58,7 @@ The buffer is eight ``fakeregfile_128x64`` register files (``u_ram_0`` to ``u_ra
 
 ``ctrl_enable`` and ``ctrl_realign`` are levels that are synchronized into the receive domain and answered on ``status_enabled`` and ``status_realign_ack``. The deskew and threshold wires are held static by the top and change only while the module shows itself disabled. A heartbeat register toggles every four receive cycles, so that the top can see a stopped forwarded clock.
 
-The core-clock part of the partition is small. It contains the read ports of the eight register files, driven by ``rd_en`` and ``rd_addr``, whose outputs leave unregistered on ``rd_data``. It also contains the partition's BIST engine (March C- on all eight register files at once, with a sticky fail bit per macro) and the clock multiplexers that put every write port on ``core_clk`` in mbist mode. Each SRAM, clock gate, clock multiplexer and synchronizer sits behind its own wrapper module.
+The core-clock part of the partition is small. It contains the read ports of the eight register files, driven by ``rd_en`` and ``rd_addr``, whose outputs leave unregistered on ``rd_data``. It also contains the partition's BIST engine (March C- on all eight register files at once, with a sticky fail bit per macro) and the clock multiplexers that put every write port on ``core_clk`` in mbist mode. Each SRAM, clock multiplexer and synchronizer sits behind its own wrapper module. The design has no clock gates (see below).
 
 Top pipeline
 ~~~~~~~~~~~~
@@ -68,7 +68,9 @@ The top runs on ``core_clk``, apart from the TAP. A written entry reaches ``flit
 #. The partition's ``wr_ptr_gray`` crosses a two-stage synchronizer, one per module, placed beside the release controller. Status and heartbeat bits cross synchronizers of their own.
 #. The release controller compares the four synchronized pointers with the common read pointer. The entry at the read pointer is released when every module's pointer is past it, and the decision is registered.
 #. The decision is copied into one register stage per partition, placed at that partition's north pins. This stage drives ``rd_en`` and ``rd_addr``. The chip-wide one-cycle loop thus becomes a local loop in the middle of the top plus one pipeline stage to each partition.
-#. The register files sample ``rd_en`` and ``rd_addr`` on the next core edge, and their read data go straight up into the output register. The output register holds 2048 bits as four 512-bit slices, one above each partition. Each slice is clock-gated by the delayed release.
+#. The register files sample ``rd_en`` and ``rd_addr`` on the next core edge, and their read data go straight up into the output register. The output register holds 2048 bits as four 512-bit slices, one above each partition. Each slice loads on an enable from the delayed release.
+
+The output slices and the gearboxes' write registers were first planned on gated clocks. In simulation a register on a clock derived from another register's output can take that register's new value on the same edge, which released every flit one entry late in the first bench runs. Both now run on the free clock. Under sustained traffic the gates would have been open in every cycle, so the workload's power is unchanged, and only idle power rises.
 #. ``flit_valid`` is a separate register on the free-running clock with a synchronous reset. It is loaded in every cycle, so it falls in the first cycle without a flit.
 
 The module-alignment controller sits beside the release controller. It holds ``ctrl_realign`` until all four modules acknowledge, then accepts the alignment only if the four restarts arrive within the window *W*. Pointers are trusted only after an accepted alignment, because the return of a pointer to zero is not a one-bit Gray step. A lost lock, a frame fault, a module that goes down, a stopped heartbeat or too many unreleased entries stop release and capture and start a realign.
@@ -78,7 +80,7 @@ The capture buffer consists of eight ``fakeram7_64x256`` macros, two above each 
 Test logic
 ~~~~~~~~~~
 
-Scan uses eight chains in every partition and eight through the top's own flip-flops. Top chain *k* runs from ``scan_in[k]`` through chain *k* of partitions 0 to 3 and the top's own segment *k* to ``scan_out[k]``. Flip-flops are mapped to the ``DFFHQNx1`` family and swapped to ``SDFHx1`` after the floorplan. ``SDFH`` has only a QN output, so the chains invert. A lockup latch (``DLLx1``) ends every chain and sits at every change of clock inside a chain. The TAP registers are reset asynchronously by ``trst_n`` and have no scan twin, so they are not scanned. The reset synchronizers are not scanned either, because ``test_mode`` bypasses them.
+Scan uses eight chains in every partition and eight through the top's own flip-flops. Top chain *k* runs from ``scan_in[k]`` through chain *k* of all four partitions and the top's own segment *k* to ``scan_out[k]``. The partitions are passed from the far end of the die towards the first flip-flop of the top's segment, so that a chain whose segment lies in the west half goes from partition 3 to partition 0, and the others from 0 to 3. The hop into the top's segment is then at most one partition long. Flip-flops are mapped to the ``DFFHQNx1`` family and swapped to ``SDFHx1`` after the floorplan. ``SDFH`` has only a QN output, so the chains invert. A lockup latch (``DLLx1``) ends every chain and sits at every change of clock inside a chain. The TAP registers are reset asynchronously by ``trst_n`` and have no scan twin, so they are not scanned. The reset synchronizers are not scanned either, because ``test_mode`` bypasses them.
 
 Memory BIST runs March C- on all 40 macros in parallel. The MBIST controller at the top starts the four partition engines and its own engine for the capture macros, and gathers the 40 fail bits for the TAP. Release and capture stop in mbist mode, and leaving the mode starts a realign.
 
@@ -230,7 +232,7 @@ The partition's own budgets follow from these and from the top's wiring. They ar
 Resets
 ------
 
-The block has six asynchronous reset inputs: ``core_rst_n``, ``rx_rst_n_0`` to ``rx_rst_n_3`` and ``trst_n``. Each level has one reset synchronizer for ``core_clk``, and each partition has one for its ``rx_clk``. ASAP7 scan flip-flops have no asynchronous reset, so every register except those of the TAP takes a synchronous reset from its domain's synchronizer. In the scan modes ``test_mode`` bypasses the synchronizers and the reset inputs act directly. A clock-gated register that must reset has its gate opened by the reset. The TAP registers use ``DFFASRHQNx1`` and are reset by ``trst_n`` without a synchronizer, so the TAP is in Test-Logic-Reset whenever ``trst_n`` is low, even with ``tck`` stopped. ``trst_n`` must be low at power-up, and every reset must be held for at least 8 cycles of each clock. The Interface specification (section Resets) states what each reset alone does.
+The block has six asynchronous reset inputs: ``core_rst_n``, ``rx_rst_n_0`` to ``rx_rst_n_3`` and ``trst_n``. Each level has one reset synchronizer for ``core_clk``, and each partition has one for its ``rx_clk``. ASAP7 scan flip-flops have no asynchronous reset, so every register except those of the TAP takes a synchronous reset from its domain's synchronizer. In the scan modes ``test_mode`` bypasses the synchronizers and the reset inputs act directly. The TAP registers use ``DFFASRHQNx1`` and are reset by ``trst_n`` without a synchronizer, so the TAP is in Test-Logic-Reset whenever ``trst_n`` is low, even with ``tck`` stopped. ``trst_n`` must be low at power-up, and every reset must be held for at least 8 cycles of each clock. The Interface specification (section Resets) states what each reset alone does.
 
 A receive reset must not let the top release an entry on a pointer that is about to jump. The module lowers its status bits on the first receive edge in reset and holds ``wr_ptr_gray`` for four more receive edges before clearing it. With both signals crossing on the same kind of wire and synchronizer, the top has seen the status fall at most 3.2 core cycles after that first edge (a metastable first stage included), and release is blocked from the next edge. The pointer clears on the fifth receive edge after the first, and the cleared value cannot reach the synchronizer outputs before about 6 cycles after the first edge. Release has therefore stopped about two core cycles before the jump can be seen, and the pointers are ignored until the next alignment is accepted.
 

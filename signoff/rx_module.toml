@@ -110,11 +110,6 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches at each change of clock domain and at the end of every chain"
 
-[[allow]]
-what = "latch"
-names = ["u_write_clock_gate/enable_latched*"]
-reason = "the enable latch of the clock gate on the write register"
-
 # POWER
 # The register file's Liberty already gives 5.51 mW at 1 GHz (1.345 pJ on each
 # edge of both clock pins, and 0.13 mW of leakage), above the 3 mW that the

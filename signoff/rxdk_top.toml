@@ -145,11 +145,6 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches at each change of clock domain and at the end of every chain"
 
-[[allow]]
-what = "latch"
-names = ["u_output_slice_*/u_clock_gate/enable_latched*"]
-reason = "the enable latches of the clock gates on the four output register slices"
-
 # POWER
 # The capture RAM's Liberty gives 2.82 mW at 1 GHz (1.345 pJ on each edge of
 # its clock pin, and 0.13 mW of leakage), and its data pins add a few uW. The
@@ -159,3 +154,49 @@ reason = "the enable latches of the clock gates on the four output register slic
 [power]
 workload = "test=workload"
 macro_mw.fakeram7_64x256 = 1.18
+
+# BUMPS
+# VDD and VSS bumps at 45 um alternate along three rows of eleven. Each bump's
+# 16 um pad lies on the M9 strap of its net and feeds it along the whole pad,
+# so each bump is nine feed points 2 um apart on that strap, one line a bump.
+# M9 is thin, and a single point at the pad's centre would push the bump's
+# whole current through one spot of the strap. The floorplan writes these
+# points to build/rxdk_top/reports/bumps.toml.
+sources.VDD = [
+    ["M9", 17.460, 17.470], ["M9", 17.460, 19.470], ["M9", 17.460, 21.470], ["M9", 17.460, 23.470], ["M9", 17.460, 25.470], ["M9", 17.460, 27.470], ["M9", 17.460, 29.470], ["M9", 17.460, 31.470], ["M9", 17.460, 33.470],
+    ["M9", 107.460, 17.470], ["M9", 107.460, 19.470], ["M9", 107.460, 21.470], ["M9", 107.460, 23.470], ["M9", 107.460, 25.470], ["M9", 107.460, 27.470], ["M9", 107.460, 29.470], ["M9", 107.460, 31.470], ["M9", 107.460, 33.470],
+    ["M9", 197.460, 17.470], ["M9", 197.460, 19.470], ["M9", 197.460, 21.470], ["M9", 197.460, 23.470], ["M9", 197.460, 25.470], ["M9", 197.460, 27.470], ["M9", 197.460, 29.470], ["M9", 197.460, 31.470], ["M9", 197.460, 33.470],
+    ["M9", 287.460, 17.470], ["M9", 287.460, 19.470], ["M9", 287.460, 21.470], ["M9", 287.460, 23.470], ["M9", 287.460, 25.470], ["M9", 287.460, 27.470], ["M9", 287.460, 29.470], ["M9", 287.460, 31.470], ["M9", 287.460, 33.470],
+    ["M9", 377.460, 17.470], ["M9", 377.460, 19.470], ["M9", 377.460, 21.470], ["M9", 377.460, 23.470], ["M9", 377.460, 25.470], ["M9", 377.460, 27.470], ["M9", 377.460, 29.470], ["M9", 377.460, 31.470], ["M9", 377.460, 33.470],
+    ["M9", 467.460, 17.470], ["M9", 467.460, 19.470], ["M9", 467.460, 21.470], ["M9", 467.460, 23.470], ["M9", 467.460, 25.470], ["M9", 467.460, 27.470], ["M9", 467.460, 29.470], ["M9", 467.460, 31.470], ["M9", 467.460, 33.470],
+    ["M9", 62.460, 62.470], ["M9", 62.460, 64.470], ["M9", 62.460, 66.470], ["M9", 62.460, 68.470], ["M9", 62.460, 70.470], ["M9", 62.460, 72.470], ["M9", 62.460, 74.470], ["M9", 62.460, 76.470], ["M9", 62.460, 78.470],
+    ["M9", 152.460, 62.470], ["M9", 152.460, 64.470], ["M9", 152.460, 66.470], ["M9", 152.460, 68.470], ["M9", 152.460, 70.470], ["M9", 152.460, 72.470], ["M9", 152.460, 74.470], ["M9", 152.460, 76.470], ["M9", 152.460, 78.470],
+    ["M9", 242.460, 62.470], ["M9", 242.460, 64.470], ["M9", 242.460, 66.470], ["M9", 242.460, 68.470], ["M9", 242.460, 70.470], ["M9", 242.460, 72.470], ["M9", 242.460, 74.470], ["M9", 242.460, 76.470], ["M9", 242.460, 78.470],
+    ["M9", 332.460, 62.470], ["M9", 332.460, 64.470], ["M9", 332.460, 66.470], ["M9", 332.460, 68.470], ["M9", 332.460, 70.470], ["M9", 332.460, 72.470], ["M9", 332.460, 74.470], ["M9", 332.460, 76.470], ["M9", 332.460, 78.470],
+    ["M9", 422.460, 62.470], ["M9", 422.460, 64.470], ["M9", 422.460, 66.470], ["M9", 422.460, 68.470], ["M9", 422.460, 70.470], ["M9", 422.460, 72.470], ["M9", 422.460, 74.470], ["M9", 422.460, 76.470], ["M9", 422.460, 78.470],
+    ["M9", 17.460, 107.470], ["M9", 17.460, 109.470], ["M9", 17.460, 111.470], ["M9", 17.460, 113.470], ["M9", 17.460, 115.470], ["M9", 17.460, 117.470], ["M9", 17.460, 119.470], ["M9", 17.460, 121.470], ["M9", 17.460, 123.470],
+    ["M9", 107.460, 107.470], ["M9", 107.460, 109.470], ["M9", 107.460, 111.470], ["M9", 107.460, 113.470], ["M9", 107.460, 115.470], ["M9", 107.460, 117.470], ["M9", 107.460, 119.470], ["M9", 107.460, 121.470], ["M9", 107.460, 123.470],
+    ["M9", 197.460, 107.470], ["M9", 197.460, 109.470], ["M9", 197.460, 111.470], ["M9", 197.460, 113.470], ["M9", 197.460, 115.470], ["M9", 197.460, 117.470], ["M9", 197.460, 119.470], ["M9", 197.460, 121.470], ["M9", 197.460, 123.470],
+    ["M9", 287.460, 107.470], ["M9", 287.460, 109.470], ["M9", 287.460, 111.470], ["M9", 287.460, 113.470], ["M9", 287.460, 115.470], ["M9", 287.460, 117.470], ["M9", 287.460, 119.470], ["M9", 287.460, 121.470], ["M9", 287.460, 123.470],
+    ["M9", 377.460, 107.470], ["M9", 377.460, 109.470], ["M9", 377.460, 111.470], ["M9", 377.460, 113.470], ["M9", 377.460, 115.470], ["M9", 377.460, 117.470], ["M9", 377.460, 119.470], ["M9", 377.460, 121.470], ["M9", 377.460, 123.470],
+    ["M9", 467.460, 107.470], ["M9", 467.460, 109.470], ["M9", 467.460, 111.470], ["M9", 467.460, 113.470], ["M9", 467.460, 115.470], ["M9", 467.460, 117.470], ["M9", 467.460, 119.470], ["M9", 467.460, 121.470], ["M9", 467.460, 123.470],
+]
+
+sources.VSS = [
+    ["M9", 67.860, 17.470], ["M9", 67.860, 19.470], ["M9", 67.860, 21.470], ["M9", 67.860, 23.470], ["M9", 67.860, 25.470], ["M9", 67.860, 27.470], ["M9", 67.860, 29.470], ["M9", 67.860, 31.470], ["M9", 67.860, 33.470],
+    ["M9", 157.860, 17.470], ["M9", 157.860, 19.470], ["M9", 157.860, 21.470], ["M9", 157.860, 23.470], ["M9", 157.860, 25.470], ["M9", 157.860, 27.470], ["M9", 157.860, 29.470], ["M9", 157.860, 31.470], ["M9", 157.860, 33.470],
+    ["M9", 247.860, 17.470], ["M9", 247.860, 19.470], ["M9", 247.860, 21.470], ["M9", 247.860, 23.470], ["M9", 247.860, 25.470], ["M9", 247.860, 27.470], ["M9", 247.860, 29.470], ["M9", 247.860, 31.470], ["M9", 247.860, 33.470],
+    ["M9", 337.860, 17.470], ["M9", 337.860, 19.470], ["M9", 337.860, 21.470], ["M9", 337.860, 23.470], ["M9", 337.860, 25.470], ["M9", 337.860, 27.470], ["M9", 337.860, 29.470], ["M9", 337.860, 31.470], ["M9", 337.860, 33.470],
+    ["M9", 427.860, 17.470], ["M9", 427.860, 19.470], ["M9", 427.860, 21.470], ["M9", 427.860, 23.470], ["M9", 427.860, 25.470], ["M9", 427.860, 27.470], ["M9", 427.860, 29.470], ["M9", 427.860, 31.470], ["M9", 427.860, 33.470],
+    ["M9", 22.860, 62.470], ["M9", 22.860, 64.470], ["M9", 22.860, 66.470], ["M9", 22.860, 68.470], ["M9", 22.860, 70.470], ["M9", 22.860, 72.470], ["M9", 22.860, 74.470], ["M9", 22.860, 76.470], ["M9", 22.860, 78.470],
+    ["M9", 112.860, 62.470], ["M9", 112.860, 64.470], ["M9", 112.860, 66.470], ["M9", 112.860, 68.470], ["M9", 112.860, 70.470], ["M9", 112.860, 72.470], ["M9", 112.860, 74.470], ["M9", 112.860, 76.470], ["M9", 112.860, 78.470],
+    ["M9", 202.860, 62.470], ["M9", 202.860, 64.470], ["M9", 202.860, 66.470], ["M9", 202.860, 68.470], ["M9", 202.860, 70.470], ["M9", 202.860, 72.470], ["M9", 202.860, 74.470], ["M9", 202.860, 76.470], ["M9", 202.860, 78.470],
+    ["M9", 292.860, 62.470], ["M9", 292.860, 64.470], ["M9", 292.860, 66.470], ["M9", 292.860, 68.470], ["M9", 292.860, 70.470], ["M9", 292.860, 72.470], ["M9", 292.860, 74.470], ["M9", 292.860, 76.470], ["M9", 292.860, 78.470],
+    ["M9", 382.860, 62.470], ["M9", 382.860, 64.470], ["M9", 382.860, 66.470], ["M9", 382.860, 68.470], ["M9", 382.860, 70.470], ["M9", 382.860, 72.470], ["M9", 382.860, 74.470], ["M9", 382.860, 76.470], ["M9", 382.860, 78.470],
+    ["M9", 472.860, 62.470], ["M9", 472.860, 64.470], ["M9", 472.860, 66.470], ["M9", 472.860, 68.470], ["M9", 472.860, 70.470], ["M9", 472.860, 72.470], ["M9", 472.860, 74.470], ["M9", 472.860, 76.470], ["M9", 472.860, 78.470],
+    ["M9", 67.860, 107.470], ["M9", 67.860, 109.470], ["M9", 67.860, 111.470], ["M9", 67.860, 113.470], ["M9", 67.860, 115.470], ["M9", 67.860, 117.470], ["M9", 67.860, 119.470], ["M9", 67.860, 121.470], ["M9", 67.860, 123.470],
+    ["M9", 157.860, 107.470], ["M9", 157.860, 109.470], ["M9", 157.860, 111.470], ["M9", 157.860, 113.470], ["M9", 157.860, 115.470], ["M9", 157.860, 117.470], ["M9", 157.860, 119.470], ["M9", 157.860, 121.470], ["M9", 157.860, 123.470],
+    ["M9", 247.860, 107.470], ["M9", 247.860, 109.470], ["M9", 247.860, 111.470], ["M9", 247.860, 113.470], ["M9", 247.860, 115.470], ["M9", 247.860, 117.470], ["M9", 247.860, 119.470], ["M9", 247.860, 121.470], ["M9", 247.860, 123.470],
+    ["M9", 337.860, 107.470], ["M9", 337.860, 109.470], ["M9", 337.860, 111.470], ["M9", 337.860, 113.470], ["M9", 337.860, 115.470], ["M9", 337.860, 117.470], ["M9", 337.860, 119.470], ["M9", 337.860, 121.470], ["M9", 337.860, 123.470],
+    ["M9", 427.860, 107.470], ["M9", 427.860, 109.470], ["M9", 427.860, 111.470], ["M9", 427.860, 113.470], ["M9", 427.860, 115.470], ["M9", 427.860, 117.470], ["M9", 427.860, 119.470], ["M9", 427.860, 121.470], ["M9", 427.860, 123.470],
+]

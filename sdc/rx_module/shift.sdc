@@ -4,7 +4,7 @@ source [file join $sdc_dir clocks.tcl]
 
 # CASE ANALYSIS
 set_case_analysis 1 [get_ports test_mode]  ;# resets straight from their pins
-set_case_analysis 1 [get_ports scan_en]    ;# scan flops shift, the write clock gate is open
+set_case_analysis 1 [get_ports scan_en]    ;# scan flops shift
 
 # Either value of bist_mode times alike here, because test_mode already
 # holds the buffer ports on the receive logic

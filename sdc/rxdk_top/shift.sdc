@@ -5,7 +5,8 @@ source [file join $sdc_dir clocks.tcl]
 # CASE ANALYSIS
 # The TAP's mode stays free, since test_mode holds every mux that it drives.
 set_case_analysis 1 [get_ports test_mode]  ;# resets straight from their pins
-set_case_analysis 1 [get_ports scan_en]    ;# scan flops shift, the output clock gates are open
+set_case_analysis 1 [get_ports scan_en]    ;# scan flops shift
 
 source [file join $sdc_dir interfaces.tcl]
 source [file join $sdc_dir crossings.tcl]
+source [file join $sdc_dir readback.tcl]
