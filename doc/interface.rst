@@ -269,7 +269,7 @@ Writing stops, and the pointer freezes, when any of these happens while writing:
 - ``ctrl_enable`` low (``status_enabled`` falls);
 - a receive reset.
 
-Writing resumes only through the next realign. A single bit error on the valid lane therefore costs a realign, and never shifts one module against the others.
+Writing resumes only through the next realign. The receive clock must not gain or lose an edge while the modules are aligned. A lost edge that drops a whole flit between idle groups is not seen by the module, so the flits released until the next realign mix two flits of the link. A lost edge that cuts a flit raises ``status_fault``. A single bit error on the valid lane therefore costs a realign, and never shifts one module against the others.
 
 ``status_lock_lost`` is set by any loss of lock from the restart until the next realign, even after a fault has already stopped writing. ``status_fault`` is set only while writing. A flit is written only if ``status_enabled`` was high when its last group was framed, so at most one flit is still written after ``status_enabled`` falls.
 

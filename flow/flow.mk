@@ -75,17 +75,53 @@ $$($(1)_BUILD)/floorplan.odb: $$($(1)_BUILD)/stamps/floorplan.md5
 floorplan-$(1): $$($(1)_BUILD)/floorplan.odb
 
 # LATER STAGES
-# place, cts, route and finish each take the database of the stage before.
+# place, cts, route, eco and finish each take the database of the stage before.
 $(1)_place_FROM := floorplan
 $(1)_cts_FROM := place
 $(1)_route_FROM := cts
-$(1)_finish_FROM := route
-$$(foreach stage,place cts route finish,$$(eval $$(call stage_rules,$(1),$$(stage))))
+$(1)_eco_FROM := route
+$(1)_finish_FROM := eco
+$$(foreach stage,place cts route eco finish,$$(eval $$(call stage_rules,$(1),$$(stage))))
+
+# GDS
+$$($(1)_BUILD)/finish.gds: $$($(1)_BUILD)/finish.odb $(FLOW_DIR)/lib/stream_gds.sh
+	env SETUP_TCL=$$($(1)_SETUP) DESIGN_TOP=$(1) DEF=$$($(1)_BUILD)/finish.def GDS=$$@ \
+		sh $(FLOW_DIR)/lib/stream_gds.sh > $$($(1)_BUILD)/logs/gds.log 2>&1 \
+		|| { tail -20 $$($(1)_BUILD)/logs/gds.log; exit 1; }
+
+# HAND-OFF VIEWS
+# The abstract and one Liberty model a corner, each in a session of its own,
+# from the finished database and its parasitics. The models take the
+# functional constraints without set_driving_cell.
+$(1)_VIEWS := $$($(1)_BUILD)/views
+
+$$($(1)_VIEWS)/sdc/func.sdc: $$($(1)_SDC_INPUTS)
+	@mkdir -p $$(dir $$@)
+	for file in $$^; do sed '/^set_driving_cell/d' $$$$file > $$(dir $$@)/$$$$(basename $$$$file); done
+
+$$($(1)_VIEWS)/$(1).lef: $$($(1)_BUILD)/finish.odb $(FLOW_DIR)/lib/write_view.tcl
+	env SETUP_TCL=$$($(1)_SETUP) VIEW=lef DATABASE=$$< OUTPUT=$$@ \
+		$$(call PNR_RUN,$(FLOW_DIR)/lib/write_view.tcl,$$($(1)_BUILD)/logs/view_lef.log) \
+		|| { tail -20 $$($(1)_BUILD)/logs/view_lef.log; exit 1; }
+
+$$($(1)_VIEWS)/$(1)_%.lib: $$($(1)_BUILD)/finish.odb $$($(1)_VIEWS)/sdc/func.sdc $(FLOW_DIR)/lib/write_view.tcl
+	env SETUP_TCL=$$($(1)_SETUP) VIEW=$$* DATABASE=$$< SPEF=$$($(1)_BUILD)/finish.spef \
+		VIEW_SDC=$$($(1)_VIEWS)/sdc/func.sdc OUTPUT=$$@ \
+		$$(call PNR_RUN,$(FLOW_DIR)/lib/write_view.tcl,$$($(1)_BUILD)/logs/view_$$*.log) \
+		|| { tail -20 $$($(1)_BUILD)/logs/view_$$*.log; exit 1; }
+
+.PHONY: gds-$(1) views-$(1)
+gds-$(1): $$($(1)_BUILD)/finish.gds
+views-$(1): $$($(1)_VIEWS)/$(1).lef $$(foreach corner,slow typical fast,$$($(1)_VIEWS)/$(1)_$$(corner).lib)
 endef
+
+# The stages source a design's setup, floorplan, clock, place and RC scripts;
+# its other scripts, such as the ECO and the reviews, are no stage inputs.
+stage_scripts = $(wildcard $(addprefix $(FLOW_DIR)/$(1)/,clock.tcl floorplan.tcl place.tcl rc.tcl setup.tcl))
 
 define stage_rules
 $$($(1)_BUILD)/stamps/$(2).md5: $$($(1)_BUILD)/$$($(1)_$(2)_FROM).odb flow-force
-	$$(call stamp_recipe,$$< $$($(1)_SDC_INPUTS) $$($(1)_SETUP) $$(wildcard $(FLOW_DIR)/$(1)/*.tcl) $(FLOW_DIR)/stages/$(2).tcl $(LIB_SCRIPTS),)
+	$$(call stamp_recipe,$$< $$($(1)_SDC_INPUTS) $$($(1)_SETUP) $$(call stage_scripts,$(1)) $(FLOW_DIR)/stages/$(2).tcl $(LIB_SCRIPTS),)
 
 $$($(1)_BUILD)/$(2).odb: $$($(1)_BUILD)/stamps/$(2).md5
 	env $$($(1)_ENV) \

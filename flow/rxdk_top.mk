@@ -33,8 +33,8 @@ $(PARTITION_ABSTRACT)/rx_module_%.lib: $(rx_module_BUILD)/$(RX_MODULE_MODEL_STAG
 		$(call PNR_RUN,$(FLOW_DIR)/rxdk_top/partition_model.tcl,$(rxdk_top_BUILD)/logs/partition_model_$*.log) \
 		|| { tail -20 $(rxdk_top_BUILD)/logs/partition_model_$*.log; exit 1; }
 
-.PHONY: views-rxdk_top review-rxdk_top
-views-rxdk_top: $(PARTITION_VIEW_FILES)
+.PHONY: abstract-rxdk_top review-rxdk_top
+abstract-rxdk_top: $(PARTITION_VIEW_FILES)
 
 $(rxdk_top_BUILD)/synth.v: $(PARTITION_VIEWS)/rx_module_slow.lib
 $(rxdk_top_BUILD)/floorplan.odb: $(PARTITION_VIEW_FILES)
@@ -53,3 +53,14 @@ $(rxdk_top_BUILD)/place.png: $(rxdk_top_BUILD)/place.odb $(FLOW_DIR)/rxdk_top/im
 		|| { tail -20 $(rxdk_top_BUILD)/logs/image.log; exit 1; }
 
 review-rxdk_top: $(rxdk_top_BUILD)/reports/review.rpt $(rxdk_top_BUILD)/place.png
+
+# The finished layout, for the README
+$(rxdk_top_BUILD)/layout.png: $(rxdk_top_BUILD)/finish.odb $(FLOW_DIR)/rxdk_top/image.tcl
+	env QT_QPA_PLATFORM=offscreen SETUP_TCL=$(rxdk_top_SETUP) FLOW_DIR=$(FLOW_DIR) \
+		DEF=$(rxdk_top_BUILD)/finish.def IMAGE=$@ \
+		openroad -no_splash -exit $(FLOW_DIR)/rxdk_top/image.tcl > $(rxdk_top_BUILD)/logs/layout_image.log 2>&1 \
+		|| { tail -20 $(rxdk_top_BUILD)/logs/layout_image.log; exit 1; }
+
+# GDS
+# The partition's layout goes into the top's stream with the cells' own.
+$(rxdk_top_BUILD)/finish.gds: $(rx_module_BUILD)/finish.gds

@@ -65,16 +65,40 @@ proc check_floorplan {} {
     check_supply_pins
 }
 
-# Timing constraints: every endpoint is constrained and every object that the
-# constraints name exists. Both warnings go to a report, which must be empty.
+# Timing constraints: in every mode each endpoint is constrained and every
+# object that the constraints name exists. The timer's own check also lists
+# endpoints that only a set_max_delay bounds, such as the synchronizers behind
+# asynchronous inputs, so an endpoint with a timed path is taken out of its list.
 proc check_constraints {report} {
-    check_setup -unconstrained_endpoints -verbose > $report
-    set channel [open $report]
-    set text [string trim [read $channel]]
-    close $channel
-    if {$text ne ""} {
-        puts $text
-        error "unconstrained endpoints, see $report"
+    set modes [dict keys [mode_constraints]]
+    set channel [open $report w]
+    set open 0
+    foreach mode $modes {
+        set_mode $mode
+        with_output_to_variable text {check_setup -unconstrained_endpoints -verbose}
+        foreach line [split $text \n] {
+            set name [string trim $line]
+            if {$name eq "" || [string match Warning:* $name]} {
+                continue
+            }
+            set pins [get_pins -quiet $name]
+            if {[llength $pins] == 0} {
+                set pins [get_ports -quiet $name]
+            }
+            if {[llength $pins]} {
+                with_output_to_variable path {report_checks -path_delay max -scenes ${mode}_slow -to $pins -format end}
+                if {[regexp {\(MET\)|\(VIOLATED\)} $path]} {
+                    continue
+                }
+            }
+            puts $channel "$mode: $name"
+            incr open
+        }
     }
-    puts "check: no unconstrained endpoint"
+    set_mode [lindex $modes 0]
+    close $channel
+    if {$open > 0} {
+        error "$open unconstrained endpoints, see $report"
+    }
+    puts "check: no unconstrained endpoint in modes [join $modes {, }]"
 }

@@ -1,37 +1,86 @@
 # Shared steps of the layout stages. Each stage script sources the block's
 # setup.tcl first; the environment gives BUILD_DIR and SDC_FILES.
 
+# Every corner's Liberty is read once; each timing scene then names the files
+# of its own corner.
 proc read_libraries {} {
     global tech_lef cell_lefs macro_lefs cell_libs macro_libs
     read_lef -tech $tech_lef
     foreach lef [concat $cell_lefs $macro_lefs] {
         read_lef -library $lef
     }
-    define_corners slow fast
+    set read {}
     foreach corner {slow fast} {
         foreach lib [concat $cell_libs($corner) $macro_libs($corner)] {
-            read_liberty -corner $corner $lib
+            if {$lib ni $read} {
+                read_liberty $lib
+                lappend read $lib
+            }
         }
     }
 }
 
+# Modes and their SDC files. A design that lists timing_modes in its setup has
+# one SDC per mode beside the first file of SDC_FILES; otherwise SDC_FILES is
+# the one mode func.
+proc mode_constraints {} {
+    global timing_modes
+    if {![info exists timing_modes]} {
+        return [list func $::env(SDC_FILES)]
+    }
+    set sdc_dir [file dirname [lindex $::env(SDC_FILES) 0]]
+    set found {}
+    foreach mode $timing_modes {
+        lappend found $mode [list $sdc_dir/$mode.sdc]
+    }
+    return $found
+}
+
+# Every mode is timed at the slow corner for setup and hold and at the fast
+# corner for hold. The scenes are made before the constraints are read, so
+# that the port budgets find the tree in each of them.
+proc define_timing_scenes {} {
+    global cell_libs macro_libs timing_scenes
+    set timing_scenes {}
+    set modes [dict keys [mode_constraints]]
+    foreach mode $modes {
+        set_mode $mode
+        foreach corner {slow fast} {
+            define_scene ${mode}_$corner -mode $mode -liberty [concat $cell_libs($corner) $macro_libs($corner)]
+            lappend timing_scenes ${mode}_$corner
+        }
+    }
+    set_mode [lindex $modes 0]
+}
+
 # Messages of the SDC reader are caught in a report. Any of them, such as a
-# name that matches nothing, stops the stage.
+# name that matches nothing, stops the stage. The note that a mode has several
+# scenes comes from the port budgets of every mode and is left out.
 proc read_constraints {} {
-    global rc_script
+    global rc_script timing_scenes
+    if {![info exists timing_scenes]} {
+        define_timing_scenes
+    }
     set reports $::env(BUILD_DIR)/reports
     file mkdir $reports
     set messages $reports/sdc_messages.log
     sta::redirect_file_begin $messages
-    foreach sdc $::env(SDC_FILES) {
-        read_sdc $sdc
+    foreach {mode files} [mode_constraints] {
+        foreach sdc $files {
+            read_sdc -mode $mode $sdc
+        }
     }
     sta::redirect_file_end
     set channel [open $messages]
-    set text [string trim [read $channel]]
+    set text {}
+    foreach line [split [read $channel] \n] {
+        if {[string trim $line] ne "" && ![string match {*STA-1556*} $line]} {
+            lappend text $line
+        }
+    }
     close $channel
-    if {$text ne ""} {
-        puts $text
+    if {[llength $text]} {
+        puts [join $text \n]
         error "the constraints gave messages, see $messages"
     }
     source $rc_script
@@ -52,14 +101,129 @@ proc save_stage {stage} {
     write_verilog -remove_cells [concat $tap_cell $fill_cells] $base.v
 }
 
+# The summary gives each scene's worst negative slack and its total, 0 where
+# nothing fails, and the worst slack of every path group.
 proc report_stage {stage} {
+    global timing_scenes
     set reports $::env(BUILD_DIR)/reports
     file mkdir $reports
-    report_checks -path_delay max -group_path_count 10 -format full_clock_expanded > $reports/$stage.setup.rpt
-    report_checks -path_delay min -group_path_count 10 -format full_clock_expanded > $reports/$stage.hold.rpt
-    report_tns > $reports/$stage.summary.rpt
-    report_wns >> $reports/$stage.summary.rpt
-    report_worst_slack -max >> $reports/$stage.summary.rpt
-    report_worst_slack -min >> $reports/$stage.summary.rpt
+    report_checks -path_delay max -group_path_count 10 -sort_by_slack -format full_clock_expanded \
+        > $reports/$stage.setup.rpt
+    report_checks -path_delay min -group_path_count 10 -sort_by_slack -format full_clock_expanded \
+        > $reports/$stage.hold.rpt
+    set channel [open $reports/$stage.summary.rpt w]
+    puts $channel [format "%-14s %10s %12s %10s %12s" scene wns_ps tns_ps whs_ps ths_ps]
+    foreach name $timing_scenes {
+        set scene [sta::find_scene $name]
+        set values {}
+        foreach side {max min} {
+            lappend values [expr {[sta::worst_slack_scene $scene $side] * 1e12 + 0.0}]
+            lappend values [expr {[sta::total_negative_slack_scene_cmd $scene $side] * 1e12 + 0.0}]
+        }
+        puts $channel [format "%-14s %10.1f %12.1f %10.1f %12.1f" $name {*}$values]
+    }
+    foreach name $timing_scenes {
+        foreach side {max min} {
+            puts $channel "\n$name, [expr {$side eq "max" ? "setup" : "hold"}]"
+            with_output_to_variable text {report_checks -path_delay $side -scenes $name -format slack_only}
+            puts $channel [string trim $text]
+        }
+    }
+    close $channel
     report_design_area >> $reports/$stage.summary.rpt
+}
+
+# CLOCK ARRIVALS
+# The latency of a pin's active edge at one scene, midway between early and
+# late, as the sign-off port budgets take it.
+proc clock_pin_latency {pin scene clock edge} {
+    with_output_to_variable text {report_arrival -scene $scene -digits 4 $pin}
+    set mark [expr {$edge eq "rise" ? "\\^" : "v"}]
+    set side [expr {$edge eq "rise" ? "r" : "f"}]
+    set period [get_property [get_clocks $clock] period]
+    set offset [expr {$edge eq "rise" ? 0.0 : $period / 2.0}]
+    # A scene where the pin sees no edge of the clock prints a dash instead.
+    if {[regexp "\\($clock $mark\\)\[^\\n\]* $side (-?\[0-9\]\[0-9.\]*):(-?\[0-9\]\[0-9.\]*)" $text -> early late]} {
+        return [expr {($early + $late) / 2.0 - $offset}]
+    }
+    return ""
+}
+
+# For each clock and scene: the spread and mean of the register latencies, the
+# registers on the budgeted ports against that mean, and the macro clock pins
+# that the clock reaches.
+proc report_clock_arrivals {path scenes port_patterns macro_clock_pins} {
+    set block [ord::get_db_block]
+    set port_cells {}
+    foreach pattern $port_patterns {
+        foreach port [get_ports -quiet $pattern] {
+            if {[get_property $port direction] eq "input"} {
+                set pins [get_fanout -from $port -endpoints_only -flat]
+            } else {
+                set pins [get_fanin -to $port -startpoints_only -flat]
+            }
+            foreach pin $pins {
+                if {[get_property $pin is_port]} {
+                    continue
+                }
+                dict set port_cells [get_full_name [get_property $pin instance]] 1
+            }
+        }
+    }
+    set channel [open $path w]
+    foreach clock [all_clocks] {
+        set clock_name [get_name $clock]
+        foreach scene $scenes {
+            set latencies {}
+            set macro_lines {}
+            foreach pin [all_registers -clock $clock -clock_pins] {
+                set inst [get_property $pin instance]
+                set cell [get_property $inst ref_name]
+                set edge [expr {[regexp {^(SDFL|DFFL|DLL)} $cell] ? "fall" : "rise"}]
+                set latency [clock_pin_latency [get_full_name $pin] $scene $clock_name $edge]
+                if {$latency eq ""} {
+                    continue
+                }
+                if {![[[[ord::get_db_block] findInst [get_full_name $inst]] getMaster] isBlock]} {
+                    lappend latencies [list [get_full_name $inst] $latency]
+                }
+            }
+            foreach pin [get_pins $macro_clock_pins] {
+                set latency [clock_pin_latency [get_full_name $pin] $scene $clock_name rise]
+                if {$latency ne ""} {
+                    lappend macro_lines [list [get_full_name $pin] $latency]
+                }
+            }
+            if {![llength $latencies]} {
+                continue
+            }
+            set values [lmap item $latencies {lindex $item 1}]
+            set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+            set worst_port 0.0
+            set worst_name "-"
+            set port_count 0
+            foreach item $latencies {
+                lassign $item name latency
+                if {[dict exists $port_cells $name]} {
+                    incr port_count
+                    if {abs($latency - $mean) > abs($worst_port)} {
+                        set worst_port [expr {$latency - $mean}]
+                        set worst_name $name
+                    }
+                }
+            }
+            puts $channel [format "%-8s %-14s registers %5d  latency %6.1f to %6.1f ps, mean %6.1f, spread %5.1f" \
+                $clock_name $scene [llength $values] [tcl::mathfunc::min {*}$values] \
+                [tcl::mathfunc::max {*}$values] $mean \
+                [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]]
+            puts $channel [format "%-8s %-14s port registers %5d, farthest from the mean %+6.1f ps (%s)" \
+                $clock_name $scene $port_count $worst_port $worst_name]
+            foreach item $macro_lines {
+                lassign $item name latency
+                puts $channel [format "%-8s %-14s macro %-30s %6.1f ps, %+6.1f from the mean" \
+                    $clock_name $scene $name $latency [expr {$latency - $mean}]]
+            }
+        }
+    }
+    close $channel
 }

@@ -2,16 +2,16 @@
 # and the stitching by placement after a first global placement.
 
 proc flop_scan_master {master_name} {
-    if {[regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} $master_name -> drive vt]} {
-        return SDFHx${drive}_ASAP7_75t_$vt
+    if {[regexp {^DFF([HL])QNx(\d)_ASAP7_75t_(\w+)$} $master_name -> edge drive vt]} {
+        return SDF${edge}x${drive}_ASAP7_75t_$vt
     }
     return ""
 }
 
-# Each DFFHQNxN becomes SDFHxN under the same name and nets; both store the
-# value on QN, so the polarity stays. SE goes to the scan enable, SI stays
-# open until the chains are stitched. Flops whose names match the excluded
-# pattern keep their master.
+# Each DFFHQNxN becomes SDFHxN, and each DFFLQNxN SDFLxN, under the same name
+# and nets; both store the value on QN and keep their edge, so the polarity
+# stays. SE goes to the scan enable, SI stays open until the chains are
+# stitched. Flops whose names match the excluded pattern keep their master.
 proc swap_scan_flops {scan_enable_port excluded} {
     set block [ord::get_db_block]
     set enable_net [[$block findBTerm $scan_enable_port] getNet]
@@ -118,10 +118,17 @@ proc add_lockup_latch {name clock_net data_net} {
 
 # Stitches the scan flops into chains by placement. The flops are cut into
 # vertical strips of equal count, one chain each; inside a strip the flops of
-# one clock domain follow each other in a serpentine of 10-row bands, the
-# first domain from north to south and the next back up. A lockup latch on
-# the launching flop's clock sits at every change of domain and at the end of
+# one clock domain and edge follow each other in a serpentine of 10-row bands,
+# the first group from north to south and the next back up. A lockup latch on
+# the launching flop's clock sits at every change of clock and at the end of
 # each chain.
+#
+# A falling-edge flop behind a rising-edge flop of the same clock would take
+# the new bit half a cycle after it was launched, and the chain would lose one
+# shift cycle. So the falling-edge group of a clock goes right before its
+# rising-edge group, and where that group must open the chain, because the
+# scan input is timed to a rising edge, a lockup latch sits at the change.
+# From falling to rising edge the bit waits half a cycle and needs no latch.
 proc stitch_scan_chains {chain_count clock_ports excluded report} {
     set block [ord::get_db_block]
     set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -132,14 +139,15 @@ proc stitch_scan_chains {chain_count clock_ports excluded report} {
     set left_out {}
     foreach inst [$block getInsts] {
         set master [[$inst getMaster] getName]
-        if {[string match SDFH* $master]} {
+        if {[regexp {^SDF([HL])} $master -> edge]} {
             set box [$inst getBBox]
             set domain [join [clock_ports_of [$inst findITerm CLK] $clock_ports] +]
             if {$domain eq ""} {
                 error "scan: no clock port reaches [$inst getName]"
             }
+            set group [list $domain [expr {$edge eq "H" ? "rise" : "fall"}]]
             lappend flops [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] \
-                [expr {([$box yMin] + [$box yMax]) / 2}] $domain]
+                [expr {([$box yMin] + [$box yMax]) / 2}] $group]
         } elseif {[regexp {^(DFF|DHL|DLL)} $master]} {
             lappend left_out [list [$inst getName] $master]
         }
@@ -171,6 +179,14 @@ proc stitch_scan_chains {chain_count clock_ports excluded report} {
             lappend order [list $domain [expr {$mean_y / [llength $members]}]]
         }
         set order [lsort -real -decreasing -index 1 $order]
+        foreach entry $order {
+            lassign [lindex $entry 0] domain edge
+            set fall [lsearch -exact -index 0 $order [list $domain fall]]
+            set rise [lsearch -exact -index 0 $order [list $domain rise]]
+            if {$edge eq "fall" && $rise > 0 && $fall > $rise} {
+                set order [linsert [lreplace $order $fall $fall] $rise [lindex $order $fall]]
+            }
+        }
 
         set sequence {}
         set downward 1
@@ -220,20 +236,21 @@ proc stitch_scan_chains {chain_count clock_ports excluded report} {
         set sequence [lindex $chains $chain]
         set previous_net [net_of_bterm "scan_in\[$chain\]"]
         set previous_flop ""
-        set previous_domain ""
+        set previous_group ""
         foreach flop $sequence {
-            lassign $flop inst x y domain
-            if {$previous_flop ne "" && $domain ne $previous_domain} {
+            lassign $flop inst x y group
+            if {$previous_flop ne "" && $group ne $previous_group &&
+                ([lindex $group 0] ne [lindex $previous_group 0] || [lindex $group 1] eq "fall")} {
                 set clock_net [[$previous_flop findITerm CLK] getNet]
                 set latch [add_lockup_latch "scan_lockup_${chain}_$lockups" $clock_net $previous_net]
                 set previous_net [output_net $latch Q]
-                lappend lines "chain $chain: lockup [$latch getName] from $previous_domain to $domain"
+                lappend lines "chain $chain: lockup [$latch getName] from $previous_group to $group"
                 incr lockups
             }
             [$inst findITerm SI] connect $previous_net
             set previous_net [output_net $inst QN]
             set previous_flop $inst
-            set previous_domain $domain
+            set previous_group $group
         }
 
         # END OF CHAIN
@@ -293,4 +310,89 @@ proc stitch_scan_chains {chain_count clock_ports excluded report} {
     if {$longest > 1.05 * $mean} {
         error "scan: longest chain $longest exceeds 1.05 times the mean $mean"
     }
+}
+
+# The next element of a chain behind a net: a scan input, the data input of a
+# lockup latch or a scan output port. Repair can put buffers and inverter pairs
+# on the way, so the search passes both and keeps count of the inversions.
+proc next_chain_element {net} {
+    set found {}
+    set nets [list [list $net 0]]
+    set seen {}
+    while {[llength $nets]} {
+        lassign [lindex $nets 0] net inverted
+        set nets [lrange $nets 1 end]
+        if {[dict exists $seen [$net getName]]} {
+            continue
+        }
+        dict set seen [$net getName] 1
+        foreach bterm [$net getBTerms] {
+            if {[string match scan_out* [$bterm getName]]} {
+                lappend found [list port [$bterm getName] $inverted]
+            }
+        }
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            set pin [[$iterm getMTerm] getName]
+            if {$pin eq "SI" || ($pin eq "D" && [string match scan_lockup_* [$inst getName]])} {
+                lappend found [list inst $inst $inverted]
+            } elseif {[[$inst getMaster] isBlock] && [regexp {^scan_in\[(\d+)\]$} $pin -> index]} {
+                # A hardened partition carries the chain on to its scan_out of the same index
+                set output [$inst findITerm "scan_out\[$index\]"]
+                if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+                    lappend nets [list [$output getNet] $inverted]
+                }
+            } elseif {[regexp {^(BUF|HB|INV)} $master -> kind]} {
+                set output [$inst findITerm Y]
+                if {[$output getNet] ne "NULL"} {
+                    lappend nets [list [$output getNet] [expr {$inverted ^ ($kind eq "INV")}]]
+                }
+            }
+        }
+    }
+    return $found
+}
+
+# Writes the chains as traced in the database, one row per flop or lockup
+# latch from scan_in to scan_out: chain, instance, master and clock port.
+proc write_scan_chains {chain_count clock_ports path} {
+    global clock_port_cache
+    array unset clock_port_cache
+    set block [ord::get_db_block]
+    set channel [open $path w]
+    puts $channel [join {chain instance master clock} \t]
+    for {set chain 0} {$chain < $chain_count} {incr chain} {
+        set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+        set count 0
+        while 1 {
+            set next [next_chain_element $net]
+            if {[llength $next] != 1} {
+                close $channel
+                error "scan: chain $chain forks or breaks after $count elements"
+            }
+            lassign [lindex $next 0] kind object inverted
+            if {$inverted} {
+                close $channel
+                error "scan: chain $chain reaches [lindex $next 0 1] inverted after $count elements"
+            }
+            if {$kind eq "port"} {
+                if {$object ne "scan_out\[$chain\]"} {
+                    close $channel
+                    error "scan: chain $chain ends at $object"
+                }
+                break
+            }
+            set clock [join [clock_ports_of [$object findITerm CLK] $clock_ports] +]
+            puts $channel [join [list $chain [$object getName] [[$object getMaster] getName] $clock] \t]
+            set output [expr {[$object findITerm QN] ne "NULL" ? "QN" : "Q"}]
+            set net [[$object findITerm $output] getNet]
+            incr count
+        }
+    }
+    close $channel
+    puts "scan: chains written to $path"
 }

@@ -64,8 +64,8 @@ foreach inst [$block getInsts] {
         continue
     }
     set cell_area [expr {$cell_area + [master_area $master]}]
-    if {[regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} [$master getName] -> drive vt]} {
-        set scan_master [[ord::get_db] findMaster SDFHx${drive}_ASAP7_75t_$vt]
+    if {[regexp {^DFF([HL])QNx(\d)_ASAP7_75t_(\w+)$} [$master getName] -> edge drive vt]} {
+        set scan_master [[ord::get_db] findMaster SDF${edge}x${drive}_ASAP7_75t_$vt]
         set swap_growth [expr {$swap_growth + [master_area $scan_master] - [master_area $master]}]
         incr flop_count
     }
@@ -86,6 +86,18 @@ puts [format "floorplan: outline %.3f x %.3f um" $die_width $die_height]
 initialize_floorplan -die_area "0 0 $die_width $die_height" \
     -core_area "0 0 $die_width $die_height" -site $site_name
 source $tracks_script
+
+# EDGE ROWS
+# The rows along the south and north edges are taken out, so that they hold no
+# cells. A wire into a cell of such a row climbs on M3 right beside the pins,
+# and the router could not part two of them from PHY pins on the same track.
+set die_top [expr {round($die_height * $dbu)}]
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] == 0 || [$box yMax] >= $die_top} {
+        odb::dbRow_destroy $row
+    }
+}
 
 # MACRO ROW
 # The left file of each pair is mirrored (MY) so that both pin edges face the
@@ -167,11 +179,37 @@ foreach row [$block getRows] {
 }
 puts "floorplan: $channel_taps taps added in rows without one"
 
+# POWER GRID
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+define_pdn_grid -name core -voltage_domains CORE -pins M6
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# Over the register files the M5 straps stand at 1.08 um, so that each of the
+# macro's horizontal M4 supply stripes is joined at four places per net.
+define_pdn_grid -name register_files -voltage_domains CORE -macro -cells fakeregfile_128x64 \
+    -halo "$macro_halo $macro_halo $macro_halo $macro_halo"
+add_pdn_stripe -grid register_files -layer M5 -width 0.12 -spacing 0.42 -pitch 2.16 -offset 0.5
+add_pdn_connect -grid register_files -layers {M4 M5}
+add_pdn_connect -grid register_files -layers {M5 M6}
+pdngen
+
 # PINS
 # Lanes enter the south edge in order from west to east, with the valid lane,
 # rx_clk and rx_rst_n in the middle. Read data leave the north edge over the
 # channel of their pair; the remaining north pins share the channels by the
-# units they serve, and the core clock enters at the centre gap.
+# units they serve, and the core clock enters at the centre gap. The pins are
+# placed after the grid, so that they keep clear of its M5 straps, which run
+# to both edges.
 set lane_slot [expr {$die_width / 17.0}]
 for {set lane 0} {$lane < 16} {incr lane} {
     set slot [expr {$lane < 8 ? $lane : $lane + 1}]
@@ -231,27 +269,3 @@ set gap_x0 [expr {$gap_x0 + $macro_width}]
 set_io_pin_constraint -pin_names {core_clk core_rst_n} \
     -region [format "top:%.3f-%.3f" [expr {$gap_x0 + 0.1}] [expr {$gap_x0 + $centre_gap - 0.1}]]
 place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical -min_distance 1 -min_distance_in_tracks
-
-# POWER GRID
-add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
-add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
-global_connect
-set_voltage_domain -name CORE -power VDD -ground VSS
-
-define_pdn_grid -name core -voltage_domains CORE -pins M6
-add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M5}
-add_pdn_connect -grid core -layers {M5 M6}
-
-# Over the register files the M5 straps stand at 1.08 um, so that each of the
-# macro's horizontal M4 supply stripes is joined at four places per net.
-define_pdn_grid -name register_files -voltage_domains CORE -macro -cells fakeregfile_128x64 \
-    -halo "$macro_halo $macro_halo $macro_halo $macro_halo"
-add_pdn_stripe -grid register_files -layer M5 -width 0.12 -spacing 0.42 -pitch 2.16 -offset 0.5
-add_pdn_connect -grid register_files -layers {M4 M5}
-add_pdn_connect -grid register_files -layers {M5 M6}
-pdngen

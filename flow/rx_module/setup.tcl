@@ -10,6 +10,11 @@ set rc_script $platform_dir/setRC.tcl
 set tracks_script $platform_dir/openRoad/make_tracks.tcl
 set extraction_rules $platform_dir/rcx_patterns.rules
 
+# TIMING MODES
+# Each mode has its own SDC in the design's constraint folder, and every stage
+# times and repairs all of them.
+set timing_modes {func shift capture mbist}
+
 # THRESHOLD VOLTAGES
 # LVT comes first and gives the flip-flops, clock buffers, taps and ties; SLVT
 # is kept for late paths and is held to 28% of the cells.
@@ -41,9 +46,10 @@ foreach flavour $vt_flavours {
 set macro_lefs [list $lef_dir/fakeregfile_128x64.lef]
 
 # CELLS BARRED
-# DFFHQx4 and the negative-edge flops have no scan twin of the same polarity, so
-# every flop comes from the DFFHQN family and is swapped to SDFH after the floorplan.
-set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ*}
+# DFFHQx4 and DFFLQx4 have no scan twin of the same polarity, so every flop
+# comes from the DFFHQN or DFFLQN family and is swapped to SDFH or SDFL after
+# the floorplan.
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*}
 set synth_dont_use $dont_use
 set tap_cell TAPCELL_ASAP7_75t_$primary_vt
 set tie_high TIEHIx1_ASAP7_75t_$primary_vt
@@ -52,6 +58,15 @@ set lockup_cell DLLx1_ASAP7_75t_$primary_vt
 set scan_chain_count 8
 set scan_excluded {}
 set hold_buffer BUFx2_ASAP7_75t_$primary_vt
+
+# The platform bars the HB delay cells with the other *xp* cells. Hold repair
+# alone may use them, where the write pins of the register files need more
+# delay than buffers give in the room of a channel.
+set hold_cells [lmap cell {HB1xp67 HB2xp67 HB3xp67 HB4xp67} {format %s_ASAP7_75t_%s $cell $primary_vt}]
+
+# FILL
+# Rows are filled with filler cells alone after routing; the netlists leave
+# out every fill and decap cell.
 set fill_cells {}
 foreach flavour $vt_flavours {
     set tag [string map {VT {}} $flavour]
@@ -59,6 +74,17 @@ foreach flavour $vt_flavours {
         lappend fill_cells ${cell}_ASAP7_75t_$tag
     }
 }
+set filler_cells [list FILLER_ASAP7_75t_$primary_vt FILLERxp5_ASAP7_75t_$primary_vt]
+
+# GDS
+# The register file has no layout and stays an empty cell in the stream.
+set cell_gds {}
+foreach flavour $vt_flavours {
+    set tag [string map {VT {}} $flavour]
+    lappend cell_gds $platform_dir/gds/asap7sc7p5t_28_${tag}_220121a.gds
+}
+set gds_allow_empty {fakeregfile_128x64}
+set klayout_tech $platform_dir/KLayout/asap7.lyt
 
 # LAYERS
 set signal_layers M2-M6
@@ -66,6 +92,12 @@ set clock_layers M4-M6
 set pin_layers_vertical {M3 M5}
 set pin_layers_horizontal {M4}
 set top_routing_layer M6
+
+# ROUTING
+# Hold is repaired again on the global routes, with less margin than after
+# the tree because the wires are known.
+set route_hold_margin 5
+set eco_hold_margin 3
 
 # PLACEMENT
 set place_density 0.62

@@ -324,8 +324,13 @@ add_pdn_connect -grid capture_macros -layers {M5 M6}
 pdngen
 
 # BUMPS
-# One feed point per bump, on the M9 strap of its net nearest the bump's
-# centre. VDD and VSS alternate along rows and columns.
+# VDD and VSS bumps alternate along rows and columns. Each bump feeds the M9
+# strap of its net that runs under its 16 um pad, and it touches that strap
+# along the whole pad, so it gets feed points every 2 um along the strap
+# within the pad. M9 is thin, and one point at the bump's centre would force
+# the whole current of the bump through a single spot of the strap.
+set pad_size 16.0
+set pad_point_step 2.0
 set m9_straps {VDD {} VSS {}}
 foreach net_name {VDD VSS} {
     foreach swire [[$block findNet $net_name] getSWires] {
@@ -354,13 +359,16 @@ foreach net_name {VDD VSS} {
                     set nearest $strap
                 }
             }
-            if {$nearest eq "" || abs($nearest - $x) > 8.0} {
+            if {$nearest eq "" || abs($nearest - $x) > $pad_size / 2.0} {
                 error "floorplan: no $net_name strap under the bump at $x $y"
             }
-            lappend sources [format {["M9", %.3f, %.3f]} $nearest $y]
+            for {set offset [expr {-$pad_size / 2.0}]} {$offset <= $pad_size / 2.0 + 1e-6} \
+                {set offset [expr {$offset + $pad_point_step}]} {
+                lappend sources [format {["M9", %.3f, %.3f]} $nearest [expr {$y + $offset}]]
+            }
         }
     }
     puts $bump_file "sources.$net_name = \[\n    [join $sources ",\n    "]\n\]"
-    puts "floorplan: [llength $sources] $net_name bumps"
+    puts "floorplan: [llength $sources] $net_name feed points"
 }
 close $bump_file

@@ -1,10 +1,13 @@
 # PARTITION SEGMENTS
-# Top chain k runs from scan_in[k] through chain k of partitions 0 to 3 and
+# Top chain k runs from scan_in[k] through chain k of the four partitions and
 # then through the top's own segment k to scan_out[k]. The stitcher has joined
 # scan_in[k] to the first flop of the top's segment, so the partitions are put
-# in between. Each partition chain ends in its own lockup latch, so no latch
-# is needed where the chain leaves a partition.
+# in between. They are passed from the far end of the die towards that flop,
+# so that the hop from the last partition into the top's segment is short.
+# Each partition chain ends in its own lockup latch, so no latch is needed
+# where the chain leaves a partition.
 set block [ord::get_db_block]
+set die_centre_x [expr {([[$block getDieArea] xMin] + [[$block getDieArea] xMax]) / 2}]
 set spliced {}
 for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
     set in_net [[$block findBTerm "scan_in\[$chain\]"] getNet]
@@ -17,9 +20,13 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
     if {$head eq ""} {
         error "scan: scan_in\[$chain\] reaches no scan flop"
     }
+    set order {0 1 2 3}
+    if {[lindex [[$head getInst] getLocation] 0] < $die_centre_x} {
+        set order {3 2 1 0}
+    }
     $head disconnect
     set previous_net $in_net
-    for {set k 0} {$k < 4} {incr k} {
+    foreach k $order {
         set partition [$block findInst u_module_$k]
         set chain_in [$partition findITerm "scan_in\[$chain\]"]
         set tie_net [$chain_in getNet]
@@ -38,7 +45,8 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
         }
     }
     $head connect $previous_net
-    lappend spliced "chain $chain: scan_in\[$chain\], u_module_0 to u_module_3, [[$head getInst] getName]"
+    lappend spliced "chain $chain: scan_in\[$chain\], u_module_[lindex $order 0] to u_module_[lindex $order end],\
+        [[$head getInst] getName]"
 }
 
 # SCAN PORT BUFFERS

@@ -10,6 +10,10 @@ set rc_script [file join [file dirname [info script]] rc.tcl]
 set tracks_script $platform_dir/openRoad/make_tracks.tcl
 set extraction_rules $platform_dir/rcx_patterns.rules
 
+# TIMING MODES
+# One SDC per mode in sdc/rxdk_top/, and every stage times and repairs all of them
+set timing_modes {func shift capture mbist}
+
 # PARTITION VIEWS
 # The LEF abstract of rx_module and one timing model per corner
 set partition_views build/rxdk_top/abstract
@@ -56,6 +60,10 @@ set tie_low TIELOx1_ASAP7_75t_$primary_vt
 set lockup_cell DLLx1_ASAP7_75t_$primary_vt
 set scan_chain_count 8
 set hold_buffer BUFx2_ASAP7_75t_$primary_vt
+
+# The platform bars the HB delay cells with the other *xp* cells. Hold repair
+# alone may use them, for the 50 ps of hold at the capture macros' pins.
+set hold_cells [lmap cell {HB1xp67 HB2xp67 HB3xp67 HB4xp67} {format %s_ASAP7_75t_%s $cell $primary_vt}]
 set port_buffer BUFx2_ASAP7_75t_$primary_vt
 # The TAP stays out of the chains, so that it keeps its own clock in every
 # mode; most of its registers have an asynchronous reset in any case.
@@ -68,6 +76,23 @@ foreach flavour $vt_flavours {
     }
 }
 
+# FILL
+# Rows are filled with filler cells alone after routing; the netlists leave
+# out every fill and decap cell.
+set filler_cells [list FILLER_ASAP7_75t_$primary_vt FILLERxp5_ASAP7_75t_$primary_vt]
+
+# GDS
+# The partition's stream comes in with the cells' own. The capture macro has
+# no layout and stays an empty cell.
+set cell_gds {}
+foreach flavour $vt_flavours {
+    set tag [string map {VT {}} $flavour]
+    lappend cell_gds $platform_dir/gds/asap7sc7p5t_28_${tag}_220121a.gds
+}
+lappend cell_gds [file normalize build/rx_module/finish.gds]
+set gds_allow_empty {fakeram7_64x256}
+set klayout_tech $platform_dir/KLayout/asap7.lyt
+
 # LAYERS
 # Signals are routed on M2 to M7 and reach the cells on M1; M8 and M9 carry
 # only power.
@@ -77,6 +102,18 @@ set pin_layers_vertical {M3 M5}
 set pin_layers_horizontal {M4}
 set top_routing_layer M7
 
+# ROUTING
+# Hold is repaired again on the global routes, with less margin than after
+# the tree because the wires are known.
+set route_hold_margin 5
+set eco_hold_margin 3
+
 # PLACEMENT
+# The timing-driven placer keeps none of its own buffers. Kept, they put two
+# buffers on each of the 2048 flit nets and pushed hundreds of them across the
+# partitions into the south strip; repair after placement buffers only the
+# nets that need it, where they run.
 set place_density 0.60
+set place_options {-keep_resize_below_overflow 0}
+set place_repair_setup 1
 set max_fanout 24

@@ -29,7 +29,11 @@ if {[file exists $::env(FLOW_DIR)/$design_name/place.tcl]} {
 global_connect
 
 # TIMING-DRIVEN PLACEMENT
-global_placement -timing_driven -density $place_density
+# A design's setup may add options of its own, in place_options.
+if {![info exists place_options]} {
+    set place_options {}
+}
+global_placement -timing_driven -density $place_density {*}$place_options
 estimate_parasitics -placement
 check_constraints $reports/place.unconstrained.rpt
 save_stage global_place
@@ -41,11 +45,18 @@ set_max_fanout $max_fanout [current_design]
 repair_design
 repair_tie_fanout -separation 1.0 $tie_low/L
 repair_tie_fanout -separation 1.0 $tie_high/H
+
+# Setup repair in every scene, where the design's setup asks for it
+if {[info exists place_repair_setup] && $place_repair_setup} {
+    estimate_parasitics -placement
+    repair_timing -setup
+}
 detailed_placement
 check_placement -verbose
 global_connect
 estimate_parasitics -placement
 report_stage place
+write_scan_chains $scan_chain_count $clock_ports $reports/scan_chains.tsv
 save_stage place
 check_macros
 check_supply_pins

@@ -10,3 +10,4 @@ set_case_analysis 0 [get_ports scan_en]    ;# scan flops take their functional i
 
 source [file join $sdc_dir interfaces.tcl]
 source [file join $sdc_dir crossings.tcl]
+source [file join $sdc_dir readback.tcl]

@@ -101,10 +101,14 @@ if {$mode eq "shift"} {
 
     # The hops from one partition's chain end to the next segment carry nothing
     # that is captured either, because scan_en held at 0 makes every scan flop
-    # take D. They keep a loose bound in place of a 1 GHz check.
-    set scan_hops [get_pins {u_module_*/scan_out[*]}]
-    set_max_delay 2000 -ignore_clock_latency -from $scan_hops
+    # take D. They keep a loose bound in place of a 1 GHz check. The chains
+    # are stitched after the first placement, and until then the partitions'
+    # chain ends drive nothing, so the bound waits for the lockup latches.
+    if {[llength [get_cells -quiet scan_lockup_*]]} {
+        set scan_hops [get_pins {u_module_*/scan_out[*]}]
+        set_max_delay 2000 -ignore_clock_latency -through $scan_hops
 
-    # Held still in this mode, so hold is not checked
-    set_false_path -hold -from $scan_hops
+        # Held still in this mode, so hold is not checked
+        set_false_path -hold -through $scan_hops
+    }
 }

@@ -13,3 +13,4 @@ set_case_analysis 0 [get_pins u_tap/mbist_mode_q*/QN]
 
 source [file join $sdc_dir interfaces.tcl]
 source [file join $sdc_dir crossings.tcl]
+source [file join $sdc_dir readback.tcl]
