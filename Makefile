@@ -11,7 +11,7 @@ include flow/rxdk_top.mk
 
 # TESTS
 # The bench and the lock of both levels, with the mutants where they are in CI.
-SIGNOFF_ONLY ?= lock,design,bench
+SIGNOFF_ONLY ?= lock,design,bench,mutants
 
 bench:
 	signoff run signoff/rxdk_top.toml --only $(SIGNOFF_ONLY) --out build/signoff/bench_rxdk_top
@@ -24,6 +24,30 @@ lint:
 checks:
 	bash tests/run_checks.sh
 
+# PLACED PARTITION CHECKS
+# The floorplan, scan and Vt targets on the placed partition, and the sign-off
+# command's early checks of constraints and taps on both levels. The top is
+# synthesized against views of the placed partition here, so CI needs no
+# partition clock tree.
+LEF_DIR := $(FLOW_HOME)/platforms/asap7/lef
+PARTITION_LEFS := $(LEF_DIR)/asap7_tech_1x_201209.lef $(LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef \
+	$(LEF_DIR)/asap7sc7p5t_28_SL_1x_220121a.lef $(LEF_DIR)/fakeregfile_128x64.lef
+
+.PHONY: check-placed-rx_module early-rx_module early-rxdk_top
+
+check-placed-rx_module: place-rx_module
+	python3 scripts/check_floorplan.py --placed rx_module build/rx_module/place.def flow/rx_module/setup.tcl $(PARTITION_LEFS)
+	python3 scripts/check_scan.py build/rx_module/reports/scan_chains.tsv
+	python3 scripts/check_vt.py build/rx_module/place.def
+
+early-rx_module: place-rx_module
+	signoff run signoff/rx_module.toml --early build/rx_module/place.def --out build/signoff/early_rx_module
+
+early-rxdk_top:
+	$(MAKE) synth-rxdk_top RX_MODULE_MODEL_STAGE=place
+	signoff run signoff/rxdk_top.toml --early build/rxdk_top/synth.v -D partition_views=$(PARTITION_ABSTRACT) \
+		--out build/signoff/early_rxdk_top
+
 # PROTOCOL MODELS
 # Run outside CI; see model/murphi.
 model:
@@ -31,6 +55,6 @@ model:
 
 # CI
 # Everything that runs on every landing.
-ci: lint bench ci-rx_module checks
+ci: lint bench ci-rx_module check-placed-rx_module early-rx_module early-rxdk_top checks
 
 test: ci

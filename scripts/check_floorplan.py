@@ -2,13 +2,17 @@
 import re
 import sys
 
-USAGE = "usage: check_floorplan.py rx_module|rxdk_top PLACED.def SETUP.tcl LEF..."
+USAGE = "usage: check_floorplan.py [--placed] rx_module|rxdk_top LAYOUT.def SETUP.tcl LEF..."
 
 # The band is the 56% target plus or minus two points. The outline height
 # moves in steps of two rows, about 0.4 points, and the rest of the band, about
 # 7% of the partition's cell area, is left for the cells that the clock tree
 # and repair add after placement.
 UTILIZATION_BAND = (54.0, 58.0)
+
+# A placed design has not yet received the clock tree and hold repair, which
+# added 1.3 points in the first routed partition, so it may sit that much lower.
+PLACED_UTILIZATION_BAND = (52.0, 58.0)
 KEEPOUT_UM = 1.0
 NORTH_GAP_UM = 0.27
 
@@ -320,7 +324,7 @@ def check_keepouts(design, masters, sites):
 
 
 # UTILIZATION
-def check_utilization(design, masters, sites):
+def check_utilization(design, masters, sites, band):
     cell_area = macro_area = 0.0
     for _, master_name, _ in design["components"]:
         master = masters[master_name]
@@ -336,7 +340,7 @@ def check_utilization(design, masters, sites):
     core = (min(e[0] for e in extents), min(e[1] for e in extents), max(e[2] for e in extents), max(e[3] for e in extents))
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     utilization = 100.0 * (cell_area + macro_area) / core_area
-    low, high = UTILIZATION_BAND
+    low, high = band
     report(low <= utilization <= high,
            f"utilization {utilization:.2f}%: standard cells with taps {cell_area:.1f} um2 and macros {macro_area:.1f} um2 "
            f"over the core {core_area:.1f} um2 (rows and macros), fill and decap not counted; band {low:g} to {high:g}% "
@@ -344,6 +348,9 @@ def check_utilization(design, masters, sites):
 
 
 def main(arguments):
+    placed = arguments[:1] == ["--placed"]
+    if placed:
+        arguments = arguments[1:]
     if len(arguments) < 4 or arguments[0] not in LEVELS:
         print(USAGE)
         return 2
@@ -358,7 +365,7 @@ def main(arguments):
             raise CannotRun(f"no LEF gives the size of {len(missing)} masters, first {missing[0]}")
 
         if level["utilization"]:
-            check_utilization(design, masters, sites)
+            check_utilization(design, masters, sites, PLACED_UTILIZATION_BAND if placed else UTILIZATION_BAND)
         check_keepouts(design, masters, sites)
         check_pin_sides(level, design)
         check_macro_row(level, design, masters)
