@@ -100,7 +100,7 @@ The plan was checked against the statement of work before design work began, by 
    * - R18
      - Sign-off adds ``[power] macro_mw`` to the macros' own Liberty power, which the placeholder views already set. Adding 3 mW or 4 mW per macro would count the macros twice.
      - minor
-     - The views already give about 5.9 mW per register file and 4.5 mW per capture macro, so ``macro_mw`` is 0 and the result is conservative (plan, section Power).
+     - A register file's Liberty already gives 5.5 mW at 1 GHz, above the statement's 3 mW, so its ``macro_mw`` is 0 and its figure is conservative. A capture macro's gives 2.8 mW, so ``macro_mw`` adds 1.18 mW to reach the statement's 4 mW while capturing (Constraints, section Power).
      - the full sign-off run's power figures per macro instance and its ir check
    * - R19
      - At the top the receive clocks have no registers of their own, so the point from which the 0.4 ns PHY budget counts was unclear.
@@ -127,3 +127,13 @@ The plan was checked against the statement of work before design work began, by 
      - serious
      - The module clears its status on the first receive edge in reset and holds ``wr_ptr_gray`` for four more receive edges before clearing it, so release stops before the pointer changes (plan, section Resets).
      - ``test=resets``, each reset alone, in mid-traffic and with an access in the first cycle after it ends
+   * - R24
+     - Found by the first bench runs. The gearboxes' write registers and the output slices sat on clocks gated by a latch, and the simulator took the registers that feed them after their update on the same edge. The first flit of every alignment was lost and the last was delivered twice.
+     - serious
+     - Both registers now run on the free clock, the write register loading on every edge and the slices on an enable from the delayed release. The design has no gated clocks.
+     - every traffic run, above all ``test=workload`` and ``test=bursts``
+   * - R25
+     - Found while the bench was debugged. A receive clock that loses an edge while the modules are aligned can drop a word that holds a whole flit between idle groups. The module sees nothing wrong, and the released flits mix two flits of the link until the next realign.
+     - minor
+     - None in the design, which cannot tell a missing word from an idle one. The specification makes a receive clock that keeps every edge while aligned an obligation of the link.
+     - none; listed as an open weakness

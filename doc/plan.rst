@@ -299,7 +299,7 @@ The top is about 490 um wide and 150 um high. From south to north it is built in
      - one 512-bit slice above each partition, with its read-address stage at the partition's pins
    * - capture macros
      - 97.0 to 143.8
-     - two ``fakeram7_64x256`` per partition as a mirrored pair around a 12 um channel, with the top logic beside them
+     - two ``fakeram7_64x256`` per partition as a mirrored pair around a 20 um channel, with the top logic beside them
    * - north strip
      - 146 to 150
      - output buffers of ``flit_data`` and the configuration ports
@@ -483,7 +483,7 @@ Channels
 
 The register-file channel is 12 um wide. The busiest channel carries 181 north pins (its 128 read-data bits, 24 deskew bits and 4 scan pins, and the 25 pointer, status and control pins), and at one M5 track each these need 181 x 0.048 = 8.7 um. With a 1 um halo on each side that is 10.7 um. About 330 wires run vertically in the channel: read data up to the pins, write data and addresses from the gearboxes, and the deskew bits down to them. The channel offers 333 M3 tracks and 250 M5 tracks, a little fewer under the straps, so about half of the vertical tracks stay free. The cells are small by comparison. 128 write-register flip-flops, about 160 BIST multiplexers and two clock multiplexers take about 70 um\ :sup:`2` of the 403 um\ :sup:`2` channel. The width is set by pins and wires.
 
-The channel between the two capture macros above each partition is also 12 um. It holds the BIST multiplexers on the macros' pins (about 2 x 264) and the readback multiplexer, about 120 um\ :sup:`2` of cells in 562 um\ :sup:`2`. The capture write data reach the pins over the macros on M5 and M7, so they need no vertical tracks in the channel.
+The channel between the two capture macros above each partition is 20 um. It holds the BIST multiplexers on the macros' pins (about 2 x 264) and the readback multiplexer, about 120 um\ :sup:`2` of cells in 936 um\ :sup:`2`. The width is set by wires. Each macro's 256 read-data pins take every M4 track of its lowest 12.3 um, so the bottom of the channel carries 512 read-data escapes beside the write data that come up from the output register. At about 64 vertical tracks per um on M3, M5 and M7, these need some 16 um. The first layout had a 12 um channel, and global routing overflowed at the read-data pins of the pair above partition 1 (1,751 nets across 1,784 tracks).
 
 The partitions stand 5 um apart, against the limit of 10 um. No signal crosses between partitions below the output-register band, so the gap holds only the two 1 um halos and a few rows for taps and fill.
 
@@ -537,7 +537,7 @@ On the partition's south edge each lane's 32 pins share one slot of 6.8 um, whic
 Top outline
 ~~~~~~~~~~~
 
-The width is 4 x 116.0 + 3 x 5 = 479 um of partitions and gaps, plus about 5.5 um at each end, or 490 um. The height is the sum of the bands: 4 (south strip) + 86.9 (partition) + 1 + 4.05 (output slice, 15 rows) + 1 + 46.8 (capture macros) + 1 + 4 (north strip) = 148.8 um, which we round to 150 um. The output slice needs about 512 x 0.3645 / 0.56 / 116 = 2.9 um of rows and gets 4.05 um. The top's own logic (16,000 cells planned) needs about 3,000 um\ :sup:`2` at 56%, while the capture band leaves about 7,000 um\ :sup:`2` beside the macros. The top's size is therefore set by the partitions and the capture macros, not by its logic.
+The width is 4 x 116.0 + 3 x 5 = 479 um of partitions and gaps, plus about 5.5 um at each end, or 490 um. The height is the sum of the bands: 4 (south strip) + 86.9 (partition) + 1 + 5.4 (output slice, 20 rows) + 1 + 46.8 (capture macros) + 1 + 4 (north strip) = 150.1 um. The output slice holds 512 flip-flops, the inverters on their QN outputs and the load multiplexers in front of their D inputs, about 270 um\ :sup:`2`, and its 20 rows give it about 520 um\ :sup:`2` beside the read-address stage. With 15 rows the multiplexers found no room in the band. The floorplan script takes the partition's height from its LEF, so the outline follows the partition. The top's own logic (16,000 cells planned) needs about 3,000 um\ :sup:`2` at 56%, while the capture band leaves about 7,000 um\ :sup:`2` beside the macros. The top's size is therefore set by the partitions and the capture macros, not by its logic.
 
 IR drop
 ~~~~~~~
@@ -573,7 +573,7 @@ Power
 
 The block takes about 0.21 W, or 2.8 W/mm\ :sup:`2` over its 0.0735 mm\ :sup:`2`, and 0.26 W at 1.25 times the workload. The macro figures are the specification's 3 mW per active register file and 4 mW per capture macro while capturing.
 
-Sign-off adds ``[power] macro_mw`` to the power that a macro's own Liberty gives, so the setting must be derived from those views. The placeholder views charge 1.345 pJ on each edge of every clock pin (2.69 mW per clock pin at 1 GHz), 0.013 pJ per data-pin transition and 0.129 mW of leakage. A register file has two running clock pins and 64 write-data pins, so its view already gives about 5.9 mW. A capture macro has one clock pin and 256 write-data pins, half of which toggle with scrambled data, and its view gives about 4.5 mW. Both exceed the specification's figures, so ``macro_mw`` is 0 for both macros. The sign-off power is then conservative by about 2.9 mW per register file and 0.5 mW per capture macro. The workload power judged by sign-off is about 0.3 W against the 0.21 W above, and the IR-drop check is judged at that higher power.
+Sign-off adds ``[power] macro_mw`` to the power that a macro's own Liberty gives, so the setting must be derived from those views. The placeholder views charge 1.345 pJ on each edge of every clock pin (2.69 mW per clock pin at 1 GHz), 0.013 pJ per data-pin transition and 0.129 mW of leakage. A register file has two running clock pins and 64 write-data pins, so its view already gives about 5.9 mW. A capture macro has one clock pin, and its clock and leakage come to 2.82 mW, so ``macro_mw`` adds 1.18 mW to each capture macro and 0 to each register file. Whatever the data pins add on top comes from the workload's activity, so the capture figure is exact or conservative while capturing, and the register-file figure is conservative by about 2.5 mW. The workload power judged by sign-off is about 0.3 W against the 0.21 W above, and the IR-drop check is judged at that higher power.
 
 Scan chains
 ~~~~~~~~~~~
