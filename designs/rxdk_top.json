@@ -114,6 +114,7 @@
       "+test=config",
       "+test=mbist",
       "+test=mbist_stuck +stuck_bit=u_module_2.u_ram_5.u_macro:17",
+      "+test=mbist_stuck +stuck_bit=u_capture_ram_6.u_macro:200",
       "+test=mbist_traffic",
       "+test=tap",
       "+test=realign_race"
@@ -124,7 +125,8 @@
   "model": "model/rxdk_model_pkg.sv",
   "macros": [
     "fakeregfile_128x64",
-    "fakeram7_64x256"
+    "fakeram7_64x256",
+    "rx_module"
   ],
   "platform": "asap7",
   "flow": {

@@ -411,8 +411,7 @@ package rxdk_model_pkg;
     bit      last_spliced;
     longint  stream_first_link_ui;
 
-    bit      realign_declared;
-    real     realign_declared_ns;
+    real     realign_times[$];  // declared realigns that no restart has answered yet
 
     longint  released;
     int      restarts;
@@ -430,8 +429,7 @@ package rxdk_model_pkg;
       last_link_ui = -1;
       last_spliced = 0;
       stream_first_link_ui = -1;
-      realign_declared = 1;
-      realign_declared_ns = 0.0;
+      realign_times.push_back(0.0);
       released = 0;
       restarts = 0;
       latency_enable = 0;
@@ -440,19 +438,32 @@ package rxdk_model_pkg;
       for (int p = 0; p < 32; p++) phase_seen[p] = 0;
     endfunction
 
-    // The bench tells of every event after which the block may realign
+    // The bench tells of every event after which the block may realign. A
+    // second request can come while the restart of the first is still on its
+    // way to flit_data, so each is kept until a restart answers it.
     function void declare_realign(real now_ns);
-      realign_declared = 1;
-      realign_declared_ns = now_ns;
+      realign_times.push_back(now_ns);
+    endfunction
+
+    function bit realign_declared();
+      return realign_times.size() != 0;
     endfunction
 
     // The next flit of a stopped alignment may also be the first of a new one
     function bit restart_candidate(rxdk_frame frames[MODULES]);
       for (int k = 0; k < MODULES; k++) begin
         if (!frames[k].frame_start || frames[k].idle_before < REALIGN_GAP) return 0;
-        if (frames[k].complete_ns < realign_declared_ns) return 0;
+        if (frames[k].complete_ns < realign_times[0]) return 0;
       end
       return 1;
+    endfunction
+
+    // A restart answers every realign declared before its flit arrived
+    function void answer_realigns(rxdk_frame frames[MODULES]);
+      real arrived;
+      arrived = frames[0].complete_ns;
+      for (int k = 1; k < MODULES; k++) if (frames[k].complete_ns < arrived) arrived = frames[k].complete_ns;
+      while (realign_times.size() != 0 && realign_times[0] <= arrived) void'(realign_times.pop_front());
     endfunction
 
     // A restart needs a cause: a realign that the bench started before the
@@ -460,10 +471,10 @@ package rxdk_model_pkg;
     function bit restart_allowed(rxdk_frame frames[MODULES]);
       bit declared_ok;
       bit broke;
-      declared_ok = realign_declared;
+      declared_ok = realign_declared();
       broke = 0;
       for (int k = 0; k < MODULES; k++) begin
-        if (frames[k].complete_ns < realign_declared_ns) declared_ok = 0;
+        if (declared_ok && frames[k].complete_ns < realign_times[0]) declared_ok = 0;
         if (frames[k].epoch != stream_epoch[k]) broke = 1;
       end
       return declared_ok || broke;
@@ -524,7 +535,7 @@ package rxdk_model_pkg;
               || frames[k].link_ui != frames[0].link_ui) continues = 0;
         end
       end
-      if (continues && !(realign_declared && restart_candidate(frames))) begin
+      if (continues && !(realign_declared() && restart_candidate(frames))) begin
         for (int k = 0; k < MODULES; k++) next_seq[k]++;
         record(flit, load_ns, frames);
         return "";
@@ -553,7 +564,7 @@ package rxdk_model_pkg;
 
       // The stream is taken up from here either way, so that one fault is told once
       streaming = 1;
-      realign_declared = 0;
+      answer_realigns(frames);
       restarts++;
       stream_first_link_ui = link_ui;
       for (int k = 0; k < MODULES; k++) begin

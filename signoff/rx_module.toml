@@ -75,6 +75,11 @@ load_ff = 5
 name = "fakeregfile_128x64"
 model = ["macros/fakeregfile_128x64.sv"]
 
+# The capture RAMs belong to the top, whose RTL the bench runs around the partition
+[[macro]]
+name = "fakeram7_64x256"
+model = ["macros/fakeram7_64x256.sv"]
+
 # CROSSINGS
 [[crossing]]
 scheme = "synchroniser"

@@ -373,6 +373,45 @@ package rxdk_agents_pkg;
       last_update_ns = now_ns();
     endtask
 
+    // A scan that leaves Shift after split bits, waits in Pause and goes on
+    // through Exit2, and that reaches Update through Pause and Exit2 again
+    task scan_paused(input bit instruction, input int length, input int split,
+                     input logic [63:0] data_in, output logic [63:0] data_out);
+      logic sampled;
+      data_out = '0;
+      step(1'b1, 1'b0, sampled);
+      if (instruction) step(1'b1, 1'b0, sampled);
+      step(1'b0, 1'b0, sampled);
+      step(1'b0, 1'b0, sampled);
+      for (int i = 0; i < length; i++) begin
+        step(i == split - 1 || i == length - 1, data_in[i], sampled);
+        data_out[i] = sampled;
+        if (i == split - 1) begin
+          step(1'b0, 1'b0, sampled);
+          step(1'b0, 1'b0, sampled);
+          step(1'b1, 1'b0, sampled);
+          step(1'b0, 1'b0, sampled);
+        end
+      end
+      step(1'b0, 1'b0, sampled);
+      step(1'b1, 1'b0, sampled);
+      step(1'b1, 1'b0, sampled);
+      step(1'b0, 1'b0, sampled);
+      last_update_ns = now_ns();
+    endtask
+
+    // Capture, then straight to Exit1 and Update with nothing shifted
+    task capture_update(input bit instruction);
+      logic sampled;
+      step(1'b1, 1'b0, sampled);
+      if (instruction) step(1'b1, 1'b0, sampled);
+      step(1'b0, 1'b0, sampled);
+      step(1'b1, 1'b0, sampled);
+      step(1'b1, 1'b0, sampled);
+      step(1'b0, 1'b0, sampled);
+      last_update_ns = now_ns();
+    endtask
+
     // trst_n falls for a few TCK cycles with TMS low and rises in the low half
     // of TCK, so that the next rising edge is the first one after the reset
     task pulse_reset(input int count);

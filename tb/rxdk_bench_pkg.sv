@@ -19,11 +19,13 @@ package rxdk_bench_pkg;
     longint period_ps;
     int     seed;
     real    watchdog_ns;
+    int     deskew_parity;
 
     // receive clocks
     longint rx_phase_ps[MODULES];
     bit     rx_running[MODULES];
     longint rx_last_edge_ps[MODULES];
+    int     rx_phase_wraps[MODULES];
 
     // flit monitor
     bit     flit_checking;
@@ -49,6 +51,7 @@ package rxdk_bench_pkg;
       if ($value$plusargs("watchdog_ns=%f", watchdog_ns)) ;
       if ($value$plusargs("error_limit=%d", error_limit)) ;
       period_ps = longint'(period_ns * 1000.0);
+      deskew_parity = random_range(0, 1);
       cfg = new(cfg_port, bus);
       tap = new(tap_port);
       link = new();
@@ -59,6 +62,7 @@ package rxdk_bench_pkg;
         rx_phase_ps[k] = 300;
         rx_running[k] = 1;
         rx_last_edge_ps[k] = -1000000;
+        rx_phase_wraps[k] = 0;
       end
       flit_checking = 0;
       check_store = 0;
@@ -127,26 +131,58 @@ package rxdk_bench_pkg;
       return value;
     endfunction
 
+    // A receive phase moves only later, by less than a period, so that the
+    // cycle in which it moves is stretched and no edge is lost.  A move past
+    // the end of the period makes the module one word later on the link.  The
+    // move is kept only if the module skew stays within the given limit.
+    function bit delay_phase(int k, real skew_limit);
+      longint old_phase;
+      int     old_offset;
+      old_phase = rx_phase_ps[k];
+      old_offset = link.offset[k];
+      for (int attempt = 0; attempt < 8; attempt++) begin
+        rx_phase_ps[k] = random_phase();
+        if (rx_phase_ps[k] < old_phase) link.offset[k] = old_offset + 32;
+        if (rx_phase_ps[k] != old_phase && module_skew() <= skew_limit) begin
+          if (rx_phase_ps[k] < old_phase) rx_phase_wraps[k]++;
+          return 1;
+        end
+        rx_phase_ps[k] = old_phase;
+        link.offset[k] = old_offset;
+      end
+      return 0;
+    endfunction
+
     // Each forwarded clock has the core period and its own phase.  The word
     // for an edge is launched a fifth of a period after the edge before it, as
     // the PHY does, and the partition holds it from the falling edge in
     // between, so a clock that stops low delivers that word when it starts
     // again.  Word n belongs to the edge at n periods plus the phase, so a
-    // stretched or stopped clock skips the words that it missed.
+    // stopped clock skips the words that it missed, and a phase that moves
+    // past the end of the period skips one index without losing an edge.  Any
+    // other lost edge is a fault of the bench once the link has been aligned,
+    // because the module cannot see a whole flit that goes missing between
+    // idle groups.
     task drive_module(int k);
       longint      lower;
       longint      index;
+      longint      next_index;
       longint      edge_ps;
+      bit          stopped;
+      int          wraps;
       logic [31:0] valid;
       slice_t      data;
       longint      origin;
       lower = now_ps() + period_ps / 2;
       index = ceil_div(lower - rx_phase_ps[k], period_ps);
       edge_ps = index * period_ps + rx_phase_ps[k];
+      wraps = rx_phase_wraps[k];
       link.word(k, index, valid, data, origin);
       drive_phy(k, valid, data);
       forever begin
+        stopped = 0;
         if (!rx_running[k]) begin
+          stopped = 1;
           while (!rx_running[k]) #(period_ns);
           lower = now_ps() + period_ps / 2;
           if (edge_ps > lower) lower = edge_ps;
@@ -157,7 +193,12 @@ package rxdk_bench_pkg;
         rx_last_edge_ps[k] = edge_ps;
         board.receiver[k].receive(valid, data, origin, now_ns(), rx_reset(k) !== 1'b1);
         #(real'(period_ps / 5) / 1000.0);
-        index = ceil_div(rx_last_edge_ps[k] + period_ps - rx_phase_ps[k], period_ps);
+        next_index = ceil_div(rx_last_edge_ps[k] + period_ps - rx_phase_ps[k], period_ps);
+        if (next_index - index - 1 != rx_phase_wraps[k] - wraps && !stopped && board.restarts > 0)
+          fail("bench", $sformatf("receive clock of module %0d lost %0d edges while running", k,
+                                  next_index - index - 1 - (rx_phase_wraps[k] - wraps)));
+        index = next_index;
+        wraps = rx_phase_wraps[k];
         edge_ps = index * period_ps + rx_phase_ps[k];
         link.word(k, index, valid, data, origin);
         drive_phy(k, valid, data);
@@ -406,18 +447,19 @@ package rxdk_bench_pkg;
       follow_settings();
     endtask
 
-    // Random deskew with the largest value on a few lanes of every module; the
-    // link gets the same lane skew
+    // The largest deskew on every other lane of every module, the lanes of one
+    // parity or the other, so that two runs reach every lane's oldest history.
+    // The other lanes take random values, one of them 0. The link gets the
+    // same lane skew.
     task setup_modules(input bit random_deskew, input int lock, input int loss);
       int values[LANES];
       set_enables(4'h0);
       for (int k = 0; k < MODULES; k++) begin
         if (lock != 4 || loss != 2) write_thresholds(k, lock, loss);
         if (random_deskew) begin
-          for (int l = 0; l < LANES; l++) values[l] = random_range(0, DESKEW_UI - 1);
-          values[random_range(0, 7)] = DESKEW_UI - 1;
-          values[random_range(8, 15)] = DESKEW_UI - 1;
-          values[random_range(0, 15)] = 0;
+          for (int l = 0; l < LANES; l++)
+            values[l] = ((l + k) % 2 == deskew_parity) ? DESKEW_UI - 1 : random_range(0, DESKEW_UI - 2);
+          values[2 * random_range(0, 7) + (k + deskew_parity + 1) % 2] = 0;
           write_deskew(k, values);
           for (int l = 0; l < LANES; l++) link.lane_skew[k][l] = values[l];
         end

@@ -228,19 +228,61 @@ package rxdk_tb_pkg;
       return group_flit[index];
     endfunction
 
-    // First group at or after the given one that is valid and of the given quarter
-    function longint find_valid(longint from, int quarter);
+    // Place in module k's receive word (0 to 3) of the group that ends there
+    function int word_position(int k, longint group);
+      return int'(((8 * group + 7 + offset[k]) & 31) >>> 3);
+    endfunction
+
+    // First group at or after the given one that is valid and of the given
+    // quarter, or idle for quarter -1, and ends at the given place of module k's word
+    function longint find_group(longint from, int quarter, int k, int place);
       for (longint g = from; g < frontier; g++) begin
-        if (group_valid[slot(g)] && group_quarter[slot(g)] == quarter) return g;
+        if (word_position(k, g) != place) continue;
+        if (quarter < 0 && !group_valid[slot(g)]) return g;
+        if (quarter >= 0 && group_valid[slot(g)] && group_quarter[slot(g)] == quarter) return g;
       end
       return -1;
     endfunction
 
-    function longint find_idle(longint from);
-      for (longint g = from; g < frontier; g++) begin
-        if (!group_valid[slot(g)]) return g;
+    // Idle groups until a group that starts phase UI into the next link group
+    // ends at the given place of module k's word
+    function void pad_to(int k, int place, int phase = 0);
+      while (int'(((8 * frontier + phase + 7 + offset[k]) & 31) >>> 3) != place) void'(append_idle(1));
+    endfunction
+
+    // Groups with the same valid lane in every module and random lane data
+    function longint append_forced(int count, logic [7:0] value);
+      longint first;
+      first = append_idle(count);
+      for (int i = 0; i < count; i++) begin
+        for (int k = 0; k < MODULES; k++) force_valid(first + i, k, value);
       end
-      return -1;
+      return first;
+    endfunction
+
+    // Valid lane groups that start phase UI into the next link group, with
+    // idle UI around them
+    function longint append_groups(logic [7:0] values[$], int phase);
+      longint first;
+      logic [15:0] pair;
+      first = frontier;
+      for (int i = 0; i <= values.size(); i++) begin
+        pair = {(i < values.size()) ? values[i] : 8'h00, (i > 0) ? values[i - 1] : 8'h00};
+        void'(append_forced(1, 8'(pair >> (8 - phase))));
+      end
+      return first;
+    endfunction
+
+    function longint append_run(int count, int phase, logic [7:0] value);
+      logic [7:0] values[$];
+      for (int i = 0; i < count; i++) values.push_back(value);
+      return append_groups(values, phase);
+    endfunction
+
+    // Every module takes the link at the same places of its words
+    function bit same_words();
+      for (int k = 1; k < MODULES; k++) if (((offset[k] - offset[0]) & 31) != 0) return 0;
+      return 1;
     endfunction
 
     function void flip_valid_bit(longint group, int k, int bit_index);

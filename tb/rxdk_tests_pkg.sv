@@ -99,6 +99,7 @@ package rxdk_tests_pkg;
       phase_offset = random_range(1, 6);
       for (int k = 0; k < MODULES; k++) link.offset[k] = phase_offset;
       bring_up();
+      deskew_parity = 0;
       setup_modules(1, 4, 2);
       cycles(30);
       first_flit = link.flit_count + 4;
@@ -144,6 +145,7 @@ package rxdk_tests_pkg;
       string missing;
       for (int k = 0; k < MODULES; k++) link.offset[k] = k;
       bring_up();
+      deskew_parity = 1;
       setup_modules(1, 4, 2);
       cycles(30);
       start_bursts(4, 1, 3, 12);
@@ -241,14 +243,28 @@ package rxdk_tests_pkg;
       logic [31:0] value;
       real reset_end;
       int restarts_before;
+      int streak;
+      int waited;
 
-      @(negedge bus.core_clk);
+      // The reset comes in a stream, with flits on their way to flit_data
+      link.realign_every = 0;
+      void'(link.set_mode(LINK_STREAM));
+      streak = 0;
+      waited = 0;
+      while (streak < 8 && waited < 1000) begin
+        @(negedge bus.core_clk);
+        streak = (bus.flit_valid === 1'b1) ? streak + 1 : 0;
+        waited++;
+      end
+      if (streak < 8) fail("release", "no stream of flits before the core reset");
       bus.core_rst_n = 1'b0;
       board.declare_realign(now_ns());
       early_done = 0;
       fork
         early_request();
       join_none
+      link.realign_every = 6;
+      void'(link.set_mode(LINK_BURSTS));
       cycles(12);
       @(negedge bus.core_clk);
       bus.core_rst_n = 1'b1;
@@ -356,17 +372,17 @@ package rxdk_tests_pkg;
     endtask
 
     // ERRORS
-    task inject_bit_error(input int k, input int kind, output longint group);
+    task inject_bit_error(input int k, input int kind, input int place, output longint group);
       longint from;
       int tries;
       tries = 0;
       do begin
         from = link.group_of(k) + 8;
         case (kind)
-          0: group = link.find_valid(from, 0);
-          1: group = link.find_valid(from, 2);
-          2: group = link.find_idle(from);
-          default: group = link.find_valid(from, 3);
+          0: group = link.find_group(from, 0, k, place);
+          1: group = link.find_group(from, 2, k, place);
+          2: group = link.find_group(from, -1, k, place);
+          default: group = link.find_group(from, 3, k, place);
         endcase
         if (group < 0) cycles(2);
         tries++;
@@ -384,12 +400,18 @@ package rxdk_tests_pkg;
       logic [31:0] counts_before;
       logic [31:0] counts_after;
       int restarts_before;
-      for (int k = 0; k < MODULES; k++) begin
+      int k;
+      int place;
+
+      // Every module takes an error at each place of its word, and each kind of group once
+      for (int i = 0; i < 4 * MODULES; i++) begin
+        k = i % MODULES;
+        place = i / MODULES;
         wait_released(board.released + 30, 1000, "traffic before a bit error");
         cfg_read(ADDR_ALIGN_COUNT, counts_before);
         restarts_before = board.restarts;
         clear_error();
-        inject_bit_error(k, k, group);
+        inject_bit_error(k, (k + place) % 4, place, group);
         wait_link(group + 4, 400);
         cycles(40);
         read_error(value);
@@ -484,7 +506,7 @@ package rxdk_tests_pkg;
       int k;
       for (int i = 0; i < count; i++) begin
         k = random_range(0, MODULES - 1);
-        rx_phase_ps[k] = random_phase();
+        void'(delay_phase(k, 1.0));
         cycles(random_range(0, 30));
         restarts_before = board.restarts;
         cfg_write(ADDR_CONTROL, 32'h0000010F);
@@ -642,7 +664,10 @@ package rxdk_tests_pkg;
       logic [31:0] value;
       rx_running[1] = 0;
       board.declare_realign(now_ns());
-      cycles(4);
+      cycles(40);
+      cfg_read(ADDR_STATUS, value);
+      if (value[STATUS_ALIGNED] || !value[STATUS_REALIGNING])
+        fail("status", $sformatf("STATUS %h while the top waits for module 1 to acknowledge a realign", value));
       cfg_write(ADDR_CONTROL, 32'h0000000D);
       forbid_release("module 1 is disabled", now_ns() + 6.0 * period_ns);
       cycles(40);
@@ -700,6 +725,123 @@ package rxdk_tests_pkg;
       cfg_check(ADDR_ERROR, value, "ERROR after writing zeros");
       cfg_write(ADDR_ERROR, value);
       cfg_check(ADDR_ERROR, 32'h0, "ERROR after writing its ones back");
+    endtask
+
+    // LOCK AND LOSS AT THE THRESHOLDS
+    // With every module disabled, so that nothing is written, runs of valid and
+    // malformed groups one short of each threshold and at it, placed in the
+    // receive word where the run crosses a word edge or stays inside one.
+    // Malformed groups are 0x55, which is malformed at every phase and makes
+    // no valid group at another phase next to idle or valid groups.
+    localparam logic [7:0] MALFORMED = 8'h55;
+
+    task expect_lock(input bit expected, input string what);
+      void'(link.append_idle(8));
+      wait_link(link.frontier, 400);
+      cycles(10);
+      for (int k = 0; k < MODULES; k++) begin
+        if (board.receiver[k].locked != expected)
+          fail("bench", $sformatf("%s: the model of module %0d has lock %b, expected %b", what, k, board.receiver[k].locked, expected));
+      end
+      check_locks(what);
+    endtask
+
+    task set_all_thresholds(input int lock, input int loss);
+      for (int k = 0; k < MODULES; k++) write_thresholds(k, lock, loss);
+    endtask
+
+    function void lose_lock();
+      void'(link.append_forced(16, MALFORMED));
+      void'(link.append_idle(2));
+    endfunction
+
+    task threshold_limits();
+      logic [3:0]  lock_before[MODULES];
+      logic [3:0]  loss_before[MODULES];
+      logic [15:0] pattern;
+
+      if (!link.same_words() || link.offset[0] % 8 != 0)
+        fail("bench", "the threshold checks need the same word edges in every module, at group edges");
+      go_idle();
+      for (int k = 0; k < MODULES; k++) begin
+        lock_before[k] = regs.lock_threshold[k];
+        loss_before[k] = regs.loss_threshold[k];
+      end
+      set_enables(4'h0);
+
+      // loss at thresholds 4 and 2
+      set_all_thresholds(5, 4);
+      lose_lock();
+      void'(link.append_flits(2));
+      expect_lock(1, "two flits against a lock threshold of 5");
+      link.pad_to(0, 0);
+      void'(link.append_forced(3, MALFORMED));
+      expect_lock(1, "three malformed groups at the start of a word against a loss threshold of 4");
+      link.pad_to(0, 2);
+      void'(link.append_forced(4, MALFORMED));
+      expect_lock(0, "four malformed groups over two words against a loss threshold of 4");
+
+      set_all_thresholds(4, 2);
+      void'(link.append_flits(1));
+      expect_lock(1, "one flit against a lock threshold of 4");
+      link.pad_to(0, 0);
+      void'(link.append_forced(1, MALFORMED));
+      expect_lock(1, "one malformed group at the start of a word against a loss threshold of 2");
+      link.pad_to(0, 1);
+      void'(link.append_forced(2, MALFORMED));
+      expect_lock(0, "two malformed groups inside a word against a loss threshold of 2");
+
+      // Lock at every start phase, from runs that end inside a word and that
+      // go on from the word before by one to four groups
+      for (int phase = 0; phase < 8; phase++) begin
+        lose_lock();
+        link.pad_to(0, 1, phase);
+        void'(link.append_run(3, phase, GROUP_VALID));
+        expect_lock(0, $sformatf("three valid groups at phase %0d against a lock threshold of 4", phase));
+        for (int place = 3; place > 0; place--) begin
+          lose_lock();
+          link.pad_to(0, place, phase);
+          void'(link.append_run(4, phase, GROUP_VALID));
+          expect_lock(1, $sformatf("four valid groups at phase %0d from place %0d against a lock threshold of 4", phase, place));
+        end
+      end
+      // Lock is declared in the word that completes the run, so four malformed
+      // groups in the next word lose it again at loss threshold 4
+      set_all_thresholds(5, 4);
+      for (int phase = 0; phase < 8; phase++) begin
+        lose_lock();
+        link.pad_to(0, 0, phase);
+        void'(link.append_run(4, phase, GROUP_VALID));
+        expect_lock(0, $sformatf("four valid groups at phase %0d filling one word against a lock threshold of 5", phase));
+        link.pad_to(0, 3, phase);
+        void'(link.append_run(5, phase, GROUP_VALID));
+        expect_lock(1, $sformatf("five valid groups at phase %0d over two words against a lock threshold of 5", phase));
+        lose_lock();
+        link.pad_to(0, 3, phase);
+        void'(link.append_groups('{GROUP_VALID, GROUP_VALID, GROUP_VALID, GROUP_VALID, GROUP_VALID,
+                                   MALFORMED, MALFORMED, MALFORMED, MALFORMED}, phase));
+        expect_lock(0, $sformatf("five valid groups at phase %0d and four malformed groups in the next word", phase));
+      end
+
+      // Thresholds of 0 act as 1. Valid groups at start phase 0 and at a
+      // higher phase end in one word, and phase 0 must win. A group that is
+      // malformed at phase 0 and idle at the higher phase then loses lock.
+      set_all_thresholds(0, 0);
+      for (int phase = 1; phase < 8; phase++) begin
+        lose_lock();
+        pattern = 16'h000F << phase;
+        link.pad_to(0, 0);
+        void'(link.append_forced(1, pattern[7:0]));
+        void'(link.append_forced(1, pattern[15:8]));
+        void'(link.append_forced(1, GROUP_VALID));
+        expect_lock(1, $sformatf("valid groups at phases 0 and %0d in one word against a lock threshold of 0", phase));
+        void'(link.append_forced(1, 8'h80));
+        expect_lock(0, $sformatf("one malformed group after a tie with phase %0d against a loss threshold of 0", phase));
+      end
+
+      for (int k = 0; k < MODULES; k++) write_thresholds(k, int'(lock_before[k]), int'(loss_before[k]));
+      clear_error();
+      set_enables(4'hF);
     endtask
 
     task capture_by_trigger();
@@ -781,6 +923,8 @@ package rxdk_tests_pkg;
       wait_restart(restarts_before, 3000, "stream after the guard check");
       restarts_before = board.restarts;
       threshold_behaviour();
+      threshold_limits();
+      restarts_before = board.restarts;
       restart_capture();
       void'(link.set_mode(LINK_STREAM));
       wait_restart(restarts_before, 3000, "stream after the threshold checks");
@@ -816,6 +960,13 @@ package rxdk_tests_pkg;
       macro_index = -1;
       if ($value$plusargs("stuck_fail=%d", explicit_bit)) return 40'h1 << explicit_bit;
       if (!$value$plusargs("stuck_bit=%s", request)) return '0;
+      for (int i = 0; i + 14 < request.len(); i++) begin
+        if (request.substr(i, i + 13) == "u_capture_ram_") begin
+          macro_index = int'(request[i + 14]) - 48;
+          if (macro_index >= 0 && macro_index < 8) return 40'h1 << (32 + macro_index);
+          return '0;
+        end
+      end
       for (int i = 0; i + 9 < request.len(); i++) begin
         if (request.substr(i, i + 8) == "u_module_") module_index = int'(request[i + 9]) - 48;
       end
@@ -832,7 +983,7 @@ package rxdk_tests_pkg;
       expected = '0;
       if (stuck) begin
         expected = stuck_fail_mask();
-        if (expected == 0) fail("bench", "+stuck_bit names no buffer macro; give +stuck_fail=N");
+        if (expected == 0) fail("bench", "+stuck_bit names no buffer or capture macro; give +stuck_fail=N");
         note($sformatf("expecting fail bits %h", expected));
       end
       bring_up();
@@ -948,6 +1099,81 @@ package rxdk_tests_pkg;
       tap.scan_ir(IR_MBIST_CTRL, ir);
       tap.scan_dr(2, '0, out);
       if (out[1:0] !== 2'b00) fail("tap", $sformatf("MBIST_CTRL captured %b after trst_n, expected 00", out[1:0]));
+
+      // scans with a pause in Shift and before Update
+      tap.scan_paused(1'b1, 4, 2, {60'd0, IR_IDCODE}, out);
+      if (out[3:0] !== IR_CAPTURE) fail("tap", $sformatf("IR captured %b in a paused scan, expected %b", out[3:0], IR_CAPTURE));
+      pattern = {$urandom, $urandom};
+      tap.scan_paused(1'b0, 40, 13, pattern, out);
+      if (out[31:0] !== IDCODE_VALUE || out[39:32] !== pattern[7:0])
+        fail("tap", $sformatf("IDCODE register shifted %h for input %h with a pause", out[39:0], pattern[39:0]));
+      tap.scan_ir(IR_MBIST_CTRL, ir);
+      tap.scan_paused(1'b0, 2, 1, 64'd1, out);
+      cycles(30);
+      cfg_read(ADDR_STATUS, value);
+      if (!value[STATUS_MBIST]) fail("tap", $sformatf("STATUS %h does not show memory BIST mode after a paused scan", value));
+
+      // MBIST_CTRL keeps its value through a capture and update with no shift
+      tap.capture_update(1'b0);
+      cycles(30);
+      cfg_read(ADDR_STATUS, value);
+      if (!value[STATUS_MBIST]) fail("tap", $sformatf("STATUS %h lost memory BIST mode in a capture and update", value));
+      tap_write_mbist_ctrl(2'b00, captured);
+      if (captured !== 2'b01) fail("tap", $sformatf("MBIST_CTRL captured %b, expected 01", captured));
+
+      // an instruction update with no shift takes the captured 0101, a bypass code
+      tap.capture_update(1'b1);
+      pattern = {$urandom, $urandom};
+      tap.scan_dr(16, pattern, out);
+      if (out[0] !== 1'b0 || out[15:1] !== pattern[14:0])
+        fail("tap", $sformatf("IR updated with its captured value shifted %h for input %h", out[15:0], pattern[15:0]));
+    endtask
+
+    // REALIGN GAP
+    // After a realign on a quiet link, no flit behind a malformed group and one
+    // idle group, or behind 31 or 30 idle groups, may restart. The flit behind
+    // exactly 32 idle groups must, and must be accepted. The gap starts at
+    // each place of the receive word in turn.
+    task gap_boundaries();
+      longint first_group;
+      logic [31:0] counts_before;
+      logic [31:0] counts_after;
+      int restarts_before;
+      longint released_before;
+
+      if (!link.same_words() || link.offset[0] % 8 != 0)
+        fail("bench", "the gap checks need the same word edges in every module, at group edges");
+      for (int start = 0; start < 4; start++) begin
+        go_idle();
+        cfg_read(ADDR_ALIGN_COUNT, counts_before);
+        restarts_before = board.restarts;
+        released_before = board.released;
+        cfg_write(ADDR_CONTROL, 32'h0000010F);
+        board.declare_realign(now_ns());
+        cycles(40);
+
+        link.pad_to(0, (start + 1) % 4);
+        void'(link.append_forced(1, 8'h10));
+        void'(link.append_idle(1));
+        void'(link.append_flits(1));
+        void'(link.append_idle(REALIGN_GAP - 1));
+        void'(link.append_flits(1));
+        void'(link.append_idle(REALIGN_GAP - 2));
+        void'(link.append_flits(1));
+        void'(link.append_idle(REALIGN_GAP));
+        first_group = link.append_flits(8);
+        void'(link.append_idle(2));
+        if (link.word_position(0, first_group) != start) fail("bench", "the gap starts at the wrong place");
+
+        wait_restart(restarts_before, 600, $sformatf("gap starting at place %0d", start));
+        if (board.stream_first_link_ui != 8 * first_group)
+          fail("align", $sformatf("gap starting at place %0d: restart on the flit at link UI %0d, expected %0d",
+                                  start, board.stream_first_link_ui, 8 * first_group));
+        wait_released(released_before + 8, 200, $sformatf("gap starting at place %0d", start));
+        cfg_read(ADDR_ALIGN_COUNT, counts_after);
+        if (counts_after != counts_before + 32'd1)
+          fail("align", $sformatf("gap starting at place %0d: ALIGN_COUNT went from %h to %h", start, counts_before, counts_after));
+      end
     endtask
 
     // REALIGN RACE
@@ -955,7 +1181,7 @@ package rxdk_tests_pkg;
       int offsets[MODULES];
       int restarts_before;
       int k;
-      longint keep;
+      int moved;
       logic [31:0] counts;
 
       offsets = '{0, 32, 32, 64};
@@ -968,11 +1194,10 @@ package rxdk_tests_pkg;
       link.realign_extra = 3;
       check_store = 1;
       wait_restart(0, 3000, "first alignment");
+      moved = 0;
       for (int i = 0; i < 40; i++) begin
         k = random_range(0, MODULES - 1);
-        keep = rx_phase_ps[k];
-        rx_phase_ps[k] = random_phase();
-        if (module_skew() > real'(SKEW_LIMIT)) rx_phase_ps[k] = keep;
+        if (delay_phase(k, real'(SKEW_LIMIT))) moved++;
         cycles(random_range(0, 16));
         restarts_before = board.restarts;
         cfg_write(ADDR_CONTROL, 32'h0000010F);
@@ -980,9 +1205,11 @@ package rxdk_tests_pkg;
         wait_restart(restarts_before, 2000, $sformatf("realign %0d", i));
       end
       cfg_read(ADDR_ALIGN_COUNT, counts);
-      note($sformatf("%0d alignments accepted, %0d rejected, %0d restarts seen", counts[15:0], counts[31:16], board.restarts));
+      note($sformatf("%0d alignments accepted, %0d rejected, %0d restarts seen, %0d receive phases moved",
+                     counts[15:0], counts[31:16], board.restarts, moved));
       if (counts[15:0] < 16'(board.restarts))
         fail("align", $sformatf("ALIGN_COUNT shows %0d accepted alignments, %0d were seen", counts[15:0], board.restarts));
+      gap_boundaries();
       go_idle();
       check_drained("realign race");
     endtask
