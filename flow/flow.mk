@@ -100,6 +100,7 @@ $$($(1)_VIEWS)/sdc/func.sdc: $$($(1)_SDC_INPUTS)
 	for file in $$^; do sed '/^set_driving_cell/d' $$$$file > $$(dir $$@)/$$$$(basename $$$$file); done
 
 $$($(1)_VIEWS)/$(1).lef: $$($(1)_BUILD)/finish.odb $(FLOW_DIR)/lib/write_view.tcl
+	@mkdir -p $$(dir $$@)
 	env SETUP_TCL=$$($(1)_SETUP) VIEW=lef DATABASE=$$< OUTPUT=$$@ \
 		$$(call PNR_RUN,$(FLOW_DIR)/lib/write_view.tcl,$$($(1)_BUILD)/logs/view_lef.log) \
 		|| { tail -20 $$($(1)_BUILD)/logs/view_lef.log; exit 1; }

@@ -9,13 +9,14 @@ $(eval $(call design_rules,rxdk_top))
 rxdk_top_RTL = $(filter-out rtl/rx_module/%,$(call rtl_files,rxdk_top))
 
 # PARTITION VIEWS
-# Until the partition flow writes its own views, an abstract stands in: the
-# LEF from the partition's floorplan, which fixes the outline and pins, and
-# one timing model per corner from the stage named here, each in a session of
-# its own. PARTITION_VIEWS=build/rx_module/views takes the partition's views.
-RX_MODULE_MODEL_STAGE ?= cts
+# The top reads the views that the partition's flow writes from its finished
+# layout. Before those exist, an abstract can stand in: the LEF from the
+# partition's floorplan, which fixes the outline and pins, and one timing
+# model per corner from the stage named here, each in a session of its own
+# (PARTITION_VIEWS=$(PARTITION_ABSTRACT)).
+RX_MODULE_MODEL_STAGE ?= route
 PARTITION_ABSTRACT := $(rxdk_top_BUILD)/abstract
-PARTITION_VIEWS ?= $(PARTITION_ABSTRACT)
+PARTITION_VIEWS ?= $(rx_module_VIEWS)
 export PARTITION_VIEWS
 PARTITION_VIEW_FILES = $(PARTITION_VIEWS)/rx_module.lef \
 	$(foreach corner,slow fast typical,$(PARTITION_VIEWS)/rx_module_$(corner).lib)

@@ -227,3 +227,45 @@ proc report_clock_arrivals {path scenes port_patterns macro_clock_pins} {
     }
     close $channel
 }
+
+# DETAILED ROUTE
+# Markers that the router leaves are knots of a few nets at a crowded pin
+# edge, which another call on the same wires does not open. The signal nets
+# within 2 um of each marker are taken up and routed again, for at most three
+# rounds.
+proc detailed_route_clean {report} {
+    global top_routing_layer
+    set block [ord::get_db_block]
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set reach [expr {round(2.0 * $dbu)}]
+    detailed_route -output_drc $report -bottom_routing_layer M2 -top_routing_layer $top_routing_layer
+    for {set round 0} {$round < 3} {incr round} {
+        set channel [open $report]
+        set boxes [regexp -all -inline {bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)} [read $channel]]
+        close $channel
+        if {![llength $boxes]} {
+            break
+        }
+        set nets {}
+        foreach {match x0 y0 x1 y1} $boxes {
+            set x0 [expr {round($x0 * $dbu) - $reach}]
+            set y0 [expr {round($y0 * $dbu) - $reach}]
+            set x1 [expr {round($x1 * $dbu) + $reach}]
+            set y1 [expr {round($y1 * $dbu) + $reach}]
+            foreach net [$block getNets] {
+                if {[$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL" || $net in $nets} {
+                    continue
+                }
+                set box [[$net getWire] getBBox]
+                if {$box ne "NULL" && [$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0} {
+                    lappend nets $net
+                }
+            }
+        }
+        puts "route: round [expr {$round + 1}], [expr {[llength $boxes] / 5}] markers, [llength $nets] nets routed again"
+        foreach net $nets {
+            odb::dbWire_destroy [$net getWire]
+        }
+        detailed_route -output_drc $report -bottom_routing_layer M2 -top_routing_layer $top_routing_layer
+    }
+}

@@ -13,20 +13,24 @@ set budget_ports {phy_data* phy_valid* rd_en rd_addr* rd_data* bist_run bist_don
 set macro_clock_pins {u_ram_*/u_macro/rclk u_ram_*/u_macro/wclk}
 
 # REGISTER FILE CLOCKS
-# The tree builder gives macro clock pins a tree of their own, which clocks
-# them well before the registers. So the read clocks, the write clocks and the
+# The tree builder would give the macro clock pins a tree of their own, apart
+# from the registers. So the read clocks, the write clocks and the
 # clock inputs of the write-clock mux are taken off their nets before the tree
-# is built, and hung on a short branch of their own beside the tree after it:
+# is built, and hung on short branches of their own beside the tree after it:
 #
 #   core_clk pin, branch buffer, a read buffer beside each register file
-#   core_clk and rx_clk pins, branch buffers, mux, trunk buffer, a write
-#   buffer beside each register file
+#   core_clk and rx_clk pins, a branch buffer each in the middle of the row,
+#   a copy of the mux and a write buffer beside each register file
 #
 # The read clocks then arrive with the core_clk registers that meet the read
-# port at the ports. The write clocks arrive well before the rx_clk registers,
-# so the write register needs no hold cells in front of the macros' 50 ps of
-# hold, and about as early as the core_clk registers in mbist mode.
+# port at the ports. The write clocks pass the mux, which takes about 60 ps
+# at the slow corner, so buffers in front of each tree's root make the
+# registers that drive the write pins launch after the write clock arrives:
+# without them nearly every write pin needed hold cells in front of the
+# macros' 50 ps of hold, some 1,800 in all.
 set macro_clock_buffer BUFx12_ASAP7_75t_$primary_vt
+set root_delay_buffer BUFx4_ASAP7_75t_$primary_vt
+set root_delay_stages {rx_clk 1 core_clk 1}
 
 proc register_files {} {
     set found {}
@@ -77,58 +81,6 @@ proc detach_macro_clocks {} {
     puts "clock: [llength $detached_clock_pins] macro and mux clock pins taken off before the tree"
 }
 
-# Nets of one clock's tree from its port: the net behind the root buffer and
-# the leaf nets, which drive register clock pins.
-proc clock_tree_nets {port} {
-    set block [ord::get_db_block]
-    set root_net [[$block findBTerm $port] getNet]
-    set behind_root ""
-    set leaves {}
-    set nets [list $root_net]
-    while {[llength $nets]} {
-        set net [lindex $nets 0]
-        set nets [lrange $nets 1 end]
-        set is_leaf 0
-        foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal]} {
-                continue
-            }
-            set inst [$iterm getInst]
-            set master [[$inst getMaster] getName]
-            if {[regexp {^(BUF|INV)} $master]} {
-                set output [[$inst findITerm Y] getNet]
-                if {$output eq "NULL"} {
-                    continue
-                }
-                if {$net eq $root_net && $behind_root eq ""} {
-                    set behind_root $output
-                }
-                lappend nets $output
-            } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
-                set is_leaf 1
-            }
-        }
-        if {$is_leaf} {
-            lappend leaves $net
-        }
-    }
-    return [list $behind_root $leaves]
-}
-
-proc nearest_net {nets x y} {
-    set best ""
-    set best_distance 0
-    foreach net $nets {
-        lassign [[[net_driver $net] getInst] getLocation] nx ny
-        set distance [expr {abs($nx - $x) + abs($ny - $y)}]
-        if {$best eq "" || $distance < $best_distance} {
-            set best $net
-            set best_distance $distance
-        }
-    }
-    return $best
-}
-
 proc buffer_at {cell pins location name} {
     set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
     lassign $location x y
@@ -159,33 +111,100 @@ proc port_location {port} {
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-proc attach_macro_clocks {} {
-    global detached_clock_pins macro_clock_buffer
+# The write-clock mux is copied once for each register file and placed at its
+# clock pin, where a buffer drives the pin: the mux cell is too weak for the
+# wire across the row. The copies share every input net with the mux, which
+# serves the first file.
+proc copy_write_clock_mux {mux} {
+    global macro_clock_buffer
     set block [ord::get_db_block]
-    set mux_pins {core_clk {} rx_clk {}}
-    foreach entry $detached_clock_pins {
-        lassign $entry kind iterm net
-        if {$kind eq "wclk"} {
-            set write_net $net
-        } elseif {$kind eq "mux"} {
-            $iterm connect $net
-            set port [[lindex [$net getBTerms] 0] getName]
-            dict lappend mux_pins $port [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set output_pin [[[net_driver [[$mux findITerm Y] getNet]] getMTerm] getName]
+    foreach ram [register_files] {
+        regexp {u_ram_(\d+)} [$ram getName] -> index
+        set pin [$ram findITerm wclk]
+        if {$index == 0} {
+            set copy $mux
+            $pin connect [[$mux findITerm $output_pin] getNet]
+        } else {
+            set copy [odb::dbInst_create $block [$mux getMaster] write_clock_mux_$index]
+            foreach iterm [$mux getITerms] {
+                if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                    [$copy findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+                }
+            }
+            set net [odb::dbNet_create $block write_clock_$index]
+            [$copy findITerm $output_pin] connect $net
+            $pin connect $net
+        }
+        lassign [iterm_location $pin] x y
+        $copy setLocation [expr {$x - $dbu}] $y
+        $copy setPlacementStatus PLACED
+        buffer_at $macro_clock_buffer [get_pins [$ram getName]/wclk] [list $x $y] write_clock_buffer_$index
+    }
+}
+
+# A tree's registers are made later by buffers in front of its root.
+proc delay_tree_root {port count} {
+    global root_delay_buffer
+    set block [ord::get_db_block]
+    set root ""
+    foreach iterm [[[$block findBTerm $port] getNet] getITerms] {
+        if {[string match clkbuf_0_* [[$iterm getInst] getName]]} {
+            set root $iterm
         }
     }
+    if {$root eq ""} {
+        error "clock: no root buffer on $port"
+    }
+    set location [iterm_location $root]
+    set pin [get_pins [[$root getInst] getName]/[[$root getMTerm] getName]]
+    for {set stage 0} {$stage < $count} {incr stage} {
+        buffer_at $root_delay_buffer $pin $location ${port}_root_delay_$stage
+    }
+}
+
+proc attach_macro_clocks {} {
+    global detached_clock_pins macro_clock_buffer root_delay_stages
+    set block [ord::get_db_block]
+    foreach entry $detached_clock_pins {
+        lassign $entry kind iterm net
+        if {$kind eq "mux"} {
+            $iterm connect $net
+            set mux [$iterm getInst]
+        }
+    }
+    copy_write_clock_mux $mux
 
     # READ CLOCKS AND CORE BRANCH
     set core_net [[$block findBTerm core_clk] getNet]
     set read_inputs [buffer_macro_clocks rclk $core_net read_clock_buffer]
-    buffer_at $macro_clock_buffer [concat $read_inputs [dict get $mux_pins core_clk]] \
-        [port_location core_clk] core_macro_branch
+    buffer_at $macro_clock_buffer $read_inputs [port_location core_clk] core_read_branch
 
-    # RECEIVE BRANCH
-    buffer_at $macro_clock_buffer [dict get $mux_pins rx_clk] [port_location rx_clk] rx_macro_branch
+    # WRITE CLOCK BRANCHES
+    # Each clock reaches the copies of the mux over a buffer of its own in the
+    # middle of the row, which keeps the load of the row off the roots.
+    set xs {}
+    set ys {}
+    foreach ram [register_files] {
+        lassign [iterm_location [$ram findITerm wclk]] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    set middle [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [tcl::mathfunc::min {*}$ys]]
+    foreach port {core_clk rx_clk} {
+        set pins {}
+        foreach iterm [[[$block findBTerm $port] getNet] getITerms] {
+            if {[$iterm isInputSignal] && [[$iterm getInst] getMaster] eq [$mux getMaster]} {
+                lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+            }
+        }
+        buffer_at $macro_clock_buffer $pins $middle ${port}_write_branch
+    }
 
-    # WRITE CLOCKS
-    set mux_output [net_driver $write_net]
-    set write_inputs [buffer_macro_clocks wclk $write_net write_clock_buffer]
-    buffer_at $macro_clock_buffer $write_inputs [iterm_location $mux_output] write_clock_trunk
+    # ROOT DELAYS
+    dict for {port count} $root_delay_stages {
+        delay_tree_root $port $count
+    }
     puts "clock: register-file clocks on branches of their own beside the trees"
 }

@@ -195,10 +195,13 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
 # Over the register files the M5 straps stand at 1.08 um, so that each of the
-# macro's horizontal M4 supply stripes is joined at four places per net.
+# macro's horizontal M4 supply stripes is joined at four places per net. The
+# offset keeps every strap at least 0.6 um from both edges of a file, where
+# its pins lie: a strap over the pin column left the router room for one M5
+# access where two neighbouring pins needed one each.
 define_pdn_grid -name register_files -voltage_domains CORE -macro -cells fakeregfile_128x64 \
     -halo "$macro_halo $macro_halo $macro_halo $macro_halo"
-add_pdn_stripe -grid register_files -layer M5 -width 0.12 -spacing 0.42 -pitch 2.16 -offset 0.5
+add_pdn_stripe -grid register_files -layer M5 -width 0.12 -spacing 0.42 -pitch 2.16 -offset 1.6
 add_pdn_connect -grid register_files -layers {M4 M5}
 add_pdn_connect -grid register_files -layers {M5 M6}
 pdngen

@@ -58,6 +58,7 @@ set lockup_cell DLLx1_ASAP7_75t_$primary_vt
 set scan_chain_count 8
 set scan_excluded {}
 set hold_buffer BUFx2_ASAP7_75t_$primary_vt
+set port_buffer BUFx4_ASAP7_75t_$primary_vt
 
 # The platform bars the HB delay cells with the other *xp* cells. Hold repair
 # alone may use them, where the write pins of the register files need more
@@ -65,16 +66,17 @@ set hold_buffer BUFx2_ASAP7_75t_$primary_vt
 set hold_cells [lmap cell {HB1xp67 HB2xp67 HB3xp67 HB4xp67} {format %s_ASAP7_75t_%s $cell $primary_vt}]
 
 # FILL
-# Rows are filled with filler cells alone after routing; the netlists leave
-# out every fill and decap cell.
+# Rows are filled with filler cells of both flavours alone after routing; the
+# netlists leave out every fill and decap cell.
 set fill_cells {}
+set filler_cells {}
 foreach flavour $vt_flavours {
     set tag [string map {VT {}} $flavour]
     foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
         lappend fill_cells ${cell}_ASAP7_75t_$tag
     }
+    lappend filler_cells FILLER_ASAP7_75t_$tag FILLERxp5_ASAP7_75t_$tag
 }
-set filler_cells [list FILLER_ASAP7_75t_$primary_vt FILLERxp5_ASAP7_75t_$primary_vt]
 
 # GDS
 # The register file has no layout and stays an empty cell in the stream.

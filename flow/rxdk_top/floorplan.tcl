@@ -58,7 +58,9 @@ set track_grid 0.144
 set partition_gap 5.0
 set edge_margin 5.5
 set south_strip 4.0
-set slice_band [expr {1.0 + 15 * $row_height + 1.0}]
+# The band's 20 rows give each slice about 520 um2, of which its 512 flops,
+# output inverters and load multiplexers take about 270.
+set slice_band [expr {1.0 + 20 * $row_height + 1.0}]
 set north_strip [expr {1.0 + 4.0}]
 
 set die_width [snap_up [expr {2 * $edge_margin + 4 * $partition_width + 3 * $partition_gap}] \
@@ -92,8 +94,11 @@ for {set k 1} {$k < 4} {incr k} {
 # Macros 2k and 2k+1 store slice k, so their pair stands centred over
 # partition k, under the north strip. The left macro is mirrored (MY) so that
 # both pin edges face the shared channel, and the bottom lies on the M4 pitch
-# so that the pins fall on tracks.
-set ram_channel 12.0
+# so that the pins fall on tracks. The macro's 256 read-data pins take every
+# M4 track of its lowest 12.3 um, so the channel must take 512 read-data
+# escapes and the write data beside them: with about 64 vertical tracks per um
+# on M3, M5 and M7, 20 um leaves a quarter free, where 12 um overflowed.
+set ram_channel 20.0
 set ram_y [snap_down [expr {$die_height - $north_strip - $ram_height}] 0.048]
 set pair_width [expr {2 * $ram_width + $ram_channel}]
 for {set k 0} {$k < 4} {incr k} {
@@ -206,8 +211,12 @@ proc mirror_partition_pin {port partition pin edge} {
     set shape [lindex [[lindex [[$iterm getMTerm] getMPins] 0] getGeometry] 0]
     set layer [[$shape getTechLayer] getName]
     set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-    set width [expr {double([$shape xMax] - [$shape xMin]) / $dbu}]
-    set length [expr {double([$shape yMax] - [$shape yMin]) / $dbu}]
+    # Sizes are made a whole number of grid steps on each side of the centre,
+    # or the rounded centre puts an odd-sized pin 1 nm outside the die.
+    set width_dbu [expr {[$shape xMax] - [$shape xMin]}]
+    set length_dbu [expr {[$shape yMax] - [$shape yMin]}]
+    set width [expr {double($width_dbu + $width_dbu % 2) / $dbu}]
+    set length [expr {double($length_dbu + $length_dbu % 2) / $dbu}]
     set box [$iterm getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
     set y [expr {$edge eq "bottom" ? $length / 2.0 : $die_height - $length / 2.0}]
@@ -322,6 +331,27 @@ add_pdn_stripe -grid capture_macros -layer M5 -width 0.12 -spacing 0.42 -pitch 2
 add_pdn_connect -grid capture_macros -layers {M4 M5}
 add_pdn_connect -grid capture_macros -layers {M5 M6}
 pdngen
+
+# pdngen runs some M5 and M9 straps a few nanometres past the die edge; they
+# are cut back to it.
+set die [$block getDieArea]
+foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia]} {
+                continue
+            }
+            set x0 [expr {max([$box xMin], [$die xMin])}]
+            set y0 [expr {max([$box yMin], [$die yMin])}]
+            set x1 [expr {min([$box xMax], [$die xMax])}]
+            set y1 [expr {min([$box yMax], [$die yMax])}]
+            if {$x0 != [$box xMin] || $y0 != [$box yMin] || $x1 != [$box xMax] || $y1 != [$box yMax]} {
+                odb::dbSBox_create $swire [$box getTechLayer] $x0 $y0 $x1 $y1 [$box getWireShapeType]
+                odb::dbSBox_destroy $box
+            }
+        }
+    }
+}
 
 # BUMPS
 # VDD and VSS bumps alternate along rows and columns. Each bump feeds the M9

@@ -76,8 +76,12 @@ puts "scan: chains threaded through the four partitions, $port_buffers scan port
 # between its partition and its capture macros, a read stage in that band
 # over the partition's rd_en pin, and the output buffers in the north strip.
 # A region keeps every other cell out, so a flop's region takes the inverter
-# on its QN as well, which synthesis adds for the true output. The regions
-# are made here because the scan swap replaces the flops after the floorplan.
+# on its QN as well, which synthesis adds for the true output, and the load
+# multiplexer in front of its D. Left outside, the 2048 slice multiplexers
+# found no room near their flops and were pushed through the partitions into
+# the south strip. The PHY input buffers get a region of their own in that
+# strip, which keeps the central logic from spilling into it. The regions are
+# made here because the scan swap replaces the flops after the floorplan.
 proc hold_in_region {name boxes members} {
     global dbu
     set region [odb::dbRegion_create [ord::get_db_block] $name]
@@ -123,6 +127,24 @@ proc with_output_inverters {flops} {
     return $found
 }
 
+proc with_input_gates {flops} {
+    set found $flops
+    foreach flop $flops {
+        set input [$flop findITerm D]
+        if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+            continue
+        }
+        foreach iterm [[$input getNet] getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isOutputSignal] && ![[$inst getMaster] isBlock] &&
+                ![regexp {^(SDF|DFF|DLL)} [[$inst getMaster] getName]]} {
+                lappend found $inst
+            }
+        }
+    }
+    return $found
+}
+
 proc box_um {box} {
     global dbu
     return [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {double($value) / $dbu}}]
@@ -139,7 +161,7 @@ for {set k 0} {$k < 4} {incr k} {
     set stage_x1 [expr {$stage_x0 + $read_stage_width}]
     set band_y1 [lindex $ram_box 1]
     hold_in_region output_slice_$k [list [list $x0 $y1 $stage_x0 $band_y1] [list $stage_x1 $y1 $x1 $band_y1]] \
-        [with_output_inverters [instances_matching "^u_output_slice_$k\\W"]]
+        [with_input_gates [with_output_inverters [instances_matching "^u_output_slice_$k\\W"]]]
     hold_in_region read_stage_$k [list [list $stage_x0 $y1 $stage_x1 $band_y1]] \
         [with_output_inverters [instances_matching "^u_read_stage_$k\\W"]]
 }
@@ -157,3 +179,22 @@ foreach bterm [$block getBTerms] {
     }
 }
 hold_in_region north_strip [list [list $die_x0 [lindex $ram_box 3] $die_x1 $die_y1]] $output_buffers
+
+set input_buffers {}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] eq "INPUT" && [lindex [box_um [$bterm getBBox]] 1] <= $die_y0} {
+        foreach iterm [[$bterm getNet] getITerms] {
+            if {[$iterm isInputSignal]} {
+                lappend input_buffers [$iterm getInst]
+            }
+        }
+    }
+}
+set partition_y0 [lindex [box_um [[$block findInst u_module_0] getBBox]] 1]
+hold_in_region south_strip [list [list $die_x0 $die_y0 $die_x1 $partition_y0]] $input_buffers
+
+# CONSTRAINTS AGAIN
+# The bound on the hops between the partitions' chains waits for the stitched
+# chains, so the constraints are read again now that they exist. Read before
+# the stitching, they time those hops as 1 GHz paths.
+read_constraints

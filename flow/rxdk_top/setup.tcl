@@ -16,7 +16,7 @@ set timing_modes {func shift capture mbist}
 
 # PARTITION VIEWS
 # The LEF abstract of rx_module and one timing model per corner
-set partition_views build/rxdk_top/abstract
+set partition_views build/rx_module/views
 if {[info exists ::env(PARTITION_VIEWS)]} {
     set partition_views $::env(PARTITION_VIEWS)
 }
@@ -107,6 +107,12 @@ set top_routing_layer M7
 # the tree because the wires are known.
 set route_hold_margin 5
 set eco_hold_margin 3
+
+# On the global routes, the design repair also buffers every net that runs
+# over the partitions and macros against its neighbours' switching, which no
+# limit asks for: at this top it added 14,080 buffers and overflowed the
+# capture channels. Slew and load are repaired after the tree instead.
+set route_repair_design 0
 
 # PLACEMENT
 # The timing-driven placer keeps none of its own buffers. Kept, they put two

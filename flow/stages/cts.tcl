@@ -33,6 +33,9 @@ repair_timing -setup
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin
 set_dont_use $dont_use
+
+# Hold cells at the root of a wide net leave its slew over the limit.
+repair_design
 detailed_placement
 check_placement -verbose
 global_connect

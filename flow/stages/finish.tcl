@@ -25,6 +25,7 @@ check_supply_pins
 # PARASITICS AND REPORTS
 extract_parasitics -ext_model_file $extraction_rules
 write_spef $::env(BUILD_DIR)/finish.spef
+read_spef $::env(BUILD_DIR)/finish.spef
 report_stage finish
 source $::env(FLOW_DIR)/$design_name/clock.tcl
 report_clock_arrivals $reports/finish.clocks.rpt {func_slow func_fast mbist_slow mbist_fast} $budget_ports \

@@ -12,7 +12,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set reports $::env(BUILD_DIR)/reports
 
 # GLOBAL ROUTE
-global_route -congestion_report_file $reports/route.congestion.rpt
+global_route -congestion_report_file $reports/route.congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_stage global_route_before_repair
 
@@ -21,6 +21,11 @@ repair_timing -setup
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $route_hold_margin
 set_dont_use $dont_use
+
+# A design's setup may leave out the design repair here (route_repair_design)
+if {![info exists route_repair_design] || $route_repair_design} {
+    repair_design
+}
 detailed_placement
 check_placement -verbose
 global_connect
@@ -38,7 +43,7 @@ if {$antenna_count > 0} {
 }
 
 # DETAILED ROUTE
-detailed_route -output_drc $reports/route.drc.rpt -bottom_routing_layer M2 -top_routing_layer $top_routing_layer
+detailed_route_clean $reports/route.drc.rpt
 global_connect
 check_antennas -report_file $reports/route.antenna.rpt
 estimate_parasitics -global_routing

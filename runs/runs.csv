@@ -1,0 +1,24 @@
+run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,commit,note
+top-p1,rxdk_top,place,-267.0,-2113.7,5.8,,,49689,7bdb5ba,first placement; capture readback unregistered; func only
+top-p2,rxdk_top,place,-60.3,-84.3,5.8,,,49775,599d04a,registered readback; timing-driven placer kept 5841 buffers; 4 modes
+top-p3,rxdk_top,place,-147.2,-1191.9,5.9,,,49282,599d04a,placer buffers dropped (keep_resize_below_overflow 0); repair_design only; 3062 buffers
+top-p4,rxdk_top,place,-60.4,-60.4,5.8,,,49432,599d04a,and repair_timing at placement; readback select two cycles; 3167 buffers; only the scan hop fails
+top-c1,rxdk_top,cts,,,-1690.0,,,,599d04a,abstract from the partition's stale tree: rx_clk pin 1749 fF and 1125 ps of insertion; PHY hold hopeless; stopped
+top-p5,rxdk_top,place,32.3,0.0,10.7,,,,697a935,partitions spliced from the far end; abstract from the partition's placement; 3777 buffers
+top-r1,rxdk_top,global_route,,,,35 gcells,,,697a935,capture channel 12 um; overflow at the read-data pins of pair 1 (1751 nets across 1784 tracks); stopped
+top-r2,rxdk_top,detailed_route,47.3,0.0,5.2,0,559,,697a935,channel 20 um; GR clean; slice multiplexers and synchronizers pushed into the south strip; DRT stuck at 559 markers; stopped
+top-p6,rxdk_top,place,19.9,0.0,10.4,,,,a49b12d,slice regions take the load multiplexers; south strip fenced for PHY buffers; band 20 rows; 3082 buffers
+top-c2,rxdk_top,cts,3.6,0.0,8.0,,,,a49b12d,capture macro clocks two levels above the nearest leaf: register spread 196 ps; 5459 hold buffers; rejected
+top-c3,rxdk_top,cts,111.7,0.0,10.0,,,,a49b12d,capture macros on the tree builder's macro tree: register spread 16 ps; macros within 10 ps; 1444 hold buffers
+rx-m0,rx_module,place,-304.5,-46634.2,,,,4585,97b10f3,earlier placement in mbist: bist_run's 500 ps budget reaches all 576 write-side mux selects; held at 1 by case analysis: +21.4
+rx-p1,rx_module,place,-11.4,-5903.6,-13.6,,,4809,97b10f3,falling-edge PHY capture (544 SDFL); four modes; only the capture paths miss under ideal clocks
+rx-c1,rx_module,cts,0.0,0.0,10.0,,,4955,97b10f3,register-file clocks on a branch with one buffer per file; wclk at or after the registers; 1260 hold cells
+rx-r1,rx_module,detailed_route,0.0,0.0,8.7,0,120,4979,97b10f3,pins placed before the grid sat on M5 straps at both edges; grid now first
+rx-r2,rx_module,detailed_route,,,,0,2,,a49b12d,PHY M3 pins shorted to wires into bottom-row cells; extraction refused; edge rows removed
+rx-c2,rx_module,cts,0.0,0.0,10.0,,,4893,98519e8,mux copy and buffer per file and one buffer before each root: pre-repair hold endpoints 559 to 40
+rx-r3,rx_module,detailed_route,0.0,0.0,8.8,0,2,4922,98519e8,rdata_out[42:43] vias of u_ram_7 kept 2 markers through re-route and seed; nets within 2 um routed again: 0
+rx-s1,rx_module,signoff_timing,0.0,,8.2,,,,98519e8,slack passed; electrical failed on 3 hold-buffer slews (0.34 ns) and 1117 unbuffered ports
+rx-f1,rx_module,finish,0.0,0.0,8.5,0,0,5012,98519e8,port buffers and slew repair after hold; extracted timing met in 8 scenes; slack and electrical pass in sign-off
+top-p7,rxdk_top,place,18.2,0.0,10.4,,,,6029c7c,partition's own views (115.992 x 77.22); 3088 buffers
+top-c4,rxdk_top,cts,102.5,0.0,10.1,,,,6029c7c,partition's views; core_clk 273-295 ps at SS; 1346 hold buffers
+top-r3,rxdk_top,global_route,68.6,0.0,8.8,8 gcells,,,6029c7c,repair_design on global routes added 14080 buffers over the blocks; overflow; design repair left out there

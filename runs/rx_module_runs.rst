@@ -1,0 +1,159 @@
+Partition layout runs
+=====================
+
+These runs took ``rx_module`` from the falling-edge PHY capture through the clock tree, routing, an ECO stage, fill, GDS and the hand-off views. Every stage times and repairs all four modes, each at SS and FF, as eight timing scenes. Figures are laypnr's own at each stage (placement and global-route estimates, extracted wires from the ECO stage on) unless a line names sign-off. The register files have one typical view for every corner, so paths through them are estimates.
+
+The table of all runs is ``runs.csv``. The sign-off run at the end of this record decides the verdict.
+
+Mbist setup before this work
+----------------------------
+
+The placed partition of the earlier flow missed setup in mbist mode. On that database, with the mbist constraints of the time, the worst path was not the BIST write data but the select of the buffer-port multiplexers:
+
+::
+
+   Startpoint: bist_run (input port clocked by core_clk)
+   Endpoint: u_ram_7/u_macro (rising edge-triggered flip-flop clocked by core_clk)
+    500.00  500.00 v input external delay
+     69.73  604.98 v _14312_/Y (AND2x2_ASAP7_75t_L)
+   ...  eight buffers across the register-file row ...
+     65.39 1221.80 ^ _15252_/Y (AO21x1_ASAP7_75t_L)
+           -304.48   slack (VIOLATED)
+
+``bist_run`` carries a 500 ps budget and, through ``bist_active``, selects all 576 write-side multiplexers and the write-clock mux (a clock-gating check of -108 ps as well). The select changes only when a run starts or ends, and the engine writes no earlier than a cycle after that, so the mbist constraints now hold ``bist_run`` at 1 by case analysis, as they hold ``bist_mode``. The start of a run stays timed in the other modes. On the same database the mbist worst slack became +21 ps. No RTL change was needed.
+
+Synthesis and placement
+-----------------------
+
+Synthesis now maps the 544 PHY capture registers to ``DFFLQNx1``, and the scan swap turns them into ``SDFLx1``. The stitcher keeps the two edges of one clock as separate groups. A falling-edge flop behind a rising-edge flop of the same clock would take the new bit half a cycle after launch and the chain would lose a shift cycle, so a clock's falling group goes right before its rising group, and a lockup latch sits where a rising group must come first (chain 7, whose strip has no core_clk flops). The chains are 452 or 453 flops long, with 16 lockup latches, and ``reports/scan_chains.tsv`` is traced from the final database.
+
+At placement the only setup misses are the 544 falling-edge capture paths, which wait for the clock tree: with ideal clocks 450 ps of input delay, the port buffer, 30 ps of uncertainty and about 29 ps of setup exceed the half period. The tree adds its insertion delay to the capture edge.
+
+Register-file clocks
+--------------------
+
+The tree builder put the register files' clock pins on trees of their own, with ``u_ram_7``'s read clock 59 ps after the core_clk registers, against the 30 ps allowed for port registers. We take the read clocks, the write clocks and the write-clock mux off the clocks before the tree and hang them on branches of their own afterwards. The write clock then passes the OA222 mux, about 60 ps at SS, and arrived as late as or later than the registers that drive the write pins, which have to meet the macros' 50 ps of hold:
+
+.. list-table::
+   :header-rows: 1
+
+   * - write-clock branch
+     - wclk against rx_clk registers (SS)
+     - wclk against core_clk registers, mbist (SS)
+     - hold endpoints before repair (func, FF)
+     - hold cells after CTS and global route
+   * - one BUFx12 for all eight pins
+     - +100 ps (wire)
+     -
+     - 512 write pins at about -105 ps
+     -
+   * - branch, mux, trunk and a buffer per file
+     - +16 to +27 ps
+     - +96 to +108 ps
+     - 559, TNS -28.9 ns
+     - 1,842
+   * - tree builder through the mux
+     - +116 ps
+     - +114 ps
+     - 635
+     -
+   * - a mux copy and buffer per file, branch buffers in the row, one buffer before each root
+     - -41 to -44 ps
+     - +20 to +25 ps
+     - 40, TNS -0.64 ns
+     - 1,177
+
+The last row is the flow now. The remaining hold cells end mostly on scan inputs (261 endpoints) and data inputs (76), and 413 of them are the router's own padding of paths that meet hold narrowly.
+
+Routing
+-------
+
+Three fixes closed detailed routing, each found by the router's markers:
+
+- The pins were placed before the grid. 120 markers stayed at both edges, where M5 pins such as ``phy_data[208]`` at x = 43.5 um sat on the VSS straps, which run to the die edge. The grid is now built first.
+- After that, two PHY pins on M3 shorted with wires climbing into cells of the bottom row on the same track (extraction refused the layout, RCX-0577). The rows along the south and north edges are now removed.
+- Two M5 access vias of ``u_ram_7`` ``rdata_out[42]`` and ``[43]`` stayed 92 nm apart through a second router call, a new seed and a reroute of the two nets. Routing the 109 nets within 2 um of the markers again opened the knot. The route and ECO stages now do that for up to three rounds.
+
+Sign-off's electrical check then failed on two hold buffers at the root of read-address nets (0.34 ns of slew against 0.32) and on 1,117 ports without a buffer. Repair of slew and capacitance now follows every hold repair and the ECO, and every port that switches gets a buffer at placement.
+
+Final run
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - WNS (ps)
+     - TNS (ps)
+     - worst hold (ps)
+     - overflow
+     - router markers
+     - cell area (um2)
+   * - place
+     - -28.5 (PHY capture, ideal clock)
+     - -15,071
+     - -13.1 (FF)
+     -
+     -
+     - 4,905
+   * - cts
+     - 0
+     - 0
+     - 10.0 (FF)
+     -
+     -
+     - 4,987
+   * - global route
+     - 0
+     - 0
+     - 8.6 (FF)
+     - 0 after 3 rounds, tightest 105% at (67.3, 51.3)
+     -
+     - 5,012
+   * - route and eco (extracted)
+     - 0
+     - 0
+     - 8.5 (FF)
+     -
+     - 0 after one rip-up round
+     - 5,012
+   * - sign-off slack, electrical
+     - met
+     -
+     - 8.2
+     -
+     -
+     -
+
+Clock figures at the finish stage, from extracted wires (registers only; register files against the register mean):
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - registers
+     - insertion SS / FF (ps)
+     - spread SS / FF (ps)
+     - port registers, farthest from the mean (ps)
+     - register files
+   * - rx_clk
+     - 3,583
+     - 181 / 103
+     - 13.3 / 11.8
+     - +6.5
+     - wclk -34 (SS), -17 (FF)
+   * - core_clk
+     - 55
+     - 110 / 62
+     - 10.5 / 4.0
+     - -2.5
+     - rclk -13 to -16 (SS), -6 to -9 (FF); wclk in mbist +18 to +20 (SS)
+
+The partition holds 19,523 instances (15,510 after synthesis), among them 1,180 hold cells, 1,216 port buffers and 0.5% SLVT cells, at 56% utilization of the 116.0 x 77.2 um outline.
+
+Not run or left open
+--------------------
+
+- The flow's ECO stage found nothing to repair on extracted wires in the final run, so it only carried the database through.
+- The M5 straps of the grid end 23 nm outside the die at the north and south edges (GRT-0041 in the route log). No check has flagged them.
+- The rx_clk tree now has one buffer ahead of its root and core_clk one ahead of its root, which the top's tree has to allow for; the views carry it.

@@ -1,0 +1,148 @@
+rxdk_top runs
+=============
+
+These notes follow the top from placement to sign-off. Until the partition's own views exist, the top reads an abstract of ``rx_module`` written by ``flow/rxdk_top/partition_lef.tcl`` and ``partition_model.tcl`` from the partition's latest database (``RX_MODULE_MODEL_STAGE``), so every figure below that crosses a partition pin rests on that abstract and is an estimate. Figures are from the flow's own reports at the slow corner for setup and the fast corner for hold, in all four modes, unless stated.
+
+Placement: where the 7,000 buffers came from
+--------------------------------------------
+
+The first placement ended with -267 ps in func from the capture readback, which the RTL then registered inside each macro pair. Rerun on the new RTL, with the timing-driven placer as it was, it still carried 5,841 buffers from the timing-driven placement and 1,043 from ``repair_design``:
+
+.. code-block:: text
+
+   [INFO GPL-1013] Total timing-driven delta area: 572.50 (+40.99%)
+   rebuffer-> glue,port:flit_data   2022
+   rebuffer-> glue                  1968
+
+The timing-driven placer kept its own buffers (``GPL-0100 ... virtual: false``), about two on each of the 2048 flit nets, where the output register's inverter drives both the output buffer in the north strip and the BIST multiplexer at the capture macro. The slices are held in hard-fenced regions, so these buffers found no room in the band and were spread across the partitions: 455 of them stood in the south strip, and one flit path ran from the band down to the south strip and back up to its pin, through nine buffers (478 ps, -8 ps at the port).
+
+With ``-keep_resize_below_overflow 0`` the placer keeps none of its buffers and only weights nets. ``repair_design`` then adds buffers along the routes that need them, and a setup repair at placement sizes the rest. On the same netlist:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - placer buffers kept
+     - repair at placement
+     - buffers added
+     - func WNS (ps)
+     - func TNS (ps)
+   * - first placement, old RTL
+     - yes
+     - ``repair_design``
+     - about 7,000
+     - -267.0
+     - -2113.7
+   * - registered readback
+     - yes
+     - ``repair_design``
+     - 6,884
+     - -60.3
+     - -84.3
+   * - placer buffers dropped
+     - no
+     - ``repair_design``
+     - 3,062
+     - -147.2
+     - -1191.9
+   * - and setup repair, readback select two cycles
+     - no
+     - ``repair_design``, ``repair_timing``
+     - 3,167
+     - -60.4
+     - -60.4
+
+Most of the 3,000 buffers that remain build trees for nets that reach every macro pair or every partition: ``scan_en`` (301), the BIST write value and select, each on 2048 multiplexers across the die, the readback selects, and ``ctrl_deskew`` into the partitions (406). The flit nets need almost none.
+
+The readback register ``pair_word_q`` failed by up to 95 ps without the placer's buffers. Its word select ``readback_word_q`` fans out to 512 multiplexer inputs in each of the four macro pairs, across the whole top. The select is loaded with the request and ``pair_word_q`` takes the word two edges later, while the configuration port holds ``cfg_in_ready`` low until ``readback_valid``. ``sdc/rxdk_top/readback.tcl`` gives that path two cycles, with the reason written there and in the constraints document.
+
+The one endpoint left was the scan hop from ``u_module_3/scan_out[0]`` to the first flop of the top's segment 0, 350 um to the west. The splicing now passes the partitions from the far end of the die towards the segment's first flop (3 to 0 for the western segments), so the hop is one partition long. The bound on the hops outside shift names the stitched chain ends and was read before the stitching, which timed them at 1 GHz (-122 ps between two partitions' lockup latch and scan input): the top's placement hook now reads the constraints again after stitching.
+
+Placement bands and fences
+--------------------------
+
+The first global route overflowed in one place only, the bottom of the capture channel above partition 1 (35 gcells, 154%):
+
+.. code-block:: text
+
+   [INFO GRT-1286] Routing has little room in the area from (177.8, 89.5) to (190.9, 100.3) um:
+   1751 nets must cross its edge, and at these settings the router counts 1784 tracks across it.
+
+Each capture macro has its 256 read-data pins on every M4 track of its lowest 12.3 um, so the 12 um channel had to take 512 read-data escapes beside the write data coming up from the output register. The channel is now 20 um, which the partition's width leaves room for. Global routing then closed, but detailed routing stopped improving at about 560 markers after nine iterations and was stopped. A short diagnostic route put the markers at the same channel mouth and on M7 over the partitions, on nets such as ``u_module_1/rd_data[426]``, whose load multiplexer stood in the south strip at y = 3 um while its flip-flop stood in the band at y = 83 um. The slices' regions are hard fences, and the RTL had just moved the slices from a gated clock to a load enable, so 2048 new multiplexers, a few hundred repair buffers and even some synchronizer flops found no room in the band or the middle of the die and were pushed through the partitions into the south strip.
+
+The fix was in the fences, not the router: each slice's region now takes the multiplexer in front of every flip-flop's D as well as the inverter on its QN, the band grew from 15 to 20 rows, and the PHY input buffers have a region of their own in the south strip, which keeps every other cell out of it. After that placement put only the 2,180 PHY buffers in the south strip.
+
+Clock trees
+-----------
+
+The tree is estimated on M5 (``set_wire_rc -clock -layer M5``) and built with BUFx4, BUFx8 and BUFx12 under a 30 ps skew bound. Three ways of clocking the capture macros were compared on the same placement, by the register spread and the hold buffers that repair then needed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - capture macro clock pins
+     - registers at SS (ps)
+     - macros against the mean (ps)
+     - hold buffers
+   * - hung on the nearest leaf after the tree (earlier placement)
+     - 233 to 265
+     - +27 to +52
+     - 3,441
+   * - hung two levels above the nearest leaf
+     - 264 to 460
+     - -69 to +75
+     - 5,459
+   * - behind a buffer of their own on the nearest leaf's parent
+     - 263 to 284
+     - +70 to +81
+     - 4,330
+   * - left on the tree builder's macro tree
+     - 239 to 255
+     - -1 to +10
+     - 1,444
+
+On a leaf, a macro sat 40 to 50 um from the leaf's driver, since its clock pin is at the macro's top corner beside the north strip, and its 25 fF came on top of the leaf's own load. It was then clocked after the output register that writes it, and each of the 2048 write bits took a hold buffer for the macro's 50 ps of hold. Higher up the tree the two macros of a pair and their wire slowed a trunk net, and the registers under it moved by up to 200 ps. Behind a buffer of their own, the macros came 70 to 80 ps late, because the parent's driver stood 50 to 90 um away. The tree builder's own macro tree balances the macros with the registers and with the partitions' ``core_clk`` pins, whose views give their insertion delay, so the macros stay there. The hold buffers that remain are on the write data, where the macros' 50 ps of hold meets a path of one flip-flop, one inverter and one multiplexer.
+
+With the partition's own views (outline 115.992 x 77.22 um), the tree reads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - sinks
+     - buffers
+     - insertion at SS (ps)
+     - insertion at FF (ps)
+     - skew at SS / FF (ps)
+   * - ``core_clk``, top registers
+     - 3,305 registers, 8 macros, 4 partition pins
+     - 152
+     - 273 to 295, mean 282
+     - 160 to 178, mean 167
+     - 21.5 / 17.9
+   * - ``core_clk``, capture macros
+     -
+     -
+     - 282 to 285
+     - 164 to 167
+     - within 3 of the mean
+   * - ``core_clk``, partition pins
+     -
+     -
+     - 167 at ``u_module_3``, plus 92 inside
+     -
+     -
+   * - ``tck``
+     - 58 TAP registers
+     - 19
+     - 212 to 219, mean 214
+     - 126 to 135
+     - 7.6 / 8.9
+   * - ``rx_clk_k``
+     - one partition pin
+     - 1
+     - one port buffer
+     -
+     -
+
+The port registers (2,160, nearly all the output slices) stand within 13 ps of the mean at SS and 12 ps at FF. After the tree, setup has 102.5 ps to spare in func, capture and mbist and 165 ps in shift, and hold 10.1 ps at FF, after 1,346 hold buffers.
