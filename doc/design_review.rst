@@ -137,3 +137,13 @@ The plan was checked against the statement of work before design work began, by 
      - minor
      - None in the design, which cannot tell a missing word from an idle one. The specification makes a receive clock that keeps every edge while aligned an obligation of the link.
      - none; listed as an open weakness
+   * - R26
+     - Found by the protocol model. A module's acknowledgement and its restart flag change on one receive edge but cross to the top in synchronizers of their own. An old restart could still show in the first cycle after the top dropped the request and open the alignment window for a module that had not restarted.
+     - serious
+     - The top drops ``ctrl_realign`` only when it sees every acknowledgement high and every restart low.
+     - the protocol model's alignment runs; the bench cannot show a synchronizer resolving late
+   * - R27
+     - Found by the protocol model. A receive reset that hits a module just as the top captures its acknowledgement lets the top drop the request, while the module's ``ctrl_realign`` synchronizer still holds the old level after the reset and the module acts on a request that has ended.
+     - minor
+     - Open. The model's rule is to hold the module's ``ctrl_realign`` synchronizer cleared until the pointer hold after a receive reset ends. The RTL does not do this yet. A module that restarts late in this way is at worst rejected by the alignment window, which the model shows for the restart rule, but no bench run places a reset on that cycle.
+     - none yet; listed as open

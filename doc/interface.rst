@@ -282,7 +282,7 @@ Realign handshake
 3. Each enabled, locked module then restarts writing at its first frame start that follows at least *G* idle groups, and raises ``status_restarted``. The idle groups are counted whether or not the drop has been seen, so modules that see the drop at different times within one gap restart on the same flit.
 4. The top accepts the alignment when all four restarts are seen within *W* core cycles of each other. Otherwise it counts a rejected alignment and starts again at step 1.
 
-The window opens at the first restart that the top sees. The alignment is accepted in the cycle in which the fourth restart is seen, if that is at most *W* cycles after the first, and rejected in the cycle in which the count reaches *W* with a restart still missing. There is no time-out before the first restart or while the top waits for acknowledgements, so a module whose receive clock has stopped holds the handshake until its clock returns or it is disabled. The top raises ``ctrl_realign`` again only after every acknowledgement of the previous request is low. A module clears ``status_restarted`` no later than it raises ``status_realign_ack``.
+The window opens at the first restart that the top sees. The alignment is accepted in the cycle in which the fourth restart is seen, if that is at most *W* cycles after the first, and rejected in the cycle in which the count reaches *W* with a restart still missing. There is no time-out before the first restart or while the top waits for acknowledgements, so a module whose receive clock has stopped holds the handshake until its clock returns or it is disabled. The top raises ``ctrl_realign`` again only after every acknowledgement of the previous request is low, and drops it only when it sees every acknowledgement high and every ``status_restarted`` low. A module clears ``status_restarted`` no later than it raises ``status_realign_ack``.
 
 Modules that restart on different frame starts are at least 1 + *G*/4 = 9 core cycles apart at their ports. At the top that is at least 9 - *S* - 2 = 5 cycles, more than *W*, so such an alignment is always rejected. The link must send an idle gap of at least *G* groups at least once every 4,000 UI after a realign request, as it does while it retrains. A module skew up to *S* is always accepted. A skew of 6 core cycles or more is always rejected. Between the two the outcome depends on the clock phases.
 
