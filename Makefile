@@ -44,7 +44,7 @@ early-rx_module: place-rx_module
 	signoff run signoff/rx_module.toml --early build/rx_module/place.def --out build/signoff/early_rx_module
 
 early-rxdk_top:
-	$(MAKE) synth-rxdk_top RX_MODULE_MODEL_STAGE=place PARTITION_VIEWS=$(PARTITION_ABSTRACT)
+	$(MAKE) abstract-rxdk_top synth-rxdk_top RX_MODULE_MODEL_STAGE=place PARTITION_VIEWS=$(PARTITION_ABSTRACT)
 	signoff run signoff/rxdk_top.toml --early build/rxdk_top/synth.v -D partition_views=$(PARTITION_ABSTRACT) \
 		--out build/signoff/early_rxdk_top
 
