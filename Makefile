@@ -6,6 +6,10 @@ SHELL := /bin/bash
 
 all: ci
 
+# The kit and the flow's platform files, where the machine installs them
+export FLOW_HOME ?= /opt/orfs/flow
+export PDK_ROOT ?= /opt/pdk
+
 include flow/flow.mk
 include flow/rxdk_top.mk
 
