@@ -19,6 +19,15 @@ rx-c2,rx_module,cts,0.0,0.0,10.0,,,4893,98519e8,mux copy and buffer per file and
 rx-r3,rx_module,detailed_route,0.0,0.0,8.8,0,2,4922,98519e8,rdata_out[42:43] vias of u_ram_7 kept 2 markers through re-route and seed; nets within 2 um routed again: 0
 rx-s1,rx_module,signoff_timing,0.0,,8.2,,,,98519e8,slack passed; electrical failed on 3 hold-buffer slews (0.34 ns) and 1117 unbuffered ports
 rx-f1,rx_module,finish,0.0,0.0,8.5,0,0,5012,98519e8,port buffers and slew repair after hold; extracted timing met in 8 scenes; slack and electrical pass in sign-off
+rx-s2,rx_module,signoff,0.0,,8.2,,0,,98519e8,first whole sign-off: fails gatesim (bench before reset; stuck-bit path), crossings (write-clock mux), power and ir (macro_mw of 0 refused), record
+rx-i1,rx_module,finish,0.0,0.0,8.5,0,0,5012,98519e8,macro_mw left out: power 58.4 mW; VSS drop 0.795% at channel tops (4 um of M1/M2 rail to a strap)
+rx-i2,rx_module,finish,0.0,0.0,9.2,0,0,5011,98519e8,M5 straps at 2.7 um: VSS 0.629% at a channel edge
+rx-f2,rx_module,finish,0.0,0.0,8.6,0,0,5008,98519e8,clock cells moved into the channels: VDD 0.336% VSS 0.280%; slack and electrical pass
 top-p7,rxdk_top,place,18.2,0.0,10.4,,,,6029c7c,partition's own views (115.992 x 77.22); 3088 buffers
 top-c4,rxdk_top,cts,102.5,0.0,10.1,,,,6029c7c,partition's views; core_clk 273-295 ps at SS; 1346 hold buffers
 top-r3,rxdk_top,global_route,68.6,0.0,8.8,8 gcells,,,6029c7c,repair_design on global routes added 14080 buffers over the blocks; overflow; design repair left out there
+top-r4,rxdk_top,detailed_route,69.3,0.0,7.3,0,349,,6029c7c,markers at the partitions' north pin edge (M4 end-of-line, V4, M6 against the block); extraction refused the shorts (RCX-0577)
+top-r4x,rxdk_top,detailed_route,,,,,125,,6029c7c,trial on r4: M4 kept free 0.5 um above the partitions and 4155 nets routed again
+top-c5,rxdk_top,cts,85.1,0.0,6.0,,,,6029c7c,trial: output-register leaves one buffer later (75 leaves); 504 hold buffers against 1499; port registers within 31 ps
+top-r5,rxdk_top,detailed_route,97.0,0.0,9.4,0,4,,6029c7c,M2/M4/M6 kept free 0.5 um above the partitions; output-register leaves delayed; 4 markers left at cfg pins beside M5 straps; route hold repair padded 1400 ends
+top-r6,rxdk_top,detailed_route,89.5,0.0,1.9,0,0,,6029c7c,north pins kept 0.1 um clear of the M5 strap pairs; route hold margin -0.5; 1001 hold buffers in all

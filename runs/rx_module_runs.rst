@@ -61,9 +61,9 @@ The tree builder put the register files' clock pins on trees of their own, with 
      - -41 to -44 ps
      - +20 to +25 ps
      - 40, TNS -0.64 ns
-     - 1,177
+     - 1,091
 
-The last row is the flow now. The remaining hold cells end mostly on scan inputs (261 endpoints) and data inputs (76), and 413 of them are the router's own padding of paths that meet hold narrowly.
+The last row is the flow now. In its first full run the remaining hold cells ended mostly on scan inputs (261 endpoints) and data inputs (76), and a third of them were the repair's own padding of paths that meet hold narrowly.
 
 Routing
 -------
@@ -75,6 +75,33 @@ Three fixes closed detailed routing, each found by the router's markers:
 - Two M5 access vias of ``u_ram_7`` ``rdata_out[42]`` and ``[43]`` stayed 92 nm apart through a second router call, a new seed and a reroute of the two nets. Routing the 109 nets within 2 um of the markers again opened the knot. The route and ECO stages now do that for up to three rounds.
 
 Sign-off's electrical check then failed on two hold buffers at the root of read-address nets (0.34 ns of slew against 0.32) and on 1,117 ports without a buffer. Repair of slew and capacitance now follows every hold repair and the ECO, and every port that switches gets a buffer at placement.
+
+IR drop
+-------
+
+The first whole sign-off could not run power and IR: it refuses a ``macro_mw`` of 0, so the setting is left out, which adds nothing to the register files' own Liberty power as before. The workload then gave 58.4 mW, 44.5 mW of it in the register files, and a VSS drop of 0.795% against the partition's 0.6%:
+
+::
+
+   fail drop/VSS: 0.79529 % (at most 0.6), 5.57 mV at read_clock_buffer_7 (106.002, 75.6)
+
+The worst cells sat at the tops of the channels, next to the register files, where the nearest M5 strap was up to 4 um of 18 nm M1 and M2 rail away; the supply current there came from the clock cells of the register files. Three steps brought it under the limit:
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - worst drop
+   * - none
+     - VSS 0.795%, at ``u_ram_7``'s read-clock buffer
+   * - M5 straps at 2.7 um instead of 5.4 um
+     - VSS 0.629%, at ``u_ram_2``'s read-clock buffer, at a channel edge whose strap pair fell into the macro halo
+   * - the register files' clock buffers 2 um and the mux copies 3 um into the channel
+     - VDD 0.623%, at the two write-branch buffers, which the legalizer had put at a channel edge
+   * - the write-branch buffers 3 um apart in the middle of the channel, 5 um below the clock pins
+     - VDD 0.336%, VSS 0.280%
+
+The denser straps left the global route at 105% in its tightest spot, as before, and detailed routing closed after the rip-up rounds.
 
 Final run
 ---------
@@ -91,8 +118,8 @@ Final run
      - cell area (um2)
    * - place
      - -28.5 (PHY capture, ideal clock)
-     - -15,071
-     - -13.1 (FF)
+     - -15,072
+     - -13.4 (FF)
      -
      -
      - 4,905
@@ -102,23 +129,23 @@ Final run
      - 10.0 (FF)
      -
      -
-     - 4,987
+     - 4,989
    * - global route
      - 0
      - 0
-     - 8.6 (FF)
-     - 0 after 3 rounds, tightest 105% at (67.3, 51.3)
+     - 8.3 (FF)
+     - 0; 2,011 tracks on the first routes, tightest 105% at (67.3, 51.3)
      -
-     - 5,012
+     - 5,008
    * - route and eco (extracted)
      - 0
      - 0
-     - 8.5 (FF)
+     - 8.6 (FF)
      -
-     - 0 after one rip-up round
-     - 5,012
+     - 0 after three rip-up rounds
+     - 5,008
    * - sign-off slack, electrical
-     - met
+     - met (0 is latch borrowing)
      -
      - 8.2
      -
@@ -138,18 +165,18 @@ Clock figures at the finish stage, from extracted wires (registers only; registe
      - register files
    * - rx_clk
      - 3,583
-     - 181 / 103
-     - 13.3 / 11.8
-     - +6.5
-     - wclk -34 (SS), -17 (FF)
+     - 183 / 103
+     - 11.5 / 10.2
+     - +6.6
+     - wclk -35 to -39 (SS), -16 to -20 (FF)
    * - core_clk
      - 55
-     - 110 / 62
-     - 10.5 / 4.0
-     - -2.5
-     - rclk -13 to -16 (SS), -6 to -9 (FF); wclk in mbist +18 to +20 (SS)
+     - 111 / 63
+     - 8.4 / 3.7
+     - -1.6
+     - rclk -11 to -14 (SS), -4 to -8 (FF); wclk in mbist +17 to +23 (SS)
 
-The partition holds 19,523 instances (15,510 after synthesis), among them 1,180 hold cells, 1,216 port buffers and 0.5% SLVT cells, at 56% utilization of the 116.0 x 77.2 um outline.
+The partition holds 19,460 instances besides fill and taps (15,510 after synthesis), among them 1,091 hold cells, 1,216 port buffers and 1.0% SLVT cells, at 56.1% utilization of the 116.0 x 77.2 um outline. The workload takes 58.4 mW.
 
 Not run or left open
 --------------------

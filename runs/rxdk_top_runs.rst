@@ -146,3 +146,44 @@ With the partition's own views (outline 115.992 x 77.22 um), the tree reads:
      -
 
 The port registers (2,160, nearly all the output slices) stand within 13 ps of the mean at SS and 12 ps at FF. After the tree, setup has 102.5 ps to spare in func, capture and mbist and 165 ps in shift, and hold 10.1 ps at FF, after 1,346 hold buffers.
+
+Hold at the capture macros
+--------------------------
+
+With the macros balanced, most hold buffers still stood on the capture write data (1,606 of 2,895 after global routing). The output register writes the macros through one inverter and one multiplexer, which is shorter than the macros' 50 ps of hold plus the 8 ps of uncertainty. Each leaf of the tree that clocks output-register flops alone now gets one more buffer after the tree is built (``adjust_clock_tree`` in ``flow/rxdk_top/clock.tcl``), so the register launches about 25 ps after the macros' edge, and the hold margin of the repair after the tree went from 10 to 5 ps. On the same placement:
+
+.. list-table::
+   :header-rows: 1
+
+   * - output register leaves
+     - hold margin (ps)
+     - hold buffers after the tree
+     - register spread at SS (ps)
+     - farthest port register (ps)
+     - setup WNS (ps)
+   * - as built
+     - 10
+     - 1,499
+     - 21.5
+     - +12.7
+     - 101.8
+   * - one buffer later (75 leaves)
+     - 5
+     - 504
+     - 60.0
+     - +30.8
+     - 85.1
+
+Sign-off holds port registers within 5% of the period (50 ps) of the mean arrival, which the later output register keeps. The flit outputs lose about 10 ps of their slack, and the read data from the partitions gain about 25.
+
+Detailed routing at the partitions' pin edge
+--------------------------------------------
+
+With the channels and fences fixed, global routing closed (setup 69.3 ps, hold 7.3 ps at FF on the global routes) and detailed routing left 349 markers after three further rounds on the nets around them. Nearly all stood within 0.2 um above the partitions' north edge, where their pins take every M3 and M5 track in places:
+
+.. code-block:: text
+
+   Lef58EolKeepOut M4 116, Cut Spacing V4 41, Metal Spacing M5 40, Short M4 33, Lef58SpacingEndOfLine M4 28
+   Short net:_03550_ inst:u_module_0 (43.573, 81.472) - (43.642, 81.504) on Layer M6
+
+The router turned wires on M4 and M6 right at the pin ends and dropped onto M5 pins from M6 inside the partition's obstruction. The extraction then refused the layout (``RCX-0577: 69 faults of the layout; no parasitics are kept``), so the ECO stage stopped. A trial on that database, with M4 kept free for 0.5 um above each partition and the 4,155 nets near the markers routed again, left 125 markers, of which 51 were M6 against the partitions. The floorplan now keeps M2, M4 and M6 free for 0.5 um above each partition, so that the wires leave the pins straight on M3 and M5 before they turn.

@@ -119,7 +119,6 @@ reason = "lockup latches at each change of clock domain and at the end of every 
 # The register file's Liberty already gives 5.51 mW at 1 GHz (1.345 pJ on each
 # edge of both clock pins, and 0.13 mW of leakage), above the 3 mW that the
 # specification takes for an active macro. Nothing is added, so the figure is
-# conservative by 2.5 mW a macro.
+# conservative by 2.5 mW a macro; sign-off takes no setting of 0.
 [power]
 workload = "test=workload"
-macro_mw.fakeregfile_128x64 = 0.0

@@ -89,7 +89,7 @@ proc buffer_at {cell pins location name} {
         -buffer_name $name -net_name ${name}_net]
 }
 
-# Each register file gets a buffer beside its clock pin, in its channel,
+# Each register file gets a buffer near its clock pin, in its channel,
 # because a macro clock pin loads as much as some forty register clock pins.
 # Returns the input pins of the buffers.
 proc buffer_macro_clocks {pin net name} {
@@ -99,11 +99,23 @@ proc buffer_macro_clocks {pin net name} {
         set iterm [$ram findITerm $pin]
         $iterm connect $net
         regexp {u_ram_(\d+)} [$ram getName] -> index
-        set buffer [buffer_at $macro_clock_buffer [get_pins [$ram getName]/$pin] [iterm_location $iterm] \
+        set buffer [buffer_at $macro_clock_buffer [get_pins [$ram getName]/$pin] [in_channel $ram $iterm 2.0] \
             ${name}_$index]
         lappend inputs [get_pins [get_full_name $buffer]/A]
     }
     return $inputs
+}
+
+# A point in the channel, the given distance from the file's clock pin. The
+# clock cells stand there rather than at the pin, because the rails at the
+# channel's edge are far from a supply strap and these cells draw most of the
+# channel's current.
+proc in_channel {ram iterm distance} {
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    lassign [iterm_location $iterm] x y
+    set box [$ram getBBox]
+    set toward [expr {$x > ([$box xMin] + [$box xMax]) / 2 ? 1 : -1}]
+    return [list [expr {$x + $toward * round($distance * $dbu)}] $y]
 }
 
 proc port_location {port} {
@@ -111,14 +123,13 @@ proc port_location {port} {
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# The write-clock mux is copied once for each register file and placed at its
+# The write-clock mux is copied once for each register file and placed near its
 # clock pin, where a buffer drives the pin: the mux cell is too weak for the
 # wire across the row. The copies share every input net with the mux, which
 # serves the first file.
 proc copy_write_clock_mux {mux} {
     global macro_clock_buffer
     set block [ord::get_db_block]
-    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
     set output_pin [[[net_driver [[$mux findITerm Y] getNet]] getMTerm] getName]
     foreach ram [register_files] {
         regexp {u_ram_(\d+)} [$ram getName] -> index
@@ -137,10 +148,10 @@ proc copy_write_clock_mux {mux} {
             [$copy findITerm $output_pin] connect $net
             $pin connect $net
         }
-        lassign [iterm_location $pin] x y
-        $copy setLocation [expr {$x - $dbu}] $y
+        $copy setLocation {*}[in_channel $ram $pin 3.0]
         $copy setPlacementStatus PLACED
-        buffer_at $macro_clock_buffer [get_pins [$ram getName]/wclk] [list $x $y] write_clock_buffer_$index
+        buffer_at $macro_clock_buffer [get_pins [$ram getName]/wclk] [in_channel $ram $pin 2.0] \
+            write_clock_buffer_$index
     }
 }
 
@@ -183,23 +194,30 @@ proc attach_macro_clocks {} {
 
     # WRITE CLOCK BRANCHES
     # Each clock reaches the copies of the mux over a buffer of its own in the
-    # middle of the row, which keeps the load of the row off the roots.
-    set xs {}
-    set ys {}
+    # channel nearest the middle of the row, which keeps the load of the row
+    # off the roots. The two stand 3 um apart and 5 um below the clock pins,
+    # away from the channel's edges and the port buffers at its top.
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set die [$block getDieArea]
+    set middle_x [expr {([$die xMin] + [$die xMax]) / 2}]
+    set best ""
     foreach ram [register_files] {
-        lassign [iterm_location [$ram findITerm wclk]] x y
-        lappend xs $x
-        lappend ys $y
+        lassign [in_channel $ram [$ram findITerm wclk] 6.0] x y
+        if {$best eq "" || abs($x - $middle_x) < abs([lindex $best 0] - $middle_x)} {
+            set best [list $x $y]
+        }
     }
-    set middle [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [tcl::mathfunc::min {*}$ys]]
-    foreach port {core_clk rx_clk} {
+    lassign $best x y
+    set offset [expr {round(1.5 * $dbu)}]
+    foreach port {core_clk rx_clk} side {-1 1} {
         set pins {}
         foreach iterm [[[$block findBTerm $port] getNet] getITerms] {
             if {[$iterm isInputSignal] && [[$iterm getInst] getMaster] eq [$mux getMaster]} {
                 lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
             }
         }
-        buffer_at $macro_clock_buffer $pins $middle ${port}_write_branch
+        buffer_at $macro_clock_buffer $pins [list [expr {$x + $side * $offset}] [expr {$y - round(5.0 * $dbu)}]] \
+            ${port}_write_branch
     }
 
     # ROOT DELAYS

@@ -90,6 +90,22 @@ for {set k 1} {$k < 4} {incr k} {
     puts [format "floorplan: channel between u_module_%d and u_module_%d %.3f um" [expr {$k - 1}] $k $gap]
 }
 
+# PIN EDGE OF THE PARTITIONS
+# The partitions' north pins stand on every M3 and M5 track in places. Wires
+# that turn on M4 or M6 right at the edge, or drop onto an M5 pin from M6,
+# broke end-of-line and spacing rules against each other and against the
+# partition: 349 markers were left there. So M2, M4 and M6 are kept free for
+# 0.5 um above each partition, and the wires leave the pins straight on the
+# pins' own layers before they turn.
+set pin_edge_keepout 0.5
+foreach partition $partitions {
+    set box [$partition getBBox]
+    foreach layer_name {M2 M4 M6} {
+        odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer_name] [$box xMin] [$box yMax] \
+            [$box xMax] [expr {[$box yMax] + round($pin_edge_keepout * $dbu)}]
+    }
+}
+
 # CAPTURE MACROS
 # Macros 2k and 2k+1 store slice k, so their pair stands centred over
 # partition k, under the north strip. The left macro is mirrored (MY) so that
@@ -257,7 +273,23 @@ for {set chain 0} {$chain < 8} {incr chain} {
 }
 set_io_pin_constraint -pin_names $test_pins -region [format "left:%.3f-%.3f" $partition_top [expr {$die_height - 5.0}]]
 set_io_pin_constraint -pin_names $test_pins -group -order
-place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical -min_distance 1 -min_distance_in_tracks
+
+# The M5 supply straps reach the north and south edges, with their via
+# stacks down to the edge rails on M3 and M4, so no pin of the north edge may
+# stand within 0.1 um of a strap pair.
+set m5_strap_width 0.12
+set m5_strap_spacing 0.072
+set m5_strap_pitch 5.4
+set m5_strap_offset 0.3
+set strap_clearance 0.1
+set pin_excludes {}
+for {set x $m5_strap_offset} {$x < $die_width} {set x [expr {$x + $m5_strap_pitch}]} {
+    set x0 [expr {max(0.0, $x - $strap_clearance)}]
+    set x1 [expr {min($die_width, $x + 2 * $m5_strap_width + $m5_strap_spacing + $strap_clearance)}]
+    lappend pin_excludes -exclude [format "top:%.3f-%.3f" $x0 $x1]
+}
+place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical -min_distance 1 -min_distance_in_tracks \
+    {*}$pin_excludes
 
 # PORT BUFFERS
 # Every switching port gets a buffer: the PHY inputs in the south strip under
@@ -304,7 +336,8 @@ while {$m9_first - $m9_pitch > 0} {
 define_pdn_grid -name core -voltage_domains CORE -starts_with POWER -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M5 -width $m5_strap_width -spacing $m5_strap_spacing -pitch $m5_strap_pitch \
+    -offset $m5_strap_offset
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.0
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 1.0
@@ -331,27 +364,6 @@ add_pdn_stripe -grid capture_macros -layer M5 -width 0.12 -spacing 0.42 -pitch 2
 add_pdn_connect -grid capture_macros -layers {M4 M5}
 add_pdn_connect -grid capture_macros -layers {M5 M6}
 pdngen
-
-# pdngen runs some M5 and M9 straps a few nanometres past the die edge; they
-# are cut back to it.
-set die [$block getDieArea]
-foreach net_name {VDD VSS} {
-    foreach swire [[$block findNet $net_name] getSWires] {
-        foreach box [$swire getWires] {
-            if {[$box isVia]} {
-                continue
-            }
-            set x0 [expr {max([$box xMin], [$die xMin])}]
-            set y0 [expr {max([$box yMin], [$die yMin])}]
-            set x1 [expr {min([$box xMax], [$die xMax])}]
-            set y1 [expr {min([$box yMax], [$die yMax])}]
-            if {$x0 != [$box xMin] || $y0 != [$box yMin] || $x1 != [$box xMax] || $y1 != [$box yMax]} {
-                odb::dbSBox_create $swire [$box getTechLayer] $x0 $y0 $x1 $y1 [$box getWireShapeType]
-                odb::dbSBox_destroy $box
-            }
-        }
-    }
-}
 
 # BUMPS
 # VDD and VSS bumps alternate along rows and columns. Each bump feeds the M9

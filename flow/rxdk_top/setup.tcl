@@ -103,10 +103,12 @@ set pin_layers_horizontal {M4}
 set top_routing_layer M7
 
 # ROUTING
-# Hold is repaired again on the global routes, with less margin than after
-# the tree because the wires are known.
-set route_hold_margin 5
-set eco_hold_margin 3
+# Hold is repaired again on the global routes with a margin just under zero:
+# the repair then mends real misses alone, where a margin of 3 ps made it pad
+# 1,400 ends, 683 of them PHY inputs with over 200 ps of hold. The ECO after
+# extraction keeps half a picosecond.
+set route_hold_margin -0.5
+set eco_hold_margin 0.5
 
 # On the global routes, the design repair also buffers every net that runs
 # over the partitions and macros against its neighbours' switching, which no

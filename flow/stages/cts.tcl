@@ -20,6 +20,11 @@ if {[info procs attach_macro_clocks] ne ""} {
     attach_macro_clocks
 }
 
+# A design may also move some leaves of the built tree on purpose.
+if {[info procs adjust_clock_tree] ne ""} {
+    adjust_clock_tree
+}
+
 # Port budgets count from the mean arrival at the registers once the tree is
 # built, so the constraints are read again.
 set ::clock_tree_built 1
