@@ -19,10 +19,11 @@ rx-c2,rx_module,cts,0.0,0.0,10.0,,,4893,98519e8,mux copy and buffer per file and
 rx-r3,rx_module,detailed_route,0.0,0.0,8.8,0,2,4922,98519e8,rdata_out[42:43] vias of u_ram_7 kept 2 markers through re-route and seed; nets within 2 um routed again: 0
 rx-s1,rx_module,signoff_timing,0.0,,8.2,,,,98519e8,slack passed; electrical failed on 3 hold-buffer slews (0.34 ns) and 1117 unbuffered ports
 rx-f1,rx_module,finish,0.0,0.0,8.5,0,0,5012,98519e8,port buffers and slew repair after hold; extracted timing met in 8 scenes; slack and electrical pass in sign-off
-rx-s2,rx_module,signoff,0.0,,8.2,,0,,98519e8,first whole sign-off: fails gatesim (bench before reset; stuck-bit path), crossings (write-clock mux), power and ir (macro_mw of 0 refused), record
+rx-s2,rx_module,signoff,0.0,,8.2,,0,,98519e8,first whole sign-off: fails gatesim (bench before reset; stuck-bit path); crossings (write-clock mux); power and ir (macro_mw of 0 refused); record
 rx-i1,rx_module,finish,0.0,0.0,8.5,0,0,5012,98519e8,macro_mw left out: power 58.4 mW; VSS drop 0.795% at channel tops (4 um of M1/M2 rail to a strap)
 rx-i2,rx_module,finish,0.0,0.0,9.2,0,0,5011,98519e8,M5 straps at 2.7 um: VSS 0.629% at a channel edge
 rx-f2,rx_module,finish,0.0,0.0,8.6,0,0,5008,98519e8,clock cells moved into the channels: VDD 0.336% VSS 0.280%; slack and electrical pass
+rx-s3,rx_module,signoff,0.0,,8.2,,0,2713,96a451f,whole sign-off: 25 pass; fails gatesim (top assertions before reset; stuck-bit path in netlists); crossings (OA222 write-clock mux passes both clocks); record
 top-p7,rxdk_top,place,18.2,0.0,10.4,,,,6029c7c,partition's own views (115.992 x 77.22); 3088 buffers
 top-c4,rxdk_top,cts,102.5,0.0,10.1,,,,6029c7c,partition's views; core_clk 273-295 ps at SS; 1346 hold buffers
 top-r3,rxdk_top,global_route,68.6,0.0,8.8,8 gcells,,,6029c7c,repair_design on global routes added 14080 buffers over the blocks; overflow; design repair left out there

@@ -178,6 +178,21 @@ Clock figures at the finish stage, from extracted wires (registers only; registe
 
 The partition holds 19,460 instances besides fill and taps (15,510 after synthesis), among them 1,091 hold cells, 1,216 port buffers and 1.0% SLVT cells, at 56.1% utilization of the 116.0 x 77.2 um outline. The workload takes 58.4 mW.
 
+Sign-off
+--------
+
+The whole sign-off of the final layout (``signoff run signoff/rx_module.toml``, 18.5 minutes) passed 25 checks and failed three:
+
+::
+
+   SIGNOFF FAIL rx_module (not signed off): 25 passed; failed: gatesim, crossings, record
+
+Slack (84 items), electrical, clocks, corners, parasitics, routing (0 markers), DRC, LVS, power (58.4 mW) and IR (VDD 0.336%, VSS 0.280%) pass. The setup slack of 0 is the end lockup latch of chain 7 borrowing 101 ps behind a falling-edge flop; hold is 8.2 ps at FF. None of the three failures comes from the layout:
+
+- gatesim fails in every run from the random starts (seed2, seed3, all ones), on the synthesized netlist as on the final one, because assertions of the top's RTL fire at the first core edge, before the top's reset has acted (``rxdk_release_control.sv:101`` in this run). Seed 1 passes every run but one. The run ``mbist_stuck`` on ``u_module_2.u_ram_5.u_macro`` fails from every start because the register-file model finds its instance by a dotted path, and the flat netlist names it ``u_ram_5/u_macro``, so no bit is held stuck and BIST reports no fault.
+- crossings lists 584 paths (576 in mbist) into the register files' write pins as crossings into a domain ``core_clk+rx_clk``. The write-clock mux is an OA222 whose consensus term passes both clocks whatever the select, so the checker keeps both clocks on the write clocks in every mode. The timing constraints stop the unused clock at the pins. The reset check fails in mbist for the same reason, with ``rx_rst_n`` reaching the write enables. Eight copies of the mux now stand in the layout, built alike.
+- record needs a run with ``--record`` and its row in ``runs/signoff.csv``.
+
 Not run or left open
 --------------------
 

@@ -77,20 +77,25 @@ foreach flavour $vt_flavours {
 }
 
 # FILL
-# Rows are filled with filler cells alone after routing; the netlists leave
-# out every fill and decap cell.
-set filler_cells [list FILLER_ASAP7_75t_$primary_vt FILLERxp5_ASAP7_75t_$primary_vt]
+# Rows are filled with filler cells alone after routing, of each flavour, so
+# that the implant of an SLVT cell's neighbourhood is filled alike; the
+# netlists leave out every fill and decap cell.
+set filler_cells {}
+foreach flavour $vt_flavours {
+    set tag [string map {VT {}} $flavour]
+    lappend filler_cells FILLER_ASAP7_75t_$tag FILLERxp5_ASAP7_75t_$tag
+}
 
 # GDS
-# The partition's stream comes in with the cells' own. The capture macro has
-# no layout and stays an empty cell.
+# The partition's stream comes in with the cells' own. The capture macro and
+# the partition's register file have no layout and stay empty cells.
 set cell_gds {}
 foreach flavour $vt_flavours {
     set tag [string map {VT {}} $flavour]
     lappend cell_gds $platform_dir/gds/asap7sc7p5t_28_${tag}_220121a.gds
 }
 lappend cell_gds [file normalize build/rx_module/finish.gds]
-set gds_allow_empty {fakeram7_64x256}
+set gds_allow_empty {fakeram7_64x256 fakeregfile_128x64}
 set klayout_tech $platform_dir/KLayout/asap7.lyt
 
 # LAYERS
