@@ -80,7 +80,7 @@ The capture buffer consists of eight ``fakeram7_64x256`` macros, two above each 
 Test logic
 ~~~~~~~~~~
 
-Scan uses eight chains in every partition and eight through the top's own flip-flops. Top chain *k* runs from ``scan_in[k]`` through chain *k* of all four partitions and the top's own segment *k* to ``scan_out[k]``. The partitions are passed from the far end of the die towards the first flip-flop of the top's segment, so that a chain whose segment lies in the west half goes from partition 3 to partition 0, and the others from 0 to 3. The hop into the top's segment is then at most one partition long. Flip-flops are mapped to the ``DFFHQNx1`` family and swapped to ``SDFHx1`` after the floorplan. ``SDFH`` has only a QN output, so the chains invert. A lockup latch (``DLLx1``) ends every chain and sits at every change of clock inside a chain. The TAP registers are reset asynchronously by ``trst_n`` and have no scan twin, so they are not scanned. The reset synchronizers are not scanned either, because ``test_mode`` bypasses them.
+Scan uses eight chains in every partition and eight through the top's own flip-flops. Top chain *k* runs from ``scan_in[k]`` through chain *k* of all four partitions and the top's own segment *k* to ``scan_out[k]``. The partitions are passed from the far end of the die towards the first flip-flop of the top's segment, so that a chain whose segment lies in the west half goes from partition 3 to partition 0, and the others from 0 to 3. The hop into the top's segment is then at most one partition long. Flip-flops are mapped to the ``DFFHQNx1`` family and swapped to ``SDFHx1`` after the floorplan, and the 544 falling-edge PHY capture flip-flops go from ``DFFLQNx1`` to ``SDFLx1``. ``SDFH`` and ``SDFL`` have only a QN output, so the chains invert. In a chain, a clock's falling-edge flip-flops come just before its rising-edge ones, because a falling-edge flip-flop after a rising-edge one of the same clock would take the new bit half a cycle after launch and lose a shift cycle. A lockup latch (``DLLx1``) ends every chain and sits at every change of clock inside a chain. The TAP registers are reset asynchronously by ``trst_n`` and have no scan twin, so they are not scanned. The reset synchronizers are not scanned either, because ``test_mode`` bypasses them.
 
 Memory BIST runs March C- on all 40 macros in parallel. The MBIST controller at the top starts the four partition engines and its own engine for the capture macros, and gathers the 40 fail bits for the TAP. Release and capture stop in mbist mode, and leaving the mode starts a realign.
 
@@ -275,7 +275,7 @@ The eight register files stand in one row under the north edge, as four mirrored
 
 Below the row, the input registers sit along the south edge and the gearboxes fill the middle band. Lane order runs from west to east in both, so each lane's cells lie under the channel that writes it. The south edge is cut into 17 equal slots, lanes 0 to 7 in the first eight, the valid lane in the ninth and lanes 8 to 15 in the rest, with ``rx_clk`` and ``rx_rst_n`` within 1 um of the centre. The north pins of each pair lie over its channel (see Pins per edge).
 
-The channel rows are short and closed by macros on both sides. The stock tap insertion leaves them without a tap, so the floorplan script adds one at the west end of every row piece that has none. Rows keep a 1 um halo from the macros. The power grid uses M1 and M2 rails and M5 and M6 straps at 5.4 um pitch, with the block's supply pins on M6. Over the register files a second set of M5 straps at 2.16 um pitch joins every horizontal M4 supply stripe of a macro at about four places per net.
+The channel rows are short and closed by macros on both sides. The stock tap insertion leaves them without a tap, so the floorplan script adds one at the west end of every row piece that has none. Rows keep a 1 um halo from the macros. The power grid uses M1 and M2 rails, M5 straps at 2.7 um pitch and M6 straps at 5.4 um pitch, with the block's supply pins on M6. The M5 pitch was halved after the first static-drop run read 0.795% on ``VSS`` against 0.6%. Over the register files a second set of M5 straps at 2.16 um pitch joins every horizontal M4 supply stripe of a macro at about four places per net.
 
 Top
 ~~~

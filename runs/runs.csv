@@ -23,7 +23,7 @@ rx-s2,rx_module,signoff,0.0,,8.2,,0,,98519e8,first whole sign-off: fails gatesim
 rx-i1,rx_module,finish,0.0,0.0,8.5,0,0,5012,98519e8,macro_mw left out: power 58.4 mW; VSS drop 0.795% at channel tops (4 um of M1/M2 rail to a strap)
 rx-i2,rx_module,finish,0.0,0.0,9.2,0,0,5011,98519e8,M5 straps at 2.7 um: VSS 0.629% at a channel edge
 rx-f2,rx_module,finish,0.0,0.0,8.6,0,0,5008,98519e8,clock cells moved into the channels: VDD 0.336% VSS 0.280%; slack and electrical pass
-rx-s3,rx_module,signoff,0.0,,8.2,,0,2713,96a451f,whole sign-off: 25 pass; fails gatesim (top assertions before reset; stuck-bit path in netlists); crossings (OA222 write-clock mux passes both clocks); record
+rx-s3,rx_module,signoff,0.0,,8.2,,0,,96a451f,whole sign-off: 25 pass; fails gatesim (top assertions before reset; stuck-bit path in netlists); crossings (OA222 write-clock mux passes both clocks); record
 top-p7,rxdk_top,place,18.2,0.0,10.4,,,,6029c7c,partition's own views (115.992 x 77.22); 3088 buffers
 top-c4,rxdk_top,cts,102.5,0.0,10.1,,,,6029c7c,partition's views; core_clk 273-295 ps at SS; 1346 hold buffers
 top-r3,rxdk_top,global_route,68.6,0.0,8.8,8 gcells,,,6029c7c,repair_design on global routes added 14080 buffers over the blocks; overflow; design repair left out there

@@ -1,7 +1,7 @@
 Partition layout runs
 =====================
 
-These runs took ``rx_module`` from the falling-edge PHY capture through the clock tree, routing, an ECO stage, fill, GDS and the hand-off views. Every stage times and repairs all four modes, each at SS and FF, as eight timing scenes. Figures are laypnr's own at each stage (placement and global-route estimates, extracted wires from the ECO stage on) unless a line names sign-off. The register files have one typical view for every corner, so paths through them are estimates.
+These runs took ``rx_module`` from the falling-edge PHY capture through the clock tree, routing, an ECO stage, fill, GDS and the hand-off views. Every stage times and repairs all four modes, each at SS and FF, as eight timing scenes. Figures are the layout tool's own at each stage (placement and global-route estimates, extracted wires from the ECO stage on) unless a line names sign-off. The register files have one typical view for every corner, so paths through them are estimates.
 
 The table of all runs is ``runs.csv``. The sign-off run at the end of this record decides the verdict.
 

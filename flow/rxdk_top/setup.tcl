@@ -129,4 +129,9 @@ set route_repair_design 0
 set place_density 0.60
 set place_options {-keep_resize_below_overflow 0}
 set place_repair_setup 1
+
+# scan_en is held by case analysis in every mode, and the design repair
+# leaves such nets alone unless told: the port buffer then drove the four
+# partitions' scan_en pins over 450 um with a slew of 1 ns.
+set place_repair_options {-case_ports}
 set max_fanout 24

@@ -42,7 +42,10 @@ save_stage global_place
 # The fan-out bound gives scan_en and the other wide nets a buffer tree even
 # where the constraints set no limit of their own.
 set_max_fanout $max_fanout [current_design]
-repair_design
+if {![info exists place_repair_options]} {
+    set place_repair_options {}
+}
+repair_design {*}$place_repair_options
 repair_tie_fanout -separation 1.0 $tie_low/L
 repair_tie_fanout -separation 1.0 $tie_high/H
 
