@@ -37,7 +37,7 @@ Closed:
 
 Open:
 
-- Partition sign-off (`rx-s3`): every check passes but three. Gate-level runs failed on register-invariant assertions in the top's RTL that fired before reset (removed since, not rerun) and on the stuck-bit run, whose macro path is spelled differently in the flattened netlist. Crossings fail because synthesis builds the write-clock mux with a consensus term that carries both clocks to the write pins. The run record (`--record`) waits for a clean run. Each stands in `signoff/pending`.
+- Partition sign-off (`rx-s3`): every check passes but three. Gate-level runs failed on register-invariant assertions in the top's RTL that fired before reset (removed since, not rerun) and on the stuck-bit run, whose macro path the flattened netlist spells with a slash (the macro models now accept it, not rerun). Crossings fail because synthesis builds the write-clock mux with a consensus term that carries both clocks to the write pins. The run record (`--record`) waits for a clean run. Each stands in `signoff/pending`.
 - Top: routed with no marker (`top-r6`), but its GDS, the IR drop at the bumps, the whole sign-off and flat timing (`scripts/flat_timing.tcl`) have not run, so the top is not signed off.
 - R27 of the design review: the module's `ctrl_realign` synchronizer is not held clear through the pointer hold after a receive reset.
 - A receive clock that loses an edge while aligned can drop a whole flit unseen (R25). The specification makes this an obligation of the link.
