@@ -61,6 +61,28 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
     }
 }
 
+# SCAN ENABLE
+# The scan swap joined every flop's SE to the scan_en port's own net, while
+# the port buffer of the floorplan drives the four partitions' scan_en pins,
+# 450 um apart, on a net that case analysis holds constant in every mode and
+# that the design repair therefore leaves alone (1 ns of slew at the pins).
+# The partitions' pins join the port's net, whose tree the design repair
+# builds for all of them, and the port buffer goes.
+set scan_enable_net [[$block findBTerm scan_en] getNet]
+set partition_enable_net ""
+for {set k 0} {$k < 4} {incr k} {
+    set iterm [[$block findInst u_module_$k] findITerm scan_en]
+    set partition_enable_net [$iterm getNet]
+    $iterm disconnect
+    $iterm connect $scan_enable_net
+}
+if {$partition_enable_net ne "NULL" && $partition_enable_net ne $scan_enable_net &&
+    [llength [$partition_enable_net getITerms]] == 1} {
+    set buffer [[lindex [$partition_enable_net getITerms] 0] getInst]
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $partition_enable_net
+}
+
 set channel [open $reports/scan_chains.rpt a]
 puts $channel "partition segments, ahead of the top's own:"
 foreach line $spliced {

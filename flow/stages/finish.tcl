@@ -9,6 +9,17 @@ load_stage eco
 set_propagated_clock [all_clocks]
 set reports $::env(BUILD_DIR)/reports
 
+# Placement regions only guide the placer. OpenROAD's placement check stops
+# with an index error on a database that keeps them, so they go once the
+# placement is final.
+set block [ord::get_db_block]
+foreach group [$block getGroups] {
+    odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+    odb::dbRegion_destroy $region
+}
+
 # FILL
 # Filler cells alone: they carry no metal but the rails, so the routed wires
 # keep their spacing.

@@ -10,7 +10,7 @@ Guillemot-RXDK is the receive deskew and flit-alignment unit of one four-module 
 
 | target | limit | result | run |
 |---|---|---|---|
-| clock, every mode | 1.0 GHz (10 ns in shift) | partition: setup and hold met in all four modes at SS, TT and FF after extraction (worst hold +8 ps at FF); top: routed with 0 markers, +89.5 ps setup, +1.9 ps hold (router estimate) | partition sign-off run `rx-s3`; top `top-r6` |
+| clock, every mode | 1.0 GHz (10 ns in shift) | partition: setup and hold met in all four modes at SS, TT and FF after extraction (worst hold +8 ps at FF); top: sign-off slack met in all four modes at SS, TT and FF on the finished top with the partition's views (setup +165 ps, hold +3.8 ps), electrical failed on `scan_en` slew at the partitions' pins (1.0 ns against 0.32) | partition sign-off run `rx-s3`; top `--only slack,electrical` run on the layout of `top-r6` |
 | throughput | 1 flit per core cycle | 1.000 | bench `test=workload` |
 | latency, worst lane, largest deskew, nonzero frame phase | 14 core cycles | 10.95 (sign-off) to 11.23 (bench build) | bench `test=workload` |
 | MBIST through the TAP, all 40 macros | 20,000 core cycles | 3,531, all pass; a planted stuck bit sets exactly its macro's fail bit | bench `test=mbist`, `test=mbist_stuck` |
@@ -38,7 +38,7 @@ Closed:
 Open:
 
 - Partition sign-off (`rx-s3`): every check passes but three. Gate-level runs failed on register-invariant assertions in the top's RTL that fired before reset (removed since, not rerun) and on the stuck-bit run, whose macro path the flattened netlist spells with a slash (the macro models now accept it, not rerun). Crossings fail because synthesis builds the write-clock mux with a consensus term that carries both clocks to the write pins. The run record (`--record`) waits for a clean run. Each stands in `signoff/pending`.
-- Top: routed with no marker (`top-r6`), but its GDS, the IR drop at the bumps, the whole sign-off and flat timing (`scripts/flat_timing.tcl`) have not run, so the top is not signed off.
+- Top: routed with no marker (`top-r6`); sign-off's timing run passes slack in every mode and corner but fails electrical on the `scan_en` net to the partitions, which the floorplan's port buffer drove alone (a fix in `flow/rxdk_top/place.tcl` is committed but not yet run through). Its GDS merge, the IR drop at the bumps, the whole sign-off and flat timing (`scripts/flat_timing.tcl`) have not run, so the top is not signed off.
 - R27 of the design review: the module's `ctrl_realign` synchronizer is not held clear through the pointer hold after a receive reset.
 - A receive clock that loses an edge while aligned can drop a whole flit unseen (R25). The specification makes this an obligation of the link.
 - RTL freeze is not declared. The scan shift simulation, the four-state simulation of the final netlists and the BIST run on the final netlist are not written yet.
