@@ -306,7 +306,7 @@ The top is about 490 um wide and 150 um high. From south to north it is built in
 
 The partitions start at x = 5.5, 126.5, 247.5 and 368.5 um. The release controller, the synchronizers and the alignment controller sit in the middle of the capture band, between the macro pairs of partitions 1 and 2. The configuration block sits near its pins at the north centre. The TAP and the test control sit at the west end, near their pins. The flit bits of slice *k* leave the north edge above partition *k*. Macros block M1 to M4 only, so the flit wires and the capture write data cross the capture macros on M5 and M7.
 
-Power enters from bumps at 45 um pitch onto M9 straps that alternate between ``VDD`` and ``VSS``. M8 straps spread it, and M7 straps join the partitions' M6 pins. Sign-off is given the bumps as the only feed points. A 45 um grid over the outline holds 33 bumps in three rows, 17 for ``VDD`` and 16 for ``VSS``. Each bump's 16 um pad lies on one M9 strap of its net and feeds it along the pad's whole length, so each bump is given as nine points 2 um apart on that strap.
+Power enters from bumps at 45 um pitch onto M9 straps that alternate between ``VDD`` and ``VSS``. M8 straps spread it, and M7 straps join the partitions' M6 pins. M8 and M9 may be at most 2 um wide, so both carry 1.96 um straps at a 6 um pitch, a third of each layer for each net, and M7 carries straps of its widest width, 0.544 um, every 2.7 um in turn. Sign-off is given the bumps as the only feed points. A 45 um grid over the outline holds 33 bumps in three rows, 17 for ``VDD`` and 16 for ``VSS``. Each bump's 16 um pad lies over two M9 straps of its net and feeds them along the pad's whole length, so each bump is given as nine points 2 um apart on each of those straps.
 
 The top's clock trees are built by the tree builder. ``core_clk`` reaches the top's registers, the eight capture macros and the four partitions' ``core_clk`` pins. The partitions' views state their own insertion delay, and the tree meets each partition pin that much earlier, so that the partitions' registers are clocked with the top's. The capture macros stay on the tree builder's macro tree, which balances them with the registers (see the top's run record for the alternatives that were tried). ``tck`` has its own small tree for the TAP, and each ``rx_clk_k`` is one buffer from its port to the partition's pin below it.
 

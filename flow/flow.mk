@@ -116,13 +116,15 @@ gds-$(1): $$($(1)_BUILD)/finish.gds
 views-$(1): $$($(1)_VIEWS)/$(1).lef $$(foreach corner,slow typical fast,$$($(1)_VIEWS)/$(1)_$$(corner).lib)
 endef
 
-# The stages source a design's setup, floorplan, clock, place and RC scripts;
-# its other scripts, such as the ECO and the reviews, are no stage inputs.
-stage_scripts = $(wildcard $(addprefix $(FLOW_DIR)/$(1)/,clock.tcl floorplan.tcl place.tcl rc.tcl setup.tcl))
+# The stages source a design's setup, floorplan, clock, place and RC scripts,
+# and the ECO stage its ECO script; the other scripts, such as the reviews,
+# are no stage inputs.
+stage_scripts = $(wildcard $(addprefix $(FLOW_DIR)/$(1)/,clock.tcl floorplan.tcl place.tcl rc.tcl setup.tcl \
+	$(if $(filter eco,$(2)),eco.tcl)))
 
 define stage_rules
 $$($(1)_BUILD)/stamps/$(2).md5: $$($(1)_BUILD)/$$($(1)_$(2)_FROM).odb flow-force
-	$$(call stamp_recipe,$$< $$($(1)_SDC_INPUTS) $$($(1)_SETUP) $$(call stage_scripts,$(1)) $(FLOW_DIR)/stages/$(2).tcl $(LIB_SCRIPTS),)
+	$$(call stamp_recipe,$$< $$($(1)_SDC_INPUTS) $$($(1)_SETUP) $$(call stage_scripts,$(1),$(2)) $(FLOW_DIR)/stages/$(2).tcl $(LIB_SCRIPTS),)
 
 $$($(1)_BUILD)/$(2).odb: $$($(1)_BUILD)/stamps/$(2).md5
 	env $$($(1)_ENV) \

@@ -187,3 +187,123 @@ With the channels and fences fixed, global routing closed (setup 69.3 ps, hold 7
    Short net:_03550_ inst:u_module_0 (43.573, 81.472) - (43.642, 81.504) on Layer M6
 
 The router turned wires on M4 and M6 right at the pin ends and dropped onto M5 pins from M6 inside the partition's obstruction. The extraction then refused the layout (``RCX-0577: 69 faults of the layout; no parasitics are kept``), so the ECO stage stopped. A trial on that database, with M4 kept free for 0.5 um above each partition and the 4,155 nets near the markers routed again, left 125 markers, of which 51 were M6 against the partitions. The floorplan now keeps M2, M4 and M6 free for 0.5 um above each partition, so that the wires leave the pins straight on M3 and M5 before they turn.
+
+The trial was kept: M2, M4 and M6 are free for 0.5 um above each partition, and detailed routing closed with 0 markers at once. Four markers were left at configuration pins of the north edge, beside the M5 supply straps whose via stacks reach the edge rail on M3 and M4, so the pin placer now keeps the north pins 0.1 um clear of every M5 strap pair.
+
+Two repairs had to be held back on the way. On the global routes, ``repair_design`` buffers every net that runs over the partitions and macros against its neighbours' switching, which no limit asks for:
+
+.. code-block:: text
+
+   [INFO RSZ-9972] Found 10031 net(s) into or over blocks that need sharper edges.
+   [INFO RSZ-0038] Inserted 14080 buffers in 11475 nets.
+   [WARNING LPN-0062] Mode func met setup and misses it by 194.410 now.
+
+and the capture channel overflowed again, so the top leaves that step out (``route_repair_design 0``). Hold repair with a positive margin pads ends that are far from failing: at 3 ps it put 1,400 buffers in, 683 of them on PHY inputs whose hold slack is over 200 ps in every mode. With a margin just under zero on the global routes it mends the real misses alone, and the ECO after extraction keeps half a picosecond.
+
+The electrical check of the first timing sign-off found the four partitions' ``scan_en`` pins at a slew of up to 1.0 ns against 0.32. The port buffer drove them over 450 um on a net that case analysis holds constant in every mode, and the design repair leaves such nets alone. The partitions' pins now hang on the port's own net, which ``repair_design -case_ports`` gives one buffer tree.
+
+The ECO stage extracts the routed layout with the sign-off rules before it repairs. On the last layout it found hold misses that the global-route estimate had not shown, and mended them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup WNS at SS (ps)
+     - hold at SS (ps)
+     - hold at FF (ps)
+     - FF hold TNS (ps)
+   * - global route, estimated
+     - 72.2
+     - 15.8
+     - 4.2
+     - 0
+   * - routed, extracted, before the ECO
+     - 188.0
+     - -22.9
+     - -17.8
+     - -355.1
+   * - finished, after the ECO
+     - 150.8
+     - 17.2
+     - 4.8
+     - 0
+
+The ECO's setup repair also resized 4,461 cells on a layout that met setup, and 20,756 nets were routed again for them (with 0 markers at the end). It now runs only when setup fails.
+
+.. list-table:: The finished top
+   :header-rows: 1
+
+   * - item
+     - figure
+   * - die
+     - 490.32 x 140.94 um, partitions 115.992 x 77.22 um
+   * - cells of the top
+     - 23,113 (taps and fill left out), 3,305 registers
+   * - repair buffers, hold buffers, clock buffers
+     - 2,416, 776, 231
+   * - ``core_clk`` registers at SS
+     - 261 to 332 ps, mean 292 ps; port registers within 39.8 ps
+   * - ``core_clk`` registers at FF
+     - 151 to 198 ps, mean 171 ps; port registers within 26.6 ps
+   * - capture macros against the mean
+     - 14 to 29 ps early at SS, 5 to 18 ps at FF
+   * - ``tck``
+     - 213 to 215 ps at SS, 129 to 131 ps at FF
+   * - routing
+     - M2 to M7 for signals, 0 markers; M8 and M9 for supplies only
+
+First whole sign-off
+--------------------
+
+The first whole run on the finished top (``signoff run signoff/rxdk_top.toml --record``) passed 21 checks, DRC (0 markers beyond the stock ones) and LVS among them, and failed these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - figure
+     - cause and what followed
+   * - ``slack`` hold at FF, all modes
+     - -0.68 ps, ``cfg_in_data[16]`` to ``u_config/request_q[16]``, 2 endpoints
+     - the flow's own timing read +4.8 ps there; the port budgets count from the mean arrival, which sign-off takes corner by corner. The ECO now gives every ending under 6 ps of extracted hold at FF a delay cell before its repair.
+   * - ``clocks`` slew at TT
+     - 64.9 ps against 60, 89 output-register clock pins
+     - the delay buffer in front of the output register's leaves was a BUFx4; it is now a BUFx8.
+   * - ``ir``
+     - VDD 3.71%, VSS 4.70%, against 1.8%
+     - the drop sat on M8 and M9 (the largest segment currents, 6 to 9 mA, ran on M8 beside the partitions). Both layers now carry 1.96 um straps, the widest that stay under their 2 um limit with a 1.04 um gap, at a 6 um pitch, and each bump feeds the two straps of its net under its pad.
+   * - ``equiv``, ``rtl`` macros
+     - 32 of 4,816 macro inputs differ
+     - the partitions' ``scan_in`` pins are tied low in the RTL and joined to the chains by the stitching; ``[[inserted]]`` now holds them at 0 for the comparison, as it holds ``scan_en``.
+   * - ``crossings``
+     - 32 unlisted a mode; reset entry reaches the partitions' reset pins
+     - the scan hops into the partitions' chains, and the partitions' own reset pins, now have entries of scheme ``other`` with their reasons.
+   * - ``gatesim``
+     - 0 of 24
+     - an assertion of the BIST engine's RTL fires from the all-ones start (``rxdk_mbist_engine.sv:162``), in the RTL and both netlists alike; not a layout matter.
+   * - ``levels``
+     - the partition's run says FAIL
+     - the partition's own run must pass first.
+
+The run measured 283.9 mW, of which 265.7 mW in the macros: each capture macro gave 2.82 mW from its view (2.69 mW of clock and 0.13 mW of leakage, nothing from its data pins), so ``macro_mw = 1.18`` brings it to the specification's 4 mW exactly, and the setting stays.
+
+Second whole sign-off
+---------------------
+
+On the layout with the wider M8 and M9, the BUFx8 delay and the ECO's delay cells (963 endings under 6 ps of extracted hold), setup, hold, clocks, equivalence and the RTL check passed. These stayed open:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - figure
+     - cause and what followed
+   * - ``ir``
+     - VDD 2.05% at a clock buffer in the band above partition 1, VSS 2.75% at partition 1
+     - down from 3.71% and 4.70%. M7 straps, which join M8 to the partitions' M6 pins, stood one per net every 10.8 um at the 0.544 um that the layer's width table allows at most; they now stand every 5.4 um. The partition's current enters the analysis at one point of its pins, so its node also carries the drop inside the partition's own pins.
+   * - ``electrical``
+     - ``test_mode`` at the partitions' pins, 1.04 ns against 0.32
+     - the floorplan's own buffer on ``test_mode`` drove the whole net, which case analysis holds constant and the design repair leaves alone; the buffer is gone and the port's net gets its tree with ``-case_ports``, as ``scan_en`` does.
+   * - ``crossings``
+     - the reset entry's ``rx_rst_n_*`` matched nothing
+     - the receive resets reach only the partitions' pins, which the new entry takes; the reset entry names ``core_rst_n`` alone.

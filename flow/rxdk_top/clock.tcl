@@ -30,7 +30,8 @@ set macro_clock_pins {u_capture_ram_*/u_macro/clk}
 # the register launches about 25 ps after the macros' edge: 504 hold buffers
 # then remain after the tree, against 1,499 without it. The output register
 # carries the flit ports, and it stays within 31 ps of the mean arrival, under
-# the 50 ps that sign-off allows.
+# the 50 ps that sign-off allows. The buffer is a BUFx8: behind a BUFx4 the
+# leaves' clock slew at TT came to 65 ps, over the 60 that sign-off allows.
 proc adjust_clock_tree {} {
     global primary_vt
     set block [ord::get_db_block]
@@ -56,7 +57,7 @@ proc adjust_clock_tree {} {
             continue
         }
         lassign [$driver getLocation] x y
-        insert_buffer -net [$net getName] -buffer_cell BUFx4_ASAP7_75t_$primary_vt \
+        insert_buffer -net [$net getName] -buffer_cell BUFx8_ASAP7_75t_$primary_vt \
             -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
             -buffer_name output_clock_delay_$count -net_name output_clock_delayed_$count
         incr count

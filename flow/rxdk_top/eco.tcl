@@ -23,9 +23,49 @@ foreach inst [$block getInsts] {
     dict set standing [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [signal_nets $inst]]
 }
 
-# REPAIR
 global_route -start_incremental
-repair_timing -setup
+
+# HOLD ON THE EXTRACTED WIRES
+# The repair below times new and moved cells on estimated wires, and the
+# extracted hold at FF came out 20 ps worse than the estimate, and sign-off's
+# a few picoseconds worse again at the configuration inputs. So every ending
+# whose extracted hold slack at FF is under 6 ps, with setup to spare, gets a
+# delay cell in front of it before the repair.
+set eco_hold_target 6
+set hold_endings {}
+foreach scene $timing_scenes {
+    if {![string match *_fast $scene]} {
+        continue
+    }
+    foreach path [find_timing_paths -path_delay min -scenes $scene -slack_max $eco_hold_target \
+                      -group_path_count 100000 -endpoint_path_count 1] {
+        set pin [get_property $path endpoint]
+        if {[get_property $pin is_port]} {
+            continue
+        }
+        dict set hold_endings [get_full_name $pin] $pin
+    }
+}
+set delayed 0
+unset_dont_use $hold_cells
+dict for {name pin} $hold_endings {
+    set setup_paths [find_timing_paths -path_delay max -to $pin -group_path_count 1]
+    if {[llength $setup_paths] && [get_property [lindex $setup_paths 0] slack] < $eco_hold_target * 5} {
+        continue
+    }
+    insert_buffer -buffer_cell HB1xp67_ASAP7_75t_$primary_vt -load_pins $pin -buffer_name eco_hold_$delayed -net_name eco_hold_net_$delayed
+    incr delayed
+}
+set_dont_use $dont_use
+puts "eco: [dict size $hold_endings] endings under $eco_hold_target ps of hold at FF, $delayed delayed"
+
+# REPAIR
+# Setup repair only where setup fails: run on a layout that meets it, the
+# repair still resized some 4,500 cells for area, and 20,000 nets were routed
+# again for them.
+if {[sta::worst_slack -max] < 0} {
+    repair_timing -setup
+}
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $eco_hold_margin
 set_dont_use $dont_use

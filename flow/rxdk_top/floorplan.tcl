@@ -294,12 +294,10 @@ place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical -
 # PORT BUFFERS
 # Every switching port gets a buffer: the PHY inputs in the south strip under
 # their partition, the flit and configuration outputs in the north strip.
-# The scan ports get theirs once the chains are stitched. buffer_ports leaves
-# out inputs under case analysis, so test_mode gets its buffer here; scan_en
-# gets its tree after the scan swap, which joins every SE pin to the port.
+# The scan ports get theirs once the chains are stitched. The placement
+# hook takes the buffers of test_mode and scan_en out again, since the design
+# repair builds their trees from the ports.
 buffer_ports -inputs -outputs -buffer_cell $port_buffer
-insert_buffer -buffer_cell $port_buffer -net [[[$block findBTerm test_mode] getNet] getName] \
-    -buffer_name test_mode_buffer -net_name test_mode_buffered
 
 # The buffers are left at their ports, off the rows, so they are unplaced
 # for global placement to put them in the strips.
@@ -312,8 +310,12 @@ foreach inst [$block getInsts] {
 # POWER GRID
 # Rails on M1 and M2 and straps on M5 and M6 follow the partition's grid. M7
 # straps cross the partitions' M6 supply pins, M8 spreads the current along
-# the die, and M9 carries it from the bumps. M9 straps stand in pairs, one of
-# each net, under every column of bumps and halfway between the columns.
+# the die, and M9 carries it from the bumps. M7 straps take the widest
+# width that the layer's width table allows, 0.544 um, every 2.7 um in turn
+# for VDD and VSS. M8 and M9 are thin and may be at most 2 um wide, so both
+# carry straps of that width at a 6 um pitch, VDD and VSS in turn: a third of
+# each layer per net. With 1.6 um straps, M9 in one pair every 22.5 um and M8
+# every 10.8 um, the drop read 3.7% on VDD and 4.7% on VSS.
 add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
 global_connect
@@ -325,13 +327,9 @@ set bump_columns [expr {int(floor(($die_width - 2 * $bump_edge) / $bump_pitch)) 
 set bump_rows [expr {int(floor(($die_height - 2 * $bump_edge) / $bump_pitch)) + 1}]
 set bump_x0 [expr {($die_width - ($bump_columns - 1) * $bump_pitch) / 2.0}]
 set bump_y0 [expr {($die_height - ($bump_rows - 1) * $bump_pitch) / 2.0}]
-set m9_width 1.6
-set m9_pair_offset 2.7
-set m9_pitch [expr {$bump_pitch / 2.0}]
-set m9_first [expr {$bump_x0 - $m9_pair_offset}]
-while {$m9_first - $m9_pitch > 0} {
-    set m9_first [expr {$m9_first - $m9_pitch}]
-}
+set upper_strap_width 1.96
+set upper_strap_pitch 6.0
+set upper_strap_spacing [expr {$upper_strap_pitch / 2.0 - $upper_strap_width}]
 
 define_pdn_grid -name core -voltage_domains CORE -starts_with POWER -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
@@ -339,10 +337,11 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width $m5_strap_width -spacing $m5_strap_spacing -pitch $m5_strap_pitch \
     -offset $m5_strap_offset
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 1.0
-add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing [expr {2 * $m9_pair_offset - $m9_width}] \
-    -pitch $m9_pitch -offset $m9_first
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 2.156 -pitch 5.4 -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width $upper_strap_width -spacing $upper_strap_spacing \
+    -pitch $upper_strap_pitch -offset 1.0
+add_pdn_stripe -grid core -layer M9 -width $upper_strap_width -spacing $upper_strap_spacing \
+    -pitch $upper_strap_pitch -offset 1.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -366,11 +365,12 @@ add_pdn_connect -grid capture_macros -layers {M5 M6}
 pdngen
 
 # BUMPS
-# VDD and VSS bumps alternate along rows and columns. Each bump feeds the M9
-# strap of its net that runs under its 16 um pad, and it touches that strap
-# along the whole pad, so it gets feed points every 2 um along the strap
-# within the pad. M9 is thin, and one point at the bump's centre would force
-# the whole current of the bump through a single spot of the strap.
+# VDD and VSS bumps alternate along rows and columns, VSS on the corners, so
+# that VSS, whose drop read the higher, has 17 bumps and VDD 16. Each bump
+# feeds every M9 strap of its net that runs wholly under its 16 um pad, and it
+# touches each along the whole pad, so it gets feed points every 2 um along
+# those straps within the pad. M9 is thin, and one point at the bump's centre
+# would force the whole current of the bump through a single spot of a strap.
 set pad_size 16.0
 set pad_point_step 2.0
 set m9_straps {VDD {} VSS {}}
@@ -390,23 +390,25 @@ foreach net_name {VDD VSS} {
     set sources {}
     for {set row 0} {$row < $bump_rows} {incr row} {
         for {set column 0} {$column < $bump_columns} {incr column} {
-            if {(($row + $column) % 2 == 0) != ($net_name eq "VDD")} {
+            if {(($row + $column) % 2 == 0) != ($net_name eq "VSS")} {
                 continue
             }
             set x [expr {$bump_x0 + $column * $bump_pitch}]
             set y [expr {$bump_y0 + $row * $bump_pitch}]
-            set nearest ""
-            foreach strap [dict get $m9_straps $net_name] {
-                if {$nearest eq "" || abs($strap - $x) < abs($nearest - $x)} {
-                    set nearest $strap
+            set under_pad {}
+            foreach strap [lsort -unique -real [dict get $m9_straps $net_name]] {
+                if {abs($strap - $x) + $upper_strap_width / 2.0 <= $pad_size / 2.0} {
+                    lappend under_pad $strap
                 }
             }
-            if {$nearest eq "" || abs($nearest - $x) > $pad_size / 2.0} {
+            if {![llength $under_pad]} {
                 error "floorplan: no $net_name strap under the bump at $x $y"
             }
-            for {set offset [expr {-$pad_size / 2.0}]} {$offset <= $pad_size / 2.0 + 1e-6} \
-                {set offset [expr {$offset + $pad_point_step}]} {
-                lappend sources [format {["M9", %.3f, %.3f]} $nearest [expr {$y + $offset}]]
+            foreach strap $under_pad {
+                for {set offset [expr {-$pad_size / 2.0}]} {$offset <= $pad_size / 2.0 + 1e-6} \
+                    {set offset [expr {$offset + $pad_point_step}]} {
+                    lappend sources [format {["M9", %.3f, %.3f]} $strap [expr {$y + $offset}]]
+                }
             }
         }
     }

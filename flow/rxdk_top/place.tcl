@@ -61,27 +61,64 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
     }
 }
 
-# SCAN ENABLE
-# The scan swap joined every flop's SE to the scan_en port's own net, while
-# the port buffer of the floorplan drives the four partitions' scan_en pins,
-# 450 um apart, on a net that case analysis holds constant in every mode and
-# that the design repair therefore leaves alone (1 ns of slew at the pins).
-# The partitions' pins join the port's net, whose tree the design repair
-# builds for all of them, and the port buffer goes.
-set scan_enable_net [[$block findBTerm scan_en] getNet]
-set partition_enable_net ""
+# HELD TEST INPUTS
+# scan_en and test_mode are held by case analysis in every mode, and the
+# design repair leaves such nets alone, or buffers them only for fan-out.
+# Behind their port buffers they reached the four partitions over 450 um at a
+# slew of 1 ns. scan_en has a fan-out of over 3,000, so all its loads move onto
+# the port's own net, whose tree the design repair builds (-case_ports).
+# test_mode has eight loads across the die, so it gets a chain of its own: one
+# buffer for each partition, west to east, each driving its partition's pin
+# and the next buffer, with the top's own loads on the second. Each buffer
+# joins the region of its partition's read stage below, beside the pins.
+proc move_loads {from_net to_net} {
+    foreach load [$from_net getITerms] {
+        if {[$load isInputSignal]} {
+            $load disconnect
+            $load connect $to_net
+        }
+    }
+}
+
+foreach port_name {scan_en test_mode} {
+    set port_net [[$block findBTerm $port_name] getNet]
+    foreach iterm [$port_net getITerms] {
+        set buffer [$iterm getInst]
+        if {[$iterm isInputSignal] && [regexp {^BUF} [[$buffer getMaster] getName]]} {
+            set buffered_net [[$buffer findITerm Y] getNet]
+            move_loads $buffered_net $port_net
+            odb::dbInst_destroy $buffer
+            odb::dbNet_destroy $buffered_net
+        }
+    }
+}
+
+set test_mode_net [[$block findBTerm test_mode] getNet]
+set top_loads {}
+foreach iterm [$test_mode_net getITerms] {
+    if {![[[$iterm getInst] getMaster] isBlock]} {
+        lappend top_loads $iterm
+    }
+}
+set chain_net $test_mode_net
+set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_$primary_vt]
 for {set k 0} {$k < 4} {incr k} {
-    set iterm [[$block findInst u_module_$k] findITerm scan_en]
-    set partition_enable_net [$iterm getNet]
-    $iterm disconnect
-    $iterm connect $scan_enable_net
+    set pin [[$block findInst u_module_$k] findITerm test_mode]
+    set buffer [odb::dbInst_create $block $buffer_master test_mode_repeater_$k]
+    set buffered [odb::dbNet_create $block test_mode_chain_$k]
+    [$buffer findITerm A] connect $chain_net
+    [$buffer findITerm Y] connect $buffered
+    $pin disconnect
+    $pin connect $buffered
+    if {$k == 1} {
+        foreach load $top_loads {
+            $load disconnect
+            $load connect $buffered
+        }
+    }
+    set chain_net $buffered
 }
-if {$partition_enable_net ne "NULL" && $partition_enable_net ne $scan_enable_net &&
-    [llength [$partition_enable_net getITerms]] == 1} {
-    set buffer [[lindex [$partition_enable_net getITerms] 0] getInst]
-    odb::dbInst_destroy $buffer
-    odb::dbNet_destroy $partition_enable_net
-}
+puts "scan: scan_en loads on the port's net, test_mode on a chain of 4 buffers"
 
 set channel [open $reports/scan_chains.rpt a]
 puts $channel "partition segments, ahead of the top's own:"
@@ -185,7 +222,8 @@ for {set k 0} {$k < 4} {incr k} {
     hold_in_region output_slice_$k [list [list $x0 $y1 $stage_x0 $band_y1] [list $stage_x1 $y1 $x1 $band_y1]] \
         [with_input_gates [with_output_inverters [instances_matching "^u_output_slice_$k\\W"]]]
     hold_in_region read_stage_$k [list [list $stage_x0 $y1 $stage_x1 $band_y1]] \
-        [with_output_inverters [instances_matching "^u_read_stage_$k\\W"]]
+        [concat [with_output_inverters [instances_matching "^u_read_stage_$k\\W"]] \
+            [$block findInst test_mode_repeater_$k]]
 }
 
 lassign [box_um [$block getDieArea]] die_x0 die_y0 die_x1 die_y1
