@@ -117,10 +117,16 @@ from = ["u_mbist_control/mbist_fail*"]
 reason = "sticky fail bits, final on the core edge that loads done; the TAP captures them directly, and a capture that shows done finds them stable for at least two tck cycles"
 
 [[crossing]]
-scheme = "reset"
+scheme = "other"
 from = ["core_rst_n", "rx_rst_n_*"]
+to = ["u_module_*.core_rst_n", "u_module_*.rx_rst_n"]
+reason = "the partitions' reset pins, each taken by the partition's own reset synchronizer, which its own run checks"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
 modes = ["func", "mbist"]
-reason = "asynchronous resets, each released through a two-stage synchronizer at this level or in the partition"
+reason = "the core reset, released through this level's two-stage synchronizer; the receive resets reach only the partitions, whose own synchronizers the entry above takes"
 
 [[crossing]]
 scheme = "other"
@@ -133,12 +139,18 @@ scheme = "other"
 from = ["trst_n"]
 reason = "IEEE 1149.1 test reset, which clears the TAP registers directly so that the TAP is in Test-Logic-Reset with or without tck; tms is held high while it is released"
 
+[[crossing]]
+scheme = "other"
+from = ["scan_in", "u_module_*.scan_out"]
+to = ["u_module_*.scan_in"]
+reason = "scan chain hops into the partitions' chains, stitched after placement; no scan flop takes its scan input while scan_en is 0, and in shift mode every scan clock has one waveform and the hops are timed"
+
 # SCAN
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "u_module_*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "flops are swapped to scan flops after the floorplan and the chains through the partitions are stitched after placement; the ports stand in the RTL with the outputs tied low"
+reason = "flops are swapped to scan flops after the floorplan and the chains through the partitions are stitched after placement; the ports stand in the RTL with the outputs tied low, and so do the partitions' chain inputs, which the stitching joins to the chains"
 
 [[allow]]
 what = "latch"
@@ -156,47 +168,82 @@ workload = "test=workload"
 macro_mw.fakeram7_64x256 = 1.18
 
 # BUMPS
-# VDD and VSS bumps at 45 um alternate along three rows of eleven. Each bump's
-# 16 um pad lies on the M9 strap of its net and feeds it along the whole pad,
-# so each bump is nine feed points 2 um apart on that strap, one line a bump.
+# VDD and VSS bumps at 45 um alternate along three rows of eleven, VSS on the
+# corners: 17 for VSS, whose drop read the higher, and 16 for VDD. Each bump's
+# 16 um pad lies over the M9 straps, which stand 2 um wide at a 6 um pitch,
+# and feeds the two straps of its net that run wholly under it, along the
+# whole pad: each line holds nine feed points 2 um apart on one such strap.
 # M9 is thin, and a single point at the pad's centre would push the bump's
-# whole current through one spot of the strap. The floorplan writes these
+# whole current through one spot of one strap. The floorplan writes these
 # points to build/rxdk_top/reports/bumps.toml.
 sources.VDD = [
-    ["M9", 17.460, 17.470], ["M9", 17.460, 19.470], ["M9", 17.460, 21.470], ["M9", 17.460, 23.470], ["M9", 17.460, 25.470], ["M9", 17.460, 27.470], ["M9", 17.460, 29.470], ["M9", 17.460, 31.470], ["M9", 17.460, 33.470],
-    ["M9", 107.460, 17.470], ["M9", 107.460, 19.470], ["M9", 107.460, 21.470], ["M9", 107.460, 23.470], ["M9", 107.460, 25.470], ["M9", 107.460, 27.470], ["M9", 107.460, 29.470], ["M9", 107.460, 31.470], ["M9", 107.460, 33.470],
-    ["M9", 197.460, 17.470], ["M9", 197.460, 19.470], ["M9", 197.460, 21.470], ["M9", 197.460, 23.470], ["M9", 197.460, 25.470], ["M9", 197.460, 27.470], ["M9", 197.460, 29.470], ["M9", 197.460, 31.470], ["M9", 197.460, 33.470],
-    ["M9", 287.460, 17.470], ["M9", 287.460, 19.470], ["M9", 287.460, 21.470], ["M9", 287.460, 23.470], ["M9", 287.460, 25.470], ["M9", 287.460, 27.470], ["M9", 287.460, 29.470], ["M9", 287.460, 31.470], ["M9", 287.460, 33.470],
-    ["M9", 377.460, 17.470], ["M9", 377.460, 19.470], ["M9", 377.460, 21.470], ["M9", 377.460, 23.470], ["M9", 377.460, 25.470], ["M9", 377.460, 27.470], ["M9", 377.460, 29.470], ["M9", 377.460, 31.470], ["M9", 377.460, 33.470],
-    ["M9", 467.460, 17.470], ["M9", 467.460, 19.470], ["M9", 467.460, 21.470], ["M9", 467.460, 23.470], ["M9", 467.460, 25.470], ["M9", 467.460, 27.470], ["M9", 467.460, 29.470], ["M9", 467.460, 31.470], ["M9", 467.460, 33.470],
-    ["M9", 62.460, 62.470], ["M9", 62.460, 64.470], ["M9", 62.460, 66.470], ["M9", 62.460, 68.470], ["M9", 62.460, 70.470], ["M9", 62.460, 72.470], ["M9", 62.460, 74.470], ["M9", 62.460, 76.470], ["M9", 62.460, 78.470],
-    ["M9", 152.460, 62.470], ["M9", 152.460, 64.470], ["M9", 152.460, 66.470], ["M9", 152.460, 68.470], ["M9", 152.460, 70.470], ["M9", 152.460, 72.470], ["M9", 152.460, 74.470], ["M9", 152.460, 76.470], ["M9", 152.460, 78.470],
-    ["M9", 242.460, 62.470], ["M9", 242.460, 64.470], ["M9", 242.460, 66.470], ["M9", 242.460, 68.470], ["M9", 242.460, 70.470], ["M9", 242.460, 72.470], ["M9", 242.460, 74.470], ["M9", 242.460, 76.470], ["M9", 242.460, 78.470],
-    ["M9", 332.460, 62.470], ["M9", 332.460, 64.470], ["M9", 332.460, 66.470], ["M9", 332.460, 68.470], ["M9", 332.460, 70.470], ["M9", 332.460, 72.470], ["M9", 332.460, 74.470], ["M9", 332.460, 76.470], ["M9", 332.460, 78.470],
-    ["M9", 422.460, 62.470], ["M9", 422.460, 64.470], ["M9", 422.460, 66.470], ["M9", 422.460, 68.470], ["M9", 422.460, 70.470], ["M9", 422.460, 72.470], ["M9", 422.460, 74.470], ["M9", 422.460, 76.470], ["M9", 422.460, 78.470],
-    ["M9", 17.460, 107.470], ["M9", 17.460, 109.470], ["M9", 17.460, 111.470], ["M9", 17.460, 113.470], ["M9", 17.460, 115.470], ["M9", 17.460, 117.470], ["M9", 17.460, 119.470], ["M9", 17.460, 121.470], ["M9", 17.460, 123.470],
-    ["M9", 107.460, 107.470], ["M9", 107.460, 109.470], ["M9", 107.460, 111.470], ["M9", 107.460, 113.470], ["M9", 107.460, 115.470], ["M9", 107.460, 117.470], ["M9", 107.460, 119.470], ["M9", 107.460, 121.470], ["M9", 107.460, 123.470],
-    ["M9", 197.460, 107.470], ["M9", 197.460, 109.470], ["M9", 197.460, 111.470], ["M9", 197.460, 113.470], ["M9", 197.460, 115.470], ["M9", 197.460, 117.470], ["M9", 197.460, 119.470], ["M9", 197.460, 121.470], ["M9", 197.460, 123.470],
-    ["M9", 287.460, 107.470], ["M9", 287.460, 109.470], ["M9", 287.460, 111.470], ["M9", 287.460, 113.470], ["M9", 287.460, 115.470], ["M9", 287.460, 117.470], ["M9", 287.460, 119.470], ["M9", 287.460, 121.470], ["M9", 287.460, 123.470],
-    ["M9", 377.460, 107.470], ["M9", 377.460, 109.470], ["M9", 377.460, 111.470], ["M9", 377.460, 113.470], ["M9", 377.460, 115.470], ["M9", 377.460, 117.470], ["M9", 377.460, 119.470], ["M9", 377.460, 121.470], ["M9", 377.460, 123.470],
-    ["M9", 467.460, 107.470], ["M9", 467.460, 109.470], ["M9", 467.460, 111.470], ["M9", 467.460, 113.470], ["M9", 467.460, 115.470], ["M9", 467.460, 117.470], ["M9", 467.460, 119.470], ["M9", 467.460, 121.470], ["M9", 467.460, 123.470],
+    ["M9", 61.000, 17.470], ["M9", 61.000, 19.470], ["M9", 61.000, 21.470], ["M9", 61.000, 23.470], ["M9", 61.000, 25.470], ["M9", 61.000, 27.470], ["M9", 61.000, 29.470], ["M9", 61.000, 31.470], ["M9", 61.000, 33.470],
+    ["M9", 67.000, 17.470], ["M9", 67.000, 19.470], ["M9", 67.000, 21.470], ["M9", 67.000, 23.470], ["M9", 67.000, 25.470], ["M9", 67.000, 27.470], ["M9", 67.000, 29.470], ["M9", 67.000, 31.470], ["M9", 67.000, 33.470],
+    ["M9", 151.000, 17.470], ["M9", 151.000, 19.470], ["M9", 151.000, 21.470], ["M9", 151.000, 23.470], ["M9", 151.000, 25.470], ["M9", 151.000, 27.470], ["M9", 151.000, 29.470], ["M9", 151.000, 31.470], ["M9", 151.000, 33.470],
+    ["M9", 157.000, 17.470], ["M9", 157.000, 19.470], ["M9", 157.000, 21.470], ["M9", 157.000, 23.470], ["M9", 157.000, 25.470], ["M9", 157.000, 27.470], ["M9", 157.000, 29.470], ["M9", 157.000, 31.470], ["M9", 157.000, 33.470],
+    ["M9", 241.000, 17.470], ["M9", 241.000, 19.470], ["M9", 241.000, 21.470], ["M9", 241.000, 23.470], ["M9", 241.000, 25.470], ["M9", 241.000, 27.470], ["M9", 241.000, 29.470], ["M9", 241.000, 31.470], ["M9", 241.000, 33.470],
+    ["M9", 247.000, 17.470], ["M9", 247.000, 19.470], ["M9", 247.000, 21.470], ["M9", 247.000, 23.470], ["M9", 247.000, 25.470], ["M9", 247.000, 27.470], ["M9", 247.000, 29.470], ["M9", 247.000, 31.470], ["M9", 247.000, 33.470],
+    ["M9", 331.000, 17.470], ["M9", 331.000, 19.470], ["M9", 331.000, 21.470], ["M9", 331.000, 23.470], ["M9", 331.000, 25.470], ["M9", 331.000, 27.470], ["M9", 331.000, 29.470], ["M9", 331.000, 31.470], ["M9", 331.000, 33.470],
+    ["M9", 337.000, 17.470], ["M9", 337.000, 19.470], ["M9", 337.000, 21.470], ["M9", 337.000, 23.470], ["M9", 337.000, 25.470], ["M9", 337.000, 27.470], ["M9", 337.000, 29.470], ["M9", 337.000, 31.470], ["M9", 337.000, 33.470],
+    ["M9", 421.000, 17.470], ["M9", 421.000, 19.470], ["M9", 421.000, 21.470], ["M9", 421.000, 23.470], ["M9", 421.000, 25.470], ["M9", 421.000, 27.470], ["M9", 421.000, 29.470], ["M9", 421.000, 31.470], ["M9", 421.000, 33.470],
+    ["M9", 427.000, 17.470], ["M9", 427.000, 19.470], ["M9", 427.000, 21.470], ["M9", 427.000, 23.470], ["M9", 427.000, 25.470], ["M9", 427.000, 27.470], ["M9", 427.000, 29.470], ["M9", 427.000, 31.470], ["M9", 427.000, 33.470],
+    ["M9", 19.000, 62.470], ["M9", 19.000, 64.470], ["M9", 19.000, 66.470], ["M9", 19.000, 68.470], ["M9", 19.000, 70.470], ["M9", 19.000, 72.470], ["M9", 19.000, 74.470], ["M9", 19.000, 76.470], ["M9", 19.000, 78.470],
+    ["M9", 25.000, 62.470], ["M9", 25.000, 64.470], ["M9", 25.000, 66.470], ["M9", 25.000, 68.470], ["M9", 25.000, 70.470], ["M9", 25.000, 72.470], ["M9", 25.000, 74.470], ["M9", 25.000, 76.470], ["M9", 25.000, 78.470],
+    ["M9", 109.000, 62.470], ["M9", 109.000, 64.470], ["M9", 109.000, 66.470], ["M9", 109.000, 68.470], ["M9", 109.000, 70.470], ["M9", 109.000, 72.470], ["M9", 109.000, 74.470], ["M9", 109.000, 76.470], ["M9", 109.000, 78.470],
+    ["M9", 115.000, 62.470], ["M9", 115.000, 64.470], ["M9", 115.000, 66.470], ["M9", 115.000, 68.470], ["M9", 115.000, 70.470], ["M9", 115.000, 72.470], ["M9", 115.000, 74.470], ["M9", 115.000, 76.470], ["M9", 115.000, 78.470],
+    ["M9", 199.000, 62.470], ["M9", 199.000, 64.470], ["M9", 199.000, 66.470], ["M9", 199.000, 68.470], ["M9", 199.000, 70.470], ["M9", 199.000, 72.470], ["M9", 199.000, 74.470], ["M9", 199.000, 76.470], ["M9", 199.000, 78.470],
+    ["M9", 205.000, 62.470], ["M9", 205.000, 64.470], ["M9", 205.000, 66.470], ["M9", 205.000, 68.470], ["M9", 205.000, 70.470], ["M9", 205.000, 72.470], ["M9", 205.000, 74.470], ["M9", 205.000, 76.470], ["M9", 205.000, 78.470],
+    ["M9", 289.000, 62.470], ["M9", 289.000, 64.470], ["M9", 289.000, 66.470], ["M9", 289.000, 68.470], ["M9", 289.000, 70.470], ["M9", 289.000, 72.470], ["M9", 289.000, 74.470], ["M9", 289.000, 76.470], ["M9", 289.000, 78.470],
+    ["M9", 295.000, 62.470], ["M9", 295.000, 64.470], ["M9", 295.000, 66.470], ["M9", 295.000, 68.470], ["M9", 295.000, 70.470], ["M9", 295.000, 72.470], ["M9", 295.000, 74.470], ["M9", 295.000, 76.470], ["M9", 295.000, 78.470],
+    ["M9", 379.000, 62.470], ["M9", 379.000, 64.470], ["M9", 379.000, 66.470], ["M9", 379.000, 68.470], ["M9", 379.000, 70.470], ["M9", 379.000, 72.470], ["M9", 379.000, 74.470], ["M9", 379.000, 76.470], ["M9", 379.000, 78.470],
+    ["M9", 385.000, 62.470], ["M9", 385.000, 64.470], ["M9", 385.000, 66.470], ["M9", 385.000, 68.470], ["M9", 385.000, 70.470], ["M9", 385.000, 72.470], ["M9", 385.000, 74.470], ["M9", 385.000, 76.470], ["M9", 385.000, 78.470],
+    ["M9", 469.000, 62.470], ["M9", 469.000, 64.470], ["M9", 469.000, 66.470], ["M9", 469.000, 68.470], ["M9", 469.000, 70.470], ["M9", 469.000, 72.470], ["M9", 469.000, 74.470], ["M9", 469.000, 76.470], ["M9", 469.000, 78.470],
+    ["M9", 475.000, 62.470], ["M9", 475.000, 64.470], ["M9", 475.000, 66.470], ["M9", 475.000, 68.470], ["M9", 475.000, 70.470], ["M9", 475.000, 72.470], ["M9", 475.000, 74.470], ["M9", 475.000, 76.470], ["M9", 475.000, 78.470],
+    ["M9", 61.000, 107.470], ["M9", 61.000, 109.470], ["M9", 61.000, 111.470], ["M9", 61.000, 113.470], ["M9", 61.000, 115.470], ["M9", 61.000, 117.470], ["M9", 61.000, 119.470], ["M9", 61.000, 121.470], ["M9", 61.000, 123.470],
+    ["M9", 67.000, 107.470], ["M9", 67.000, 109.470], ["M9", 67.000, 111.470], ["M9", 67.000, 113.470], ["M9", 67.000, 115.470], ["M9", 67.000, 117.470], ["M9", 67.000, 119.470], ["M9", 67.000, 121.470], ["M9", 67.000, 123.470],
+    ["M9", 151.000, 107.470], ["M9", 151.000, 109.470], ["M9", 151.000, 111.470], ["M9", 151.000, 113.470], ["M9", 151.000, 115.470], ["M9", 151.000, 117.470], ["M9", 151.000, 119.470], ["M9", 151.000, 121.470], ["M9", 151.000, 123.470],
+    ["M9", 157.000, 107.470], ["M9", 157.000, 109.470], ["M9", 157.000, 111.470], ["M9", 157.000, 113.470], ["M9", 157.000, 115.470], ["M9", 157.000, 117.470], ["M9", 157.000, 119.470], ["M9", 157.000, 121.470], ["M9", 157.000, 123.470],
+    ["M9", 241.000, 107.470], ["M9", 241.000, 109.470], ["M9", 241.000, 111.470], ["M9", 241.000, 113.470], ["M9", 241.000, 115.470], ["M9", 241.000, 117.470], ["M9", 241.000, 119.470], ["M9", 241.000, 121.470], ["M9", 241.000, 123.470],
+    ["M9", 247.000, 107.470], ["M9", 247.000, 109.470], ["M9", 247.000, 111.470], ["M9", 247.000, 113.470], ["M9", 247.000, 115.470], ["M9", 247.000, 117.470], ["M9", 247.000, 119.470], ["M9", 247.000, 121.470], ["M9", 247.000, 123.470],
+    ["M9", 331.000, 107.470], ["M9", 331.000, 109.470], ["M9", 331.000, 111.470], ["M9", 331.000, 113.470], ["M9", 331.000, 115.470], ["M9", 331.000, 117.470], ["M9", 331.000, 119.470], ["M9", 331.000, 121.470], ["M9", 331.000, 123.470],
+    ["M9", 337.000, 107.470], ["M9", 337.000, 109.470], ["M9", 337.000, 111.470], ["M9", 337.000, 113.470], ["M9", 337.000, 115.470], ["M9", 337.000, 117.470], ["M9", 337.000, 119.470], ["M9", 337.000, 121.470], ["M9", 337.000, 123.470],
+    ["M9", 421.000, 107.470], ["M9", 421.000, 109.470], ["M9", 421.000, 111.470], ["M9", 421.000, 113.470], ["M9", 421.000, 115.470], ["M9", 421.000, 117.470], ["M9", 421.000, 119.470], ["M9", 421.000, 121.470], ["M9", 421.000, 123.470],
+    ["M9", 427.000, 107.470], ["M9", 427.000, 109.470], ["M9", 427.000, 111.470], ["M9", 427.000, 113.470], ["M9", 427.000, 115.470], ["M9", 427.000, 117.470], ["M9", 427.000, 119.470], ["M9", 427.000, 121.470], ["M9", 427.000, 123.470],
 ]
 
 sources.VSS = [
-    ["M9", 67.860, 17.470], ["M9", 67.860, 19.470], ["M9", 67.860, 21.470], ["M9", 67.860, 23.470], ["M9", 67.860, 25.470], ["M9", 67.860, 27.470], ["M9", 67.860, 29.470], ["M9", 67.860, 31.470], ["M9", 67.860, 33.470],
-    ["M9", 157.860, 17.470], ["M9", 157.860, 19.470], ["M9", 157.860, 21.470], ["M9", 157.860, 23.470], ["M9", 157.860, 25.470], ["M9", 157.860, 27.470], ["M9", 157.860, 29.470], ["M9", 157.860, 31.470], ["M9", 157.860, 33.470],
-    ["M9", 247.860, 17.470], ["M9", 247.860, 19.470], ["M9", 247.860, 21.470], ["M9", 247.860, 23.470], ["M9", 247.860, 25.470], ["M9", 247.860, 27.470], ["M9", 247.860, 29.470], ["M9", 247.860, 31.470], ["M9", 247.860, 33.470],
-    ["M9", 337.860, 17.470], ["M9", 337.860, 19.470], ["M9", 337.860, 21.470], ["M9", 337.860, 23.470], ["M9", 337.860, 25.470], ["M9", 337.860, 27.470], ["M9", 337.860, 29.470], ["M9", 337.860, 31.470], ["M9", 337.860, 33.470],
-    ["M9", 427.860, 17.470], ["M9", 427.860, 19.470], ["M9", 427.860, 21.470], ["M9", 427.860, 23.470], ["M9", 427.860, 25.470], ["M9", 427.860, 27.470], ["M9", 427.860, 29.470], ["M9", 427.860, 31.470], ["M9", 427.860, 33.470],
-    ["M9", 22.860, 62.470], ["M9", 22.860, 64.470], ["M9", 22.860, 66.470], ["M9", 22.860, 68.470], ["M9", 22.860, 70.470], ["M9", 22.860, 72.470], ["M9", 22.860, 74.470], ["M9", 22.860, 76.470], ["M9", 22.860, 78.470],
-    ["M9", 112.860, 62.470], ["M9", 112.860, 64.470], ["M9", 112.860, 66.470], ["M9", 112.860, 68.470], ["M9", 112.860, 70.470], ["M9", 112.860, 72.470], ["M9", 112.860, 74.470], ["M9", 112.860, 76.470], ["M9", 112.860, 78.470],
-    ["M9", 202.860, 62.470], ["M9", 202.860, 64.470], ["M9", 202.860, 66.470], ["M9", 202.860, 68.470], ["M9", 202.860, 70.470], ["M9", 202.860, 72.470], ["M9", 202.860, 74.470], ["M9", 202.860, 76.470], ["M9", 202.860, 78.470],
-    ["M9", 292.860, 62.470], ["M9", 292.860, 64.470], ["M9", 292.860, 66.470], ["M9", 292.860, 68.470], ["M9", 292.860, 70.470], ["M9", 292.860, 72.470], ["M9", 292.860, 74.470], ["M9", 292.860, 76.470], ["M9", 292.860, 78.470],
-    ["M9", 382.860, 62.470], ["M9", 382.860, 64.470], ["M9", 382.860, 66.470], ["M9", 382.860, 68.470], ["M9", 382.860, 70.470], ["M9", 382.860, 72.470], ["M9", 382.860, 74.470], ["M9", 382.860, 76.470], ["M9", 382.860, 78.470],
-    ["M9", 472.860, 62.470], ["M9", 472.860, 64.470], ["M9", 472.860, 66.470], ["M9", 472.860, 68.470], ["M9", 472.860, 70.470], ["M9", 472.860, 72.470], ["M9", 472.860, 74.470], ["M9", 472.860, 76.470], ["M9", 472.860, 78.470],
-    ["M9", 67.860, 107.470], ["M9", 67.860, 109.470], ["M9", 67.860, 111.470], ["M9", 67.860, 113.470], ["M9", 67.860, 115.470], ["M9", 67.860, 117.470], ["M9", 67.860, 119.470], ["M9", 67.860, 121.470], ["M9", 67.860, 123.470],
-    ["M9", 157.860, 107.470], ["M9", 157.860, 109.470], ["M9", 157.860, 111.470], ["M9", 157.860, 113.470], ["M9", 157.860, 115.470], ["M9", 157.860, 117.470], ["M9", 157.860, 119.470], ["M9", 157.860, 121.470], ["M9", 157.860, 123.470],
-    ["M9", 247.860, 107.470], ["M9", 247.860, 109.470], ["M9", 247.860, 111.470], ["M9", 247.860, 113.470], ["M9", 247.860, 115.470], ["M9", 247.860, 117.470], ["M9", 247.860, 119.470], ["M9", 247.860, 121.470], ["M9", 247.860, 123.470],
-    ["M9", 337.860, 107.470], ["M9", 337.860, 109.470], ["M9", 337.860, 111.470], ["M9", 337.860, 113.470], ["M9", 337.860, 115.470], ["M9", 337.860, 117.470], ["M9", 337.860, 119.470], ["M9", 337.860, 121.470], ["M9", 337.860, 123.470],
-    ["M9", 427.860, 107.470], ["M9", 427.860, 109.470], ["M9", 427.860, 111.470], ["M9", 427.860, 113.470], ["M9", 427.860, 115.470], ["M9", 427.860, 117.470], ["M9", 427.860, 119.470], ["M9", 427.860, 121.470], ["M9", 427.860, 123.470],
+    ["M9", 16.000, 17.470], ["M9", 16.000, 19.470], ["M9", 16.000, 21.470], ["M9", 16.000, 23.470], ["M9", 16.000, 25.470], ["M9", 16.000, 27.470], ["M9", 16.000, 29.470], ["M9", 16.000, 31.470], ["M9", 16.000, 33.470],
+    ["M9", 22.000, 17.470], ["M9", 22.000, 19.470], ["M9", 22.000, 21.470], ["M9", 22.000, 23.470], ["M9", 22.000, 25.470], ["M9", 22.000, 27.470], ["M9", 22.000, 29.470], ["M9", 22.000, 31.470], ["M9", 22.000, 33.470],
+    ["M9", 106.000, 17.470], ["M9", 106.000, 19.470], ["M9", 106.000, 21.470], ["M9", 106.000, 23.470], ["M9", 106.000, 25.470], ["M9", 106.000, 27.470], ["M9", 106.000, 29.470], ["M9", 106.000, 31.470], ["M9", 106.000, 33.470],
+    ["M9", 112.000, 17.470], ["M9", 112.000, 19.470], ["M9", 112.000, 21.470], ["M9", 112.000, 23.470], ["M9", 112.000, 25.470], ["M9", 112.000, 27.470], ["M9", 112.000, 29.470], ["M9", 112.000, 31.470], ["M9", 112.000, 33.470],
+    ["M9", 196.000, 17.470], ["M9", 196.000, 19.470], ["M9", 196.000, 21.470], ["M9", 196.000, 23.470], ["M9", 196.000, 25.470], ["M9", 196.000, 27.470], ["M9", 196.000, 29.470], ["M9", 196.000, 31.470], ["M9", 196.000, 33.470],
+    ["M9", 202.000, 17.470], ["M9", 202.000, 19.470], ["M9", 202.000, 21.470], ["M9", 202.000, 23.470], ["M9", 202.000, 25.470], ["M9", 202.000, 27.470], ["M9", 202.000, 29.470], ["M9", 202.000, 31.470], ["M9", 202.000, 33.470],
+    ["M9", 286.000, 17.470], ["M9", 286.000, 19.470], ["M9", 286.000, 21.470], ["M9", 286.000, 23.470], ["M9", 286.000, 25.470], ["M9", 286.000, 27.470], ["M9", 286.000, 29.470], ["M9", 286.000, 31.470], ["M9", 286.000, 33.470],
+    ["M9", 292.000, 17.470], ["M9", 292.000, 19.470], ["M9", 292.000, 21.470], ["M9", 292.000, 23.470], ["M9", 292.000, 25.470], ["M9", 292.000, 27.470], ["M9", 292.000, 29.470], ["M9", 292.000, 31.470], ["M9", 292.000, 33.470],
+    ["M9", 376.000, 17.470], ["M9", 376.000, 19.470], ["M9", 376.000, 21.470], ["M9", 376.000, 23.470], ["M9", 376.000, 25.470], ["M9", 376.000, 27.470], ["M9", 376.000, 29.470], ["M9", 376.000, 31.470], ["M9", 376.000, 33.470],
+    ["M9", 382.000, 17.470], ["M9", 382.000, 19.470], ["M9", 382.000, 21.470], ["M9", 382.000, 23.470], ["M9", 382.000, 25.470], ["M9", 382.000, 27.470], ["M9", 382.000, 29.470], ["M9", 382.000, 31.470], ["M9", 382.000, 33.470],
+    ["M9", 466.000, 17.470], ["M9", 466.000, 19.470], ["M9", 466.000, 21.470], ["M9", 466.000, 23.470], ["M9", 466.000, 25.470], ["M9", 466.000, 27.470], ["M9", 466.000, 29.470], ["M9", 466.000, 31.470], ["M9", 466.000, 33.470],
+    ["M9", 472.000, 17.470], ["M9", 472.000, 19.470], ["M9", 472.000, 21.470], ["M9", 472.000, 23.470], ["M9", 472.000, 25.470], ["M9", 472.000, 27.470], ["M9", 472.000, 29.470], ["M9", 472.000, 31.470], ["M9", 472.000, 33.470],
+    ["M9", 64.000, 62.470], ["M9", 64.000, 64.470], ["M9", 64.000, 66.470], ["M9", 64.000, 68.470], ["M9", 64.000, 70.470], ["M9", 64.000, 72.470], ["M9", 64.000, 74.470], ["M9", 64.000, 76.470], ["M9", 64.000, 78.470],
+    ["M9", 70.000, 62.470], ["M9", 70.000, 64.470], ["M9", 70.000, 66.470], ["M9", 70.000, 68.470], ["M9", 70.000, 70.470], ["M9", 70.000, 72.470], ["M9", 70.000, 74.470], ["M9", 70.000, 76.470], ["M9", 70.000, 78.470],
+    ["M9", 154.000, 62.470], ["M9", 154.000, 64.470], ["M9", 154.000, 66.470], ["M9", 154.000, 68.470], ["M9", 154.000, 70.470], ["M9", 154.000, 72.470], ["M9", 154.000, 74.470], ["M9", 154.000, 76.470], ["M9", 154.000, 78.470],
+    ["M9", 160.000, 62.470], ["M9", 160.000, 64.470], ["M9", 160.000, 66.470], ["M9", 160.000, 68.470], ["M9", 160.000, 70.470], ["M9", 160.000, 72.470], ["M9", 160.000, 74.470], ["M9", 160.000, 76.470], ["M9", 160.000, 78.470],
+    ["M9", 244.000, 62.470], ["M9", 244.000, 64.470], ["M9", 244.000, 66.470], ["M9", 244.000, 68.470], ["M9", 244.000, 70.470], ["M9", 244.000, 72.470], ["M9", 244.000, 74.470], ["M9", 244.000, 76.470], ["M9", 244.000, 78.470],
+    ["M9", 250.000, 62.470], ["M9", 250.000, 64.470], ["M9", 250.000, 66.470], ["M9", 250.000, 68.470], ["M9", 250.000, 70.470], ["M9", 250.000, 72.470], ["M9", 250.000, 74.470], ["M9", 250.000, 76.470], ["M9", 250.000, 78.470],
+    ["M9", 334.000, 62.470], ["M9", 334.000, 64.470], ["M9", 334.000, 66.470], ["M9", 334.000, 68.470], ["M9", 334.000, 70.470], ["M9", 334.000, 72.470], ["M9", 334.000, 74.470], ["M9", 334.000, 76.470], ["M9", 334.000, 78.470],
+    ["M9", 340.000, 62.470], ["M9", 340.000, 64.470], ["M9", 340.000, 66.470], ["M9", 340.000, 68.470], ["M9", 340.000, 70.470], ["M9", 340.000, 72.470], ["M9", 340.000, 74.470], ["M9", 340.000, 76.470], ["M9", 340.000, 78.470],
+    ["M9", 424.000, 62.470], ["M9", 424.000, 64.470], ["M9", 424.000, 66.470], ["M9", 424.000, 68.470], ["M9", 424.000, 70.470], ["M9", 424.000, 72.470], ["M9", 424.000, 74.470], ["M9", 424.000, 76.470], ["M9", 424.000, 78.470],
+    ["M9", 430.000, 62.470], ["M9", 430.000, 64.470], ["M9", 430.000, 66.470], ["M9", 430.000, 68.470], ["M9", 430.000, 70.470], ["M9", 430.000, 72.470], ["M9", 430.000, 74.470], ["M9", 430.000, 76.470], ["M9", 430.000, 78.470],
+    ["M9", 16.000, 107.470], ["M9", 16.000, 109.470], ["M9", 16.000, 111.470], ["M9", 16.000, 113.470], ["M9", 16.000, 115.470], ["M9", 16.000, 117.470], ["M9", 16.000, 119.470], ["M9", 16.000, 121.470], ["M9", 16.000, 123.470],
+    ["M9", 22.000, 107.470], ["M9", 22.000, 109.470], ["M9", 22.000, 111.470], ["M9", 22.000, 113.470], ["M9", 22.000, 115.470], ["M9", 22.000, 117.470], ["M9", 22.000, 119.470], ["M9", 22.000, 121.470], ["M9", 22.000, 123.470],
+    ["M9", 106.000, 107.470], ["M9", 106.000, 109.470], ["M9", 106.000, 111.470], ["M9", 106.000, 113.470], ["M9", 106.000, 115.470], ["M9", 106.000, 117.470], ["M9", 106.000, 119.470], ["M9", 106.000, 121.470], ["M9", 106.000, 123.470],
+    ["M9", 112.000, 107.470], ["M9", 112.000, 109.470], ["M9", 112.000, 111.470], ["M9", 112.000, 113.470], ["M9", 112.000, 115.470], ["M9", 112.000, 117.470], ["M9", 112.000, 119.470], ["M9", 112.000, 121.470], ["M9", 112.000, 123.470],
+    ["M9", 196.000, 107.470], ["M9", 196.000, 109.470], ["M9", 196.000, 111.470], ["M9", 196.000, 113.470], ["M9", 196.000, 115.470], ["M9", 196.000, 117.470], ["M9", 196.000, 119.470], ["M9", 196.000, 121.470], ["M9", 196.000, 123.470],
+    ["M9", 202.000, 107.470], ["M9", 202.000, 109.470], ["M9", 202.000, 111.470], ["M9", 202.000, 113.470], ["M9", 202.000, 115.470], ["M9", 202.000, 117.470], ["M9", 202.000, 119.470], ["M9", 202.000, 121.470], ["M9", 202.000, 123.470],
+    ["M9", 286.000, 107.470], ["M9", 286.000, 109.470], ["M9", 286.000, 111.470], ["M9", 286.000, 113.470], ["M9", 286.000, 115.470], ["M9", 286.000, 117.470], ["M9", 286.000, 119.470], ["M9", 286.000, 121.470], ["M9", 286.000, 123.470],
+    ["M9", 292.000, 107.470], ["M9", 292.000, 109.470], ["M9", 292.000, 111.470], ["M9", 292.000, 113.470], ["M9", 292.000, 115.470], ["M9", 292.000, 117.470], ["M9", 292.000, 119.470], ["M9", 292.000, 121.470], ["M9", 292.000, 123.470],
+    ["M9", 376.000, 107.470], ["M9", 376.000, 109.470], ["M9", 376.000, 111.470], ["M9", 376.000, 113.470], ["M9", 376.000, 115.470], ["M9", 376.000, 117.470], ["M9", 376.000, 119.470], ["M9", 376.000, 121.470], ["M9", 376.000, 123.470],
+    ["M9", 382.000, 107.470], ["M9", 382.000, 109.470], ["M9", 382.000, 111.470], ["M9", 382.000, 113.470], ["M9", 382.000, 115.470], ["M9", 382.000, 117.470], ["M9", 382.000, 119.470], ["M9", 382.000, 121.470], ["M9", 382.000, 123.470],
+    ["M9", 466.000, 107.470], ["M9", 466.000, 109.470], ["M9", 466.000, 111.470], ["M9", 466.000, 113.470], ["M9", 466.000, 115.470], ["M9", 466.000, 117.470], ["M9", 466.000, 119.470], ["M9", 466.000, 121.470], ["M9", 466.000, 123.470],
+    ["M9", 472.000, 107.470], ["M9", 472.000, 109.470], ["M9", 472.000, 111.470], ["M9", 472.000, 113.470], ["M9", 472.000, 115.470], ["M9", 472.000, 117.470], ["M9", 472.000, 119.470], ["M9", 472.000, 121.470], ["M9", 472.000, 123.470],
 ]
