@@ -40,7 +40,8 @@ if {![info exists ::env(FLAT_MODE)]} {
         }
     }
     set summary [open $report_dir/summary.rpt w]
-    puts $summary [format "%-8s %-6s %10s %12s %10s %12s" mode corner setup_ps setup_tns_ps hold_ps hold_tns_ps]
+    puts $summary [format "%-8s %-6s %10s %12s %10s %12s %12s %12s" mode corner setup_ps setup_tns_ps hold_ps \
+        hold_tns_ps across_setup across_hold]
     puts $summary [join $lines \n]
     close $summary
     puts [exec cat $report_dir/summary.rpt]
@@ -68,6 +69,8 @@ foreach vt {LVT SLVT} {
 lappend libs [need $lib_dir/fakeram7_64x256.lib] [need $lib_dir/fakeregfile_128x64.lib]
 
 # DESIGN
+# Liberty's output-port timing groups are noise here
+suppress_msg 1212
 # The partition's netlist is read first, so that the top links rx_module to
 # its gates and not to a timing model.
 foreach lib $libs {
@@ -86,11 +89,31 @@ foreach instance {u_module_0 u_module_1 u_module_2 u_module_3} {
 
 # CONSTRAINTS
 # The top's SDC, read as after the tree, so that its port budgets count from
-# the mean arrival at the registers. Flat, that mean takes in the partitions'
-# registers too, and the PHY budgets then count from the mean arrival of each
-# rx_clk_k instead of the port edge.
+# the mean arrival at the registers. Flat, that mean would take in the
+# partitions' registers on rx_clk_k, which the top alone never sees, so the
+# PHY budgets are set again from the rx_clk_k edge at the port, as the top
+# counts them (review row R19). The partitions' own exceptions are not read,
+# so crossings inside a partition are timed here as plain paths; each
+# partition's run bounds them.
 set ::clock_tree_built 1
 read_sdc $sdc
+foreach module {0 1 2 3} {
+    set phy_inputs [get_ports phy_*_${module}*]
+    set_input_delay -clock rx_clk_$module -max 400 $phy_inputs
+    set_input_delay -clock rx_clk_$module -min 0 $phy_inputs
+}
+
+# The partitions' own constraints stop, at the register files' write clocks,
+# the clock that the write-clock multiplexer's select leaves out (core_clk
+# outside mbist, the receive clock in mbist); the same stop holds here at
+# each partition's register files.
+set write_clocks [get_pins {u_module_*/u_ram_*/u_macro/wclk}]
+if {$mode eq "mbist"} {
+    set stopped [get_clocks {rx_clk_0 rx_clk_1 rx_clk_2 rx_clk_3}]
+} else {
+    set stopped [get_clocks core_clk]
+}
+set_sense -type clock -stop_propagation -clocks $stopped $write_clocks
 set_propagated_clock [all_clocks]
 
 # REPORTS
@@ -99,15 +122,33 @@ set values {}
 foreach side {max min} {
     lappend values [sta::worst_slack -$side] [sta::total_negative_slack -$side]
 }
-if {$corner eq "fast"} {
-    lset values 0 NaN
-    lset values 1 NaN
+
+# Paths across the partitions' pins, which neither level times alone
+set boundary [get_pins -of_objects [get_cells {u_module_0 u_module_1 u_module_2 u_module_3}]]
+foreach side {max min} {
+    set paths [find_timing_paths -through $boundary -path_delay $side -group_path_count 1 -sort_by_slack]
+    lappend values [expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : "-"}]
 }
+
+# Setup is judged at the slow corner alone
+if {$corner eq "fast"} {
+    foreach index {0 1 4} {
+        lset values $index -
+    }
+}
+set fields [lmap value $values {expr {$value eq "-" ? "-" : [format %.1f $value]}}]
 set channel [open $report_dir/$name.summary w]
-puts $channel [format "%-8s %-6s %10.1f %12.1f %10.1f %12.1f" $mode $corner {*}$values]
+puts $channel [format "%-8s %-6s %10s %12s %10s %12s %12s %12s" $mode $corner {*}$fields]
 close $channel
 if {$corner eq "slow"} {
     report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $report_dir/$name.setup.rpt
 }
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded > $report_dir/$name.hold.rpt
 report_clock_skew > $report_dir/$name.skew.rpt
+
+if {$corner eq "slow"} {
+    report_checks -path_delay max -through $boundary -group_path_count 5 -format full_clock_expanded \
+        > $report_dir/$name.boundary_setup.rpt
+}
+report_checks -path_delay min -through $boundary -group_path_count 5 -format full_clock_expanded \
+    > $report_dir/$name.boundary_hold.rpt
