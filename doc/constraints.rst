@@ -29,7 +29,7 @@ Clocks and modes
 
 The TAP's mode register is a ``DFFASRHQNx1`` that keeps its value and drives it inverted on ``QN``, so ``QN`` at 0 is memory BIST mode on. Sign-off reads the layout flat, so the case analysis names that leaf pin. In shift and capture the mode is left free at the top, since ``test_mode`` already holds every multiplexer that it steers. In the partition ``bist_mode`` is set to 0 there for the same reason; either value gives the same timing.
 
-Synthesis builds the write-clock multiplexer of the register files from an ``OA222`` with a consensus term, which passes both clocks whatever the select. Case analysis alone therefore leaves both clocks on ``wclk``. Each partition mode stops the clock that the select leaves out at the eight ``wclk`` pins (``core_clk`` in func, shift and capture, ``rx_clk`` in mbist), so in mbist both ports of every register file run on ``core_clk``.
+Synthesis builds the write-clock multiplexer of the register files from an ``OA222`` with a consensus term, which passes both clocks whatever the select, and the floorplan stage rebuilds it as an ``AO22`` of the same function (review row R29). Its select is ``bist_mode & ~test_mode``, which case analysis holds in every mode. Each partition mode also stops the clock that the select leaves out at the eight ``wclk`` pins (``core_clk`` in func, shift and capture, ``rx_clk`` in mbist), so that the timing does not rest on the cell that synthesis picks. In mbist both ports of every register file run on ``core_clk``. ``bist_run`` is free in every mode, since it only starts the engine (review row R28).
 
 In func, capture and mbist the lockup-latch paths between domains are timed as if the clocks shared one waveform. The latch opens half a period after the launching edge, which meets that with about 400 ps to spare, so they need no exception.
 

@@ -147,3 +147,13 @@ The plan was checked against the statement of work before design work began, by 
      - minor
      - Open. The model's rule is to hold the module's ``ctrl_realign`` synchronizer cleared until the pointer hold after a receive reset ends. The RTL does not do this yet. A module that restarts late in this way is at worst rejected by the alignment window, which the model shows for the restart rule, but no bench run places a reset on that cycle.
      - none yet; listed as open
+   * - R28
+     - Found by flat timing of the first finished top in mbist at SS. The partition's buffer muxes were steered by ``bist_run``, which the partition's mbist mode held at 1 and its other modes blocked with ``bist_mode`` at 0, so neither level timed ``bist_run`` into the register files' read and write ports. Flat, the path from ``u_mbist_control/bist_run`` to a read address of partition 0 missed by 123 ps.
+     - serious
+     - The write-clock mux and the write port now follow ``bist_mode & ~test_mode`` alone, as the plan has it. The read port, which the top still uses for a few cycles after the TAP sets the mode, follows ``bist_run`` through a register beside the pins, which also starts the engine. The partition's mbist mode no longer holds ``bist_run``, so the start of a run is timed at both levels.
+     - flat timing in mbist; ``test=mbist``, ``test=mbist_traffic``
+   * - R29
+     - Found by the partition's crossing check. Synthesis built the write-clock mux as an ``OA222`` with a consensus term, which keeps the clock that the mode leaves out on every write pin, so the check found 584 crossings a mode into a domain of both clocks.
+     - minor
+     - The floorplan stage rebuilds that cell as an ``AO22`` of the same function, which passes one clock for each select value. The constraints still stop the unused clock at the write pins.
+     - the partition's crossing check; equivalence of the final netlist
