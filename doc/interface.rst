@@ -473,7 +473,7 @@ Memory BIST
 Memory BIST runs March C- (w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; r0) on all 40 macros in parallel, with a solid data background. The sequence through the TAP is:
 
 1. Write ``MBIST_CTRL`` with mode 1, start 0. Release and capture stop once the top has seen the mode.
-2. Write ``MBIST_CTRL`` with mode 1, start 1. The controller raises ``bist_run`` to the five engines at least 8 core cycles after it has seen the mode. In each partition the macros' write port and write clock belong to the BIST engine while ``bist_mode`` is high and ``test_mode`` is low, so they change hands in step 1, and the receive side's writes are dropped from then until the mode ends. The read ports, and every pin of the capture macros, move to the engines one core cycle after ``bist_run`` rises, when release has stopped. The write-clock mux switches without regard to the clocks, and a write that the switch corrupts is overwritten by the march.
+2. Write ``MBIST_CTRL`` with mode 1, start 1. The controller raises ``bist_run`` to the five engines at least 8 core cycles after it has seen the mode. In each partition the macros' write port and write clock belong to the BIST engine while ``bist_mode`` is high and ``test_mode`` is low, so they change hands in step 1, and the receive side's writes are dropped from then until the mode ends. Every pin of the capture macros moves to the top's engine with ``bist_run``, and the partitions' read ports move one core cycle later, when release has long stopped. The write-clock mux switches without regard to the clocks, and a write that the switch corrupts is overwritten by the march.
 3. Read ``MBIST_STATUS`` until done is 1. A macro's fail bit is set on any mismatch.
 4. Write ``MBIST_CTRL`` with 0. A realign follows. The buffers' contents are lost.
 
