@@ -18,6 +18,75 @@ proc snap_up {value pitch} {
     return [expr {ceil($value / $pitch - 1e-9) * $pitch}]
 }
 
+
+# WRITE-CLOCK MUX
+# Synthesis builds the register files' write-clock mux as an OA222 with a
+# consensus term, (~s | core_clk) & (s | rx_clk) & (core_clk | rx_clk), which
+# passes both clocks whatever the select. The consensus term changes no value,
+# but it keeps the clock that the mode leaves out on every write pin, and the
+# crossing check then finds both clocks there (584 unlisted crossings a mode
+# in the partition's third sign-off run). The same function as an AO22,
+# (core_clk & s) | (rx_clk & ~s), passes one clock for each select value. The
+# cell is replaced only where its inputs have exactly that form.
+proc replace_write_clock_mux {} {
+    global block primary_vt
+    set wclk_net [[[$block findInst u_ram_0/u_macro] findITerm wclk] getNet]
+    set mux ""
+    foreach iterm [$wclk_net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set mux [$iterm getInst]
+        }
+    }
+    if {$mux eq "" || ![string match OA222* [[$mux getMaster] getName]]} {
+        puts "floorplan: the write clock is driven by [expr {$mux eq {} ? {no cell} : [[$mux getMaster] getName]}], left as it is"
+        return
+    }
+    set clock_nets [list [[$block findBTerm core_clk] getNet] [[$block findBTerm rx_clk] getNet]]
+    foreach pin {A1 A2 B1 B2 C1 C2} {
+        set net($pin) [[$mux findITerm $pin] getNet]
+    }
+    # Each of the groups A and B pairs one clock with a select; C pairs the clocks
+    foreach group {A B} {
+        if {[lsearch $clock_nets $net(${group}2)] >= 0} {
+            set clock($group) $net(${group}2)
+            set select($group) $net(${group}1)
+        } elseif {[lsearch $clock_nets $net(${group}1)] >= 0} {
+            set clock($group) $net(${group}1)
+            set select($group) $net(${group}2)
+        } else {
+            error "floorplan: write-clock mux [$mux getName] has no clock in group $group"
+        }
+    }
+    if {[lsort [list $net(C1) $net(C2)]] ne [lsort $clock_nets] ||
+        [lsort [list $clock(A) $clock(B)]] ne [lsort $clock_nets]} {
+        error "floorplan: write-clock mux [$mux getName] is not a two-clock mux"
+    }
+    # The two selects must be each other's complement through one inverter
+    set complement 0
+    foreach {one other} [list $select(A) $select(B) $select(B) $select(A)] {
+        foreach iterm [$one getITerms] {
+            if {[$iterm isOutputSignal] && [string match INV* [[[$iterm getInst] getMaster] getName]] &&
+                [[[$iterm getInst] findITerm A] getNet] eq $other} {
+                set complement 1
+            }
+        }
+    }
+    if {!$complement} {
+        error "floorplan: the selects of write-clock mux [$mux getName] are not complements"
+    }
+    # (a | p) & (b | q) & (p | q) with a = ~b equals (p & b) | (q & a)
+    set name [$mux getName]
+    set master [[ord::get_db] findMaster AO22x2_ASAP7_75t_$primary_vt]
+    odb::dbInst_destroy $mux
+    set new [odb::dbInst_create $block $master $name]
+    [$new findITerm A1] connect $clock(A)
+    [$new findITerm A2] connect $select(B)
+    [$new findITerm B1] connect $clock(B)
+    [$new findITerm B2] connect $select(A)
+    [$new findITerm Y] connect $wclk_net
+    puts "floorplan: write-clock mux $name rebuilt as [$master getName]"
+}
+replace_write_clock_mux
 # REGISTER FILES
 # Found by master, and ordered by the index in u_ram_K: register file K holds
 # lanes 2K and 2K+1, so the row follows the lane order from west to east.
