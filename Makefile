@@ -13,6 +13,7 @@ export PDK_ROOT ?= /opt/pdk
 include flow/flow.mk
 include flow/rxdk_top.mk
 include tests/fourstate.mk
+include tests/scan_shift.mk
 
 # TESTS
 # The bench and the lock of both levels, with the mutants where they are in CI.

@@ -66,5 +66,21 @@ expect fail "static IR drop" scripts/check_ir_sum.py $ir/partition.json $ir/top_
 expect fail "no figure ir_drop_pct" scripts/check_ir_sum.py $ir/partition.json $ir/top_without_figure.json
 expect fail "cannot read" scripts/check_ir_sum.py $ir/missing.json $ir/top.json
 
+# SCAN SHIFT
+# The simulator shifts through a small two-level netlist. The rewired copy
+# drops a flip-flop from chain 0, and the bad report misses one.
+shift=$cases/scan_shift
+shift_ports="--clocks core_clk rx_clk rx_clk_0 rx_clk_1 --high test_mode scan_en --work build/scan_sim/cases"
+expect pass "" scripts/scan_shift.py --level scan_part --netlist $shift/part.v \
+    --report scan_part=$shift/part.tsv $shift_ports
+expect pass "" scripts/scan_shift.py --level scan_top --netlist $shift/part.v --netlist $shift/top.v \
+    --report scan_part=$shift/part.tsv --report scan_top=$shift/top.tsv $shift_ports
+expect fail "chain 0 length" scripts/scan_shift.py --level scan_part --netlist $shift/bad_rewired_part.v \
+    --report scan_part=$shift/part.tsv $shift_ports
+expect fail "chain 0 length" scripts/scan_shift.py --level scan_top --netlist $shift/part.v --netlist $shift/top.v \
+    --report scan_part=$shift/bad_length.tsv --report scan_top=$shift/top.tsv $shift_ports
+expect fail "cannot run" scripts/scan_shift.py --level scan_part --netlist $shift/missing.v \
+    --report scan_part=$shift/part.tsv $shift_ports
+
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]
