@@ -54,6 +54,27 @@ early-rxdk_top:
 	signoff run signoff/rxdk_top.toml --early build/rxdk_top/synth.v -D partition_views=$(PARTITION_ABSTRACT) \
 		--out build/signoff/early_rxdk_top
 
+# FLAT TIMING
+# Both levels' final netlists and parasitics from their sign-off runs, every
+# mode at SS and FF, each in a session of its own, four at a time.
+FLAT_DIR := build/flat_timing
+FLAT_SESSIONS := $(foreach mode,func shift capture mbist,$(foreach corner,slow fast,$(mode)_$(corner)))
+
+.PHONY: flat-timing flat-timing-sessions
+
+flat-timing:
+	rm -f $(FLAT_DIR)/*.summary
+	$(MAKE) -j4 flat-timing-sessions
+	env FLAT_GATHER=1 openroad -no_splash -exit scripts/flat_timing.tcl
+
+flat-timing-sessions: $(addprefix $(FLAT_DIR)/,$(addsuffix .summary,$(FLAT_SESSIONS)))
+
+$(FLAT_DIR)/%.summary:
+	@mkdir -p $(FLAT_DIR)
+	env FLAT_MODE=$(firstword $(subst _, ,$*)) FLAT_CORNER=$(lastword $(subst _, ,$*)) \
+		openroad -no_splash -exit scripts/flat_timing.tcl > $(FLAT_DIR)/$*.log 2>&1 \
+		|| { tail -5 $(FLAT_DIR)/$*.log; exit 1; }
+
 # PROTOCOL MODELS
 # Run outside CI; see model/murphi.
 model:

@@ -5,6 +5,9 @@ if {[info exists ::env(SIGNOFF_DIR)]} {
     set signoff_dir [file normalize $::env(SIGNOFF_DIR)]
 }
 set report_dir $root/build/flat_timing
+if {[info exists ::env(FLAT_DIR)]} {
+    set report_dir [file normalize $::env(FLAT_DIR)]
+}
 file mkdir $report_dir
 set modes {func shift capture mbist}
 array set corner_suffix {slow SS fast FF}
@@ -20,7 +23,8 @@ proc need {path} {
 # ONE SESSION FOR EACH MODE AND CORNER
 # As in sign-off, each mode and corner is timed in a session of its own: SS
 # for setup and hold, FF for hold. Called without FLAT_MODE, the script runs
-# those sessions and gathers their summaries.
+# those sessions and gathers their summaries; with FLAT_GATHER set, it only
+# gathers the summaries of sessions run before. A negative slack fails.
 if {![info exists ::env(FLAT_MODE)]} {
     set failed 0
     set lines {}
@@ -29,14 +33,32 @@ if {![info exists ::env(FLAT_MODE)]} {
             set log $report_dir/${mode}_$corner.log
             set ::env(FLAT_MODE) $mode
             set ::env(FLAT_CORNER) $corner
-            if {[catch {exec [info nameofexecutable] -no_splash -exit $script > $log 2>@1}]} {
-                puts "flat timing: $mode $corner failed, see $log"
+            if {![info exists ::env(FLAT_GATHER)] &&
+                [catch {exec [info nameofexecutable] -no_splash -exit $script > $log 2>@1}]} {
+                puts "FAIL flat timing: $mode $corner did not finish, see $log"
+                set failed 1
+                continue
+            }
+            if {![file exists $report_dir/${mode}_$corner.summary]} {
+                puts "FAIL flat timing: no summary of $mode $corner"
                 set failed 1
                 continue
             }
             set channel [open $report_dir/${mode}_$corner.summary]
-            lappend lines [string trim [read $channel]]
+            set line [string trim [read $channel]]
             close $channel
+            lappend lines $line
+            if {[llength $line] != 8} {
+                puts "FAIL flat timing: unreadable summary of $mode $corner"
+                set failed 1
+                continue
+            }
+            foreach value [lrange $line 2 end] label {setup setup_tns hold hold_tns across_setup across_hold} {
+                if {$value ne "-" && $value < 0} {
+                    puts "FAIL flat timing: $mode $corner $label $value ps"
+                    set failed 1
+                }
+            }
         }
     }
     set summary [open $report_dir/summary.rpt w]

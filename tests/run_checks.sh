@@ -82,5 +82,15 @@ expect fail "chain 0 length" scripts/scan_shift.py --level scan_top --netlist $s
 expect fail "cannot run" scripts/scan_shift.py --level scan_part --netlist $shift/missing.v \
     --report scan_part=$shift/part.tsv $shift_ports
 
+# FLAT TIMING
+# The gathering step judges the session summaries: these are the summaries of
+# the first finished top, whose mbist run at SS missed by 123 ps and whose
+# mbist run at FF did not finish, and the same with both mended.
+flat=build/flat_timing_cases
+rm -rf $flat && mkdir -p $flat && cp -r $cases/flat_timing/good $cases/flat_timing/bad_mbist $flat/
+expect pass "" env FLAT_GATHER=1 FLAT_DIR=$flat/good tclsh scripts/flat_timing.tcl
+expect fail "mbist slow setup -123.2" env FLAT_GATHER=1 FLAT_DIR=$flat/bad_mbist tclsh scripts/flat_timing.tcl
+expect fail "no summary of mbist fast" env FLAT_GATHER=1 FLAT_DIR=$flat/bad_mbist tclsh scripts/flat_timing.tcl
+
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]
