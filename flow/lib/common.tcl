@@ -269,3 +269,69 @@ proc detailed_route_clean {report} {
         detailed_route -output_drc $report -bottom_routing_layer M2 -top_routing_layer $top_routing_layer
     }
 }
+
+# CONSENSUS MUXES
+# Synthesis builds some two-way muxes as an OA222 with a consensus term,
+# (~s | p) & (s | q) & (p | q), whose third term changes no value but keeps
+# the unselected input on the output's cone whatever the select. For the
+# register files' write-clock mux that put both clocks on every write pin, and
+# for the receive reset's test bypass it let the raw reset reach the write
+# enable, so the crossing check saw clocks and resets that no mode passes.
+# Each such cell becomes an AO22 of the same function, (p & ~s) | (q & s). A
+# cell is rebuilt only where its selects are complements through one inverter
+# and its third term joins exactly its two data inputs.
+proc rebuild_consensus_muxes {} {
+    global primary_vt
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster AO22x2_ASAP7_75t_$primary_vt]
+    set rebuilt 0
+    foreach inst [$block getInsts] {
+        if {![string match OA222* [[$inst getMaster] getName]]} {
+            continue
+        }
+        foreach pin {A1 A2 B1 B2 C1 C2 Y} {
+            set net($pin) [[$inst findITerm $pin] getNet]
+        }
+        set joined [list $net(C1) $net(C2)]
+        set form 1
+        foreach group {A B} {
+            if {[lsearch $joined $net(${group}2)] >= 0 && [lsearch $joined $net(${group}1)] < 0} {
+                set data($group) $net(${group}2)
+                set select($group) $net(${group}1)
+            } elseif {[lsearch $joined $net(${group}1)] >= 0 && [lsearch $joined $net(${group}2)] < 0} {
+                set data($group) $net(${group}1)
+                set select($group) $net(${group}2)
+            } else {
+                set form 0
+            }
+        }
+        if {!$form || [lsort [list $data(A) $data(B)]] ne [lsort $joined] || $data(A) eq $data(B)} {
+            continue
+        }
+        set complement 0
+        foreach {one other} [list $select(A) $select(B) $select(B) $select(A)] {
+            foreach iterm [$one getITerms] {
+                set driver [$iterm getInst]
+                if {[$iterm isOutputSignal] && [string match INV* [[$driver getMaster] getName]] &&
+                    [[$driver findITerm A] getNet] eq $other} {
+                    set complement 1
+                }
+            }
+        }
+        if {!$complement} {
+            continue
+        }
+        # (a | p) & (b | q) & (p | q) with a = ~b equals (p & b) | (q & a)
+        set name [$inst getName]
+        odb::dbInst_destroy $inst
+        set new [odb::dbInst_create $block $master $name]
+        [$new findITerm A1] connect $data(A)
+        [$new findITerm A2] connect $select(B)
+        [$new findITerm B1] connect $data(B)
+        [$new findITerm B2] connect $select(A)
+        [$new findITerm Y] connect $net(Y)
+        puts "floorplan: consensus mux $name rebuilt as [$master getName]"
+        incr rebuilt
+    }
+    return $rebuilt
+}

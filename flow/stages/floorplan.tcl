@@ -11,6 +11,9 @@ link_design $::env(DESIGN_TOP)
 read_constraints
 set_dont_use $dont_use
 
+# CONSENSUS MUXES
+rebuild_consensus_muxes
+
 # FLOORPLAN
 source $::env(FLOW_DIR)/$design_name/floorplan.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
