@@ -153,7 +153,7 @@ The plan was checked against the statement of work before design work began, by 
      - The write-clock mux and the write port now follow ``bist_mode & ~test_mode`` alone, as the plan has it. The read port, which the top still uses for a few cycles after the TAP sets the mode, follows ``bist_run`` through a register beside the pins, which also starts the engine. The partition's mbist mode no longer holds ``bist_run``, so the start of a run is timed at both levels.
      - flat timing in mbist; ``test=mbist``, ``test=mbist_traffic``
    * - R29
-     - Found by the partition's crossing check. Synthesis built the write-clock mux as an ``OA222`` with a consensus term, which keeps the clock that the mode leaves out on every write pin, so the check found 584 crossings a mode into a domain of both clocks.
+     - Found by the partition's crossing check. Synthesis built the write-clock mux as an ``OA222`` with a consensus term, which keeps the clock that the mode leaves out on every write pin, so the check found 584 crossings a mode into a domain of both clocks. Once that was mended, the same form of the receive reset's test bypass let the raw ``rx_rst_n`` reach the write enables, which run on ``core_clk`` in mbist.
      - minor
-     - The floorplan stage rebuilds that cell as an ``AO22`` of the same function, which passes one clock for each select value. The constraints still stop the unused clock at the write pins.
+     - The floorplan stage of both levels rebuilds every such cell as an ``AO22`` of the same function, which passes one input for each select value. The constraints still stop the unused clock at the write pins.
      - the partition's crossing check; equivalence of the final netlist
