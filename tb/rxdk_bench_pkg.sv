@@ -79,6 +79,7 @@ package rxdk_bench_pkg;
     // PROCESSES
     task start();
       bus.core_rst_n = 1'b0;
+      tap.port.trst_n = 1'b0;
       for (int k = 0; k < MODULES; k++) begin
         set_rx_reset(k, 1'b0);
         set_rx_clock(k, 1'b0);
