@@ -1,4 +1,20 @@
 name,figure,value
+rx_module,bench_flits_per_cycle,1
+rx_module,bench_latency_cycles,10.95
+rx_module,bench_mbist_cycles,3531
+rx_module,cell_area_um2,2674.25
+rx_module,core_area_um2,8894.27
+rx_module,die_area_um2,8956.9
+rx_module,excepted_endpoints,5080
+rx_module,exceptions,28
+rx_module,hold_slack_ns,0.008097
+rx_module,max_delays_ns,1.6
+rx_module,period_ns,1
+rx_module,power_mw,58.3038
+rx_module,setup_slack_ns,0
+rx_module,synth_cells,15459
+rx_module,timed_endpoints,33780
+rx_module,wire_length_um,97929
 rxdk_top,bench_flits_per_cycle,1
 rxdk_top,bench_latency_cycles,10.95
 rxdk_top,bench_mbist_cycles,3531
