@@ -16,8 +16,8 @@ include tests/fourstate.mk
 include tests/scan_shift.mk
 
 # TESTS
-# The bench and the lock of both levels, with the mutants where they are in CI.
-SIGNOFF_ONLY ?= lock,design,bench,mutants
+# The lock, the bench, its mutants and its coverage at both levels, since RTL freeze.
+SIGNOFF_ONLY ?= lock,design,bench,mutants,coverage
 
 bench:
 	signoff run signoff/rxdk_top.toml --only $(SIGNOFF_ONLY) --out build/signoff/bench_rxdk_top

@@ -193,6 +193,67 @@ Slack (84 items), electrical, clocks, corners, parasitics, routing (0 markers), 
 - crossings lists 584 paths (576 in mbist) into the register files' write pins as crossings into a domain ``core_clk+rx_clk``. The write-clock mux is an OA222 whose consensus term passes both clocks whatever the select, so the checker keeps both clocks on the write clocks in every mode. The timing constraints stop the unused clock at the pins. The reset check fails in mbist for the same reason, with ``rx_rst_n`` reaching the write enables. Eight copies of the mux now stand in the layout, built alike.
 - record needs a run with ``--record`` and its row in ``runs/signoff.csv``.
 
+BIST ports and rebuilt muxes
+----------------------------
+
+Flat timing of the first finished top (``scripts/flat_timing.tcl`` on both levels' sign-off netlists and parasitics) found a path that neither level timed. The partition's buffer muxes were steered by ``bist_mode & bist_run``, its mbist constraints held ``bist_run`` at 1, and its other modes held ``bist_mode`` at 0, so the start of a run was never timed into the register files' ports:
+
+::
+
+   Startpoint: u_mbist_control/bist_run$_SDFF_PP0_ (core_clk)
+   Endpoint: u_module_0/u_ram_1/u_macro (core_clk)
+     1302.38   data arrival time (raddr_in[5], after five slew buffers at the top
+                                  and 592 ps inside the partition)
+     1179.19   data required time
+     -123.19   slack (VIOLATED)
+
+The write clock and the write port now follow ``bist_mode & ~test_mode`` alone, as the plan has it, and the read port and the engine follow ``bist_run`` through a register beside the pins (review row R28). A first bench run with the read port on the mode as well failed ``test=resets`` and ``test=mbist_traffic``: the top still releases flits for a few cycles after the TAP sets the mode, and those read the engine's address. The mbist constraints no longer hold ``bist_run``.
+
+The first sign-off run on that layout (``rx-s4``) passed the 584 write-pin crossings of each mode, since the floorplan stage now rebuilds the write-clock OA222 as an AO22. It failed the reset entry in mbist instead:
+
+::
+
+   fail reset/rx_rst_n: in mode mbist, rx_rst_n to u_write_control.write_pending: stage 1 of 2
+   (u_write_control.write_pending) must feed one flip-flop of its own clock and nothing else, ...
+   rx_rst_n reaches u_ram_0.u_macro.wen_in, which is no flip-flop
+
+The receive reset's test bypass, ``test_mode ? rx_rst_n : synchronized``, was the same OA222 form, and its consensus term let the raw reset reach the write enables, which run on ``core_clk`` in mbist. The floorplan stage of both levels now rebuilds every OA222 of that form as an AO22 (two in the partition, one at the top). The same run failed LVS only because the GDS had not been streamed again.
+
+The whole sign-off of the rebuilt layout (``rx-s5``) passed 25 checks. Crossings and the run record failed only on their pending rows, under which nothing failed any more. Gate-level simulation failed in two ways, both outside the layout:
+
+- From the all-ones start, ``flit_data`` moved at the second core edge of the power-up reset (288 errors). The bench's resets started low, so the reset synchronizers' cell models, which clear on a falling edge, saw none and cleared only at the first clock edge, one edge later than the hardware. The bench's resets now start high and fall at time zero.
+- The planted stuck bit in ``u_module_2.u_ram_5.u_macro`` was never set, because the gate-level harness names that instance ``u_u_ram_5.u_macro``. The macro models now compare paths without leading ``u_`` prefixes.
+
+A gate-level run alone (``--only gatesim``) then passed all 24 runs on the synthesized and final netlists from every start.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``rx-s3`` (layout of 96a451f)
+     - ``rx-s5`` (layout of 773250e)
+   * - cells after synthesis
+     - 15,502
+     - 15,459
+   * - placed cells
+     - 19,452
+     - 18,934
+   * - utilization
+     - 56.31%
+     - 55.87%
+   * - hold at FF
+     - 8.2 ps
+     - 8.1 ps
+   * - clock slew, insertion of rx_clk at SS
+     - 22.8 ps, 180 ps
+     - 22.5 ps, 179 ps
+   * - power, IR drop
+     - 58.4 mW, 0.336%
+     - 58.3 mW, 0.336%
+   * - crossings
+     - 584 unlisted a mode
+     - none unlisted
+
 Not run or left open
 --------------------
 
