@@ -65,14 +65,14 @@ FLAT_SESSIONS := $(foreach mode,func shift capture mbist,$(foreach corner,slow f
 flat-timing:
 	rm -f $(FLAT_DIR)/*.summary
 	$(MAKE) -j4 flat-timing-sessions
-	env FLAT_GATHER=1 openroad -no_splash -exit scripts/flat_timing.tcl
+	env FLAT_GATHER=1 tclsh scripts/flat_timing.tcl
 
 flat-timing-sessions: $(addprefix $(FLAT_DIR)/,$(addsuffix .summary,$(FLAT_SESSIONS)))
 
 $(FLAT_DIR)/%.summary:
 	@mkdir -p $(FLAT_DIR)
 	env FLAT_MODE=$(firstword $(subst _, ,$*)) FLAT_CORNER=$(lastword $(subst _, ,$*)) \
-		openroad -no_splash -exit scripts/flat_timing.tcl > $(FLAT_DIR)/$*.log 2>&1 \
+		sta -no_init -exit scripts/flat_timing.tcl > $(FLAT_DIR)/$*.log 2>&1 \
 		|| { tail -5 $(FLAT_DIR)/$*.log; exit 1; }
 
 # PROTOCOL MODELS

@@ -34,7 +34,7 @@ if {![info exists ::env(FLAT_MODE)]} {
             set ::env(FLAT_MODE) $mode
             set ::env(FLAT_CORNER) $corner
             if {![info exists ::env(FLAT_GATHER)] &&
-                [catch {exec [info nameofexecutable] -no_splash -exit $script > $log 2>@1}]} {
+                [catch {exec sta -no_init -exit $script > $log 2>@1}]} {
                 puts "FAIL flat timing: $mode $corner did not finish, see $log"
                 set failed 1
                 continue
