@@ -69,8 +69,8 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
 # the port's own net, whose tree the design repair builds (-case_ports).
 # test_mode has eight loads across the die, so it gets a chain of its own: one
 # buffer for each partition, west to east, each driving its partition's pin
-# and the next buffer, with the top's own loads on the second. Each buffer
-# joins the region of its partition's read stage below, beside the pins.
+# and the next buffer. Each of them joins the region of its partition's read
+# stage below, beside the pins.
 proc move_loads {from_net to_net} {
     foreach load [$from_net getITerms] {
         if {[$load isInputSignal]} {
@@ -101,7 +101,7 @@ foreach iterm [$test_mode_net getITerms] {
     }
 }
 set chain_net $test_mode_net
-set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_$primary_vt]
+set buffer_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_$primary_vt]
 for {set k 0} {$k < 4} {incr k} {
     set pin [[$block findInst u_module_$k] findITerm test_mode]
     set buffer [odb::dbInst_create $block $buffer_master test_mode_repeater_$k]
@@ -110,15 +110,24 @@ for {set k 0} {$k < 4} {incr k} {
     [$buffer findITerm Y] connect $buffered
     $pin disconnect
     $pin connect $buffered
-    if {$k == 1} {
-        foreach load $top_loads {
-            $load disconnect
-            $load connect $buffered
-        }
-    }
     set chain_net $buffered
 }
-puts "scan: scan_en loads on the port's net, test_mode on a chain of 4 buffers"
+
+# The top's own loads sit in the middle of the die, 30 to 50 um above the
+# chain. On the second repeater's net they made it 300 um long, with a slew
+# of 0.38 ns at SS against 0.32, so they get a buffer of their own, which the
+# placer puts among them. The repair downsized every repeater to a BUFx2, so
+# their size is held.
+set top_buffer [odb::dbInst_create $block $buffer_master test_mode_repeater_top]
+set top_net [odb::dbNet_create $block test_mode_top]
+[$top_buffer findITerm A] connect [$block findNet test_mode_chain_1]
+[$top_buffer findITerm Y] connect $top_net
+foreach load $top_loads {
+    $load disconnect
+    $load connect $top_net
+}
+set_dont_touch [get_cells {test_mode_repeater_*}]
+puts "scan: scan_en loads on the port's net, test_mode on a chain of 4 buffers and one for the top's loads"
 
 set channel [open $reports/scan_chains.rpt a]
 puts $channel "partition segments, ahead of the top's own:"
