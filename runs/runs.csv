@@ -37,3 +37,13 @@ top-f1,rxdk_top,finish,150.8,0.0,4.8,0,0,51455,6029c7c,after the ECO on extracte
 top-s1,rxdk_top,signoff,166.0,0.0,-0.7,0,0,69106,6029c7c,whole sign-off: FAIL on hold at cfg_in (2 endpoints); clock slew 64.9 ps; IR 3.71/4.70%; scan_in macro pins in equiv/rtl; crossings; gatesim (RTL); levels
 top-f2,rxdk_top,finish,89.1,0.0,3.9,0,0,51628,6029c7c,M8/M9 straps 1.96 um at 6 um; BUFx8 output-register delay; ECO delayed 963 endings under 6 ps extracted hold; 24540 cells
 top-s2,rxdk_top,signoff,,0.0,,0,0,69106,6029c7c,whole sign-off: slack clocks equiv rtl pass; IR 2.05/2.75%; test_mode slew 1.04 ns at the partitions; crossings entry for rx_rst_n matched nothing; gatesim (RTL); levels
+flat-1,rxdk_top,flat_timing,-123.2,-7115.9,1.8,,,,ab27bf8,flat timing on top-f2 with rx-s3: mbist SS misses by 123.2 ps from u_mbist_control/bist_run to a partition read address (review R28); the mbist FF session did not finish
+rx-f3,rx_module,finish,0.0,0.0,9.0,0,0,,0c9fafa,BIST write side on the static mode and read side on a registered bist_run (R28); write-clock OA222 rebuilt as AO22 (R29)
+rx-s4,rx_module,signoff,0.0,,8.1,,,,0c9fafa,whole sign-off stopped after crossings (raw rx_rst_n reaches the write enables in mbist through the consensus form of the reset bypass) and LVS (GDS not streamed again)
+rx-f4,rx_module,finish,0.0,0.0,8.5,0,0,4921,773250e,every consensus-form OA222 rebuilt as AO22; 18934 placed cells; area of cells and macros
+rx-s5,rx_module,signoff,0.0,,8.1,,0,4921,773250e,whole sign-off: 25 pass; crossings and record fail only on pending rows with nothing under them; gatesim fails from the all-ones start and on the partition stuck bit
+rx-g1,rx_module,gatesim,,,,,,,872a43a,gate-level runs alone after the bench's reset edge and the macro models' path match: 24 of 24 pass
+rx-s6,rx_module,signoff,0.0,,8.1,,0,4921,fc86a41,SIGNOFF PASS rx_module: 27 checks on the layout of 773250e
+top-f3,rxdk_top,finish,71.0,0.0,6.4,0,0,,773250e,on the rx-f4 views; consensus mux rebuilt; M7 straps every 5.4 um; test_mode repeater chain; the ECO delayed 1242 endings under 6 ps of extracted hold
+top-s3,rxdk_top,signoff,79.2,0.0,6.0,0,0,69106,d092c55,whole sign-off: 28 pass; electrical fails on test_mode slew of 0.378 ns at SS (repeaters downsized to BUFx2; the top's loads on the second repeater's net); IR 1.67% VDD 1.65% VSS; 284 mW
+flat-2,rxdk_top,flat_timing,0.0,0.0,6.0,,,,16467d2,flat timing on top-s3 with rx-s6 netlists and parasitics: every mode met at SS and FF; across the partition pins setup 92.0 ps and hold 32.0 ps at FF

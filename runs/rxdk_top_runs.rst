@@ -307,3 +307,66 @@ On the layout with the wider M8 and M9, the BUFx8 delay and the ECO's delay cell
    * - ``crossings``
      - the reset entry's ``rx_rst_n_*`` matched nothing
      - the receive resets reach only the partitions' pins, which the new entry takes; the reset entry names ``core_rst_n`` alone.
+
+The ``-case_ports`` tree was not what landed for ``test_mode``: its eight loads stand far apart, so the placement hook builds a chain of four repeaters instead, one beside each partition's pins, each driving its partition's ``test_mode`` and the next repeater.
+
+Flat timing of the second finished top
+--------------------------------------
+
+``make flat-timing`` reads both levels' final netlists and extracted parasitics from their sign-off runs and times every mode at SS and FF in sessions of their own (``scripts/flat_timing.tcl``). On the layout of the second sign-off with the partition of ``rx-s3`` (run ``flat-1``) func, shift and capture met, and mbist at SS did not:
+
+.. code-block:: text
+
+   mbist    slow       -123.2      -7115.9        8.9          0.0       -123.2         64.7
+
+The path ran from ``u_mbist_control/bist_run`` through five slew buffers across the top and 592 ps inside partition 0 to a register file's read address. Neither level timed it: the partition's mbist constraints held ``bist_run`` at 1, and its other modes blocked it with ``bist_mode`` at 0. The partition's RTL now steers its write side by the static mode and its read side by a registered ``bist_run`` (review row R28, and the partition's run record). The mbist session at FF had not finished when the session that ran it ended.
+
+Third whole sign-off
+--------------------
+
+The top was built again on the partition's new views (``top-f3``). The floorplan stage rebuilt the top's one consensus-form multiplexer as an AO22, M7 carried its straps every 5.4 um, and ``test_mode`` ran on its repeater chain. The whole sign-off (``top-s3``) passed 28 checks, among them slack in every mode (setup +79.2 ps, hold +6.0 ps at FF), clocks (slew 35.2 ps, port registers within 24.8 ps of the mean), crossings, gatesim from every start, DRC, LVS, power and IR, and failed one:
+
+.. code-block:: text
+
+   fail slew/func/SS: 5 pins over; worst test_mode_repeater_2/A 0.3779 ns (at most 0.32),
+        _19955_/B 0.3696 ns (at most 0.32)
+
+The repair had sized every repeater down to a BUFx2, and the top's own ``test_mode`` loads, 30 to 50 um above the chain in the middle of the die, hung on the second repeater's net, which came to about 300 um. The repeaters are now BUFx8, held at that size, and the top's loads have a repeater of their own, which the placer puts among them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``top-s2``
+     - ``top-s3``
+   * - setup, hold at FF
+     - met, met
+     - +79.2 ps, +6.0 ps
+   * - IR drop VDD, VSS (limit 1.8%)
+     - 2.05%, 2.75%
+     - 1.67%, 1.65%
+   * - power on the workload
+     - not read
+     - 284.0 mW, 265.2 mW of it in the partitions and capture macros
+   * - electrical
+     - ``test_mode`` at the partitions, 1.04 ns
+     - ``test_mode`` repeater chain, 0.378 ns
+   * - crossings, gatesim
+     - fail, fail
+     - pass, pass
+
+Flat timing of that layout (``flat-2``) met every mode at SS and FF:
+
+.. code-block:: text
+
+   mode     corner   setup_ps setup_tns_ps    hold_ps  hold_tns_ps across_setup  across_hold
+   func     slow          0.0          0.0       21.8          0.0        167.7         90.9
+   func     fast            -            -        6.0          0.0            -         37.8
+   shift    slow          0.0          0.0       21.8          0.0         92.0         71.2
+   shift    fast            -            -        6.0          0.0            -         32.0
+   capture  slow          0.0          0.0       21.8          0.0         92.0         90.9
+   capture  fast            -            -        6.0          0.0            -         37.8
+   mbist    slow          0.0          0.0       21.8          0.0        167.7         90.9
+   mbist    fast            -            -        6.0          0.0            -         37.8
+
+The setup slack of 0 is the partitions' chain-end lockup latches, which borrow into the next phase, as in the partition's own sign-off. The last two columns are the worst paths through a partition pin. Flat hold at FF is 6.0 ps against 6.0 ps in the top's sign-off and 8.1 ps in the partition's.
