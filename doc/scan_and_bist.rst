@@ -83,15 +83,15 @@ The expected length comes from the chain report, with the effect of each lockup 
      - 452 (chains 0, 1, 3, 4 and 6), 453 (chains 2, 5 and 7)
      - inverted for the chains of 453
      - 517 or 518
-     - 1.1 s for 970 cycles
+     - 2.5 s for 970 cycles
    * - ``rxdk_top`` with four ``rx_module``
      - 8
      - 2,219 to 2,224
      - inverted for chain 0 only
      - 2,288 to 2,293
-     - 3.5 s for 4,512 cycles
+     - 6.0 s for 4,512 cycles
 
-Every chain of both runs showed the expected length and polarity with no mismatch. The check has been seen to fail on a partition netlist copy in which the lockup latch of chain 2 had been replaced by a buffer. That chain then lost one shift cycle (452 found, 453 expected). ``tests/run_checks.sh`` runs the check on a small netlist in ``tests/cases/scan_shift``, with a rewired copy and a report that misses one flip-flop, both of which must fail.
+The table is from the final netlists of the sign-off runs ``rx-s6`` and ``top-s4``, on a machine loaded with other runs. Every chain of both runs showed the expected length and polarity with no mismatch. The check has been seen to fail on a partition netlist copy in which the lockup latch of chain 2 had been replaced by a buffer. That chain then lost one shift cycle (452 found, 453 expected). ``tests/run_checks.sh`` runs the check on a small netlist in ``tests/cases/scan_shift``, with a rewired copy and a report that misses one flip-flop, both of which must fail.
 
 Chains
 ~~~~~~
@@ -118,22 +118,22 @@ Partition
      - 452
      - 452
      - true
-     - core_clk rise 1, rx_clk fall 69, rx_clk rise 382
+     - core_clk rise 2, rx_clk fall 67, rx_clk rise 383
    * - 1
      - 452
      - 452
      - true
-     - core_clk rise 3, rx_clk fall 69, rx_clk rise 380
+     - core_clk rise 2, rx_clk fall 73, rx_clk rise 377
    * - 2
      - 453
      - 453
      - inverted
-     - core_clk rise 14, rx_clk fall 73, rx_clk rise 366
+     - core_clk rise 15, rx_clk fall 69, rx_clk rise 369
    * - 3
      - 452
      - 452
      - true
-     - core_clk rise 17, rx_clk fall 68, rx_clk rise 367
+     - core_clk rise 16, rx_clk fall 70, rx_clk rise 366
    * - 4
      - 452
      - 452
@@ -143,12 +143,12 @@ Partition
      - 453
      - 453
      - inverted
-     - core_clk rise 5, rx_clk fall 68, rx_clk rise 380
+     - core_clk rise 6, rx_clk fall 68, rx_clk rise 379
    * - 6
      - 452
      - 452
      - true
-     - core_clk rise 4, rx_clk fall 64, rx_clk rise 384
+     - core_clk rise 3, rx_clk fall 64, rx_clk rise 385
    * - 7
      - 453
      - 453
@@ -165,7 +165,7 @@ Partition
      - between
    * - 0
      - ``scan_lockup_0_0``
-     - 1
+     - 2
      - core_clk rise to rx_clk fall
    * - 0
      - ``scan_lockup_0_end``
@@ -173,7 +173,7 @@ Partition
      - end of chain, rx_clk rise
    * - 1
      - ``scan_lockup_1_2``
-     - 3
+     - 2
      - core_clk rise to rx_clk fall
    * - 1
      - ``scan_lockup_1_end``
@@ -181,7 +181,7 @@ Partition
      - end of chain, rx_clk rise
    * - 2
      - ``scan_lockup_2_4``
-     - 14
+     - 15
      - core_clk rise to rx_clk fall
    * - 2
      - ``scan_lockup_2_end``
@@ -189,7 +189,7 @@ Partition
      - end of chain, rx_clk rise
    * - 3
      - ``scan_lockup_3_6``
-     - 17
+     - 16
      - core_clk rise to rx_clk fall
    * - 3
      - ``scan_lockup_3_end``
@@ -205,7 +205,7 @@ Partition
      - end of chain, rx_clk rise
    * - 5
      - ``scan_lockup_5_10``
-     - 5
+     - 6
      - core_clk rise to rx_clk fall
    * - 5
      - ``scan_lockup_5_end``
@@ -213,7 +213,7 @@ Partition
      - end of chain, rx_clk rise
    * - 6
      - ``scan_lockup_6_12``
-     - 4
+     - 3
      - core_clk rise to rx_clk fall
    * - 6
      - ``scan_lockup_6_end``

@@ -47,3 +47,6 @@ rx-s6,rx_module,signoff,0.0,,8.1,,0,4921,fc86a41,SIGNOFF PASS rx_module: 27 chec
 top-f3,rxdk_top,finish,71.0,0.0,6.4,0,0,,773250e,on the rx-f4 views; consensus mux rebuilt; M7 straps every 5.4 um; test_mode repeater chain; the ECO delayed 1242 endings under 6 ps of extracted hold
 top-s3,rxdk_top,signoff,79.2,0.0,6.0,0,0,69106,d092c55,whole sign-off: 28 pass; electrical fails on test_mode slew of 0.378 ns at SS (repeaters downsized to BUFx2; the top's loads on the second repeater's net); IR 1.67% VDD 1.65% VSS; 284 mW
 flat-2,rxdk_top,flat_timing,0.0,0.0,6.0,,,,16467d2,flat timing on top-s3 with rx-s6 netlists and parasitics: every mode met at SS and FF; across the partition pins setup 92.0 ps and hold 32.0 ps at FF
+top-f4,rxdk_top,finish,138.6,0.0,5.1,0,0,,f2650e4,test_mode repeaters held at BUFx8 and the top's own test_mode loads on a repeater of their own; 24376 placed cells
+top-s4,rxdk_top,signoff,157.1,0.0,4.9,0,0,69106,f2650e4,SIGNOFF PASS rxdk_top: 29 checks; IR 1.798% VDD 1.571% VSS; 284.8 mW; clock slew 34.5 ps; port registers within 24.5 ps of the mean
+flat-3,rxdk_top,flat_timing,0.0,0.0,4.9,,,,f2650e4,flat timing on top-s4 with rx-s6: every mode met at SS and FF; across the partition pins setup 89.2 ps and hold 29.0 ps at FF

@@ -370,3 +370,61 @@ Flat timing of that layout (``flat-2``) met every mode at SS and FF:
    mbist    fast            -            -        6.0          0.0            -         37.8
 
 The setup slack of 0 is the partitions' chain-end lockup latches, which borrow into the next phase, as in the partition's own sign-off. The last two columns are the worst paths through a partition pin. Flat hold at FF is 6.0 ps against 6.0 ps in the top's sign-off and 8.1 ps in the partition's.
+
+Fourth whole sign-off
+---------------------
+
+With the repeaters held at BUFx8 and the top's own ``test_mode`` loads on a repeater of their own (``top-f4``), the whole sign-off passed:
+
+.. code-block:: text
+
+   SIGNOFF PASS rxdk_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``top-s3``
+     - ``top-s4``
+   * - setup, hold at FF
+     - +79.2 ps, +6.0 ps
+     - +157.1 ps, +4.9 ps
+   * - worst slew on ``test_mode`` at SS
+     - 0.378 ns
+     - under 0.32 ns (electrical passes)
+   * - IR drop VDD, VSS (limit 1.8%)
+     - 1.67%, 1.65%
+     - 1.798%, 1.571%
+   * - placed cells of the top
+     - 24,985
+     - 24,376
+   * - clock slew, port registers from the mean
+     - 35.2 ps, 24.8 ps
+     - 34.5 ps, 24.5 ps
+   * - power on the workload
+     - 284.0 mW
+     - 284.8 mW
+
+The VDD drop is now 0.002 points under its limit, at a ``core_clk`` leaf buffer in the band above partition 1. It moved from 1.67% with the layout alone, since the grid is unchanged, so the margin rests on where placement put the clock leaves. ``scripts/check_ir_sum.py`` adds the partition's 0.336% for 2.134% against the 2.4% of the two levels together.
+
+Flat timing of the final layout (``flat-3``) met every mode, with hold at FF 4.9 ps on a path inside the top's alignment controller and 29.0 ps across the partition pins:
+
+.. code-block:: text
+
+   mode     corner   setup_ps setup_tns_ps    hold_ps  hold_tns_ps across_setup  across_hold
+   func     slow          0.0          0.0       21.7          0.0        161.6         73.7
+   func     fast            -            -        4.9          0.0            -         32.4
+   shift    slow          0.0          0.0       21.7          0.0         89.2         69.1
+   shift    fast            -            -        4.9          0.0            -         29.0
+   capture  slow          0.0          0.0       21.7          0.0         89.2         73.7
+   capture  fast            -            -        4.9          0.0            -         32.4
+   mbist    slow          0.0          0.0       21.7          0.0        161.6         73.7
+   mbist    fast            -            -        4.9          0.0            -         32.4
+
+On the same netlists the scan shift simulation shifted every chain through the top and its four partitions at its expected length (2,219 to 2,224 cycles), and the four-state power-up simulation found no control output unknown after reset.
+
+Not run or left open
+--------------------
+
+- DRC ran on 150 of the die's 750 windows, which sign-off draws; other windows need another ``--seed``. The 250,795 stock markers lie in rules that stock blocks break too and are not judged. The capture RAMs are black boxes taken as their LEF pins, and paths and power through them are estimates from their typical-only views.
+- The top's IR margin on VDD is 0.002 points; a placement change can take it over.

@@ -18,17 +18,17 @@ rx_module,wire_length_um,97929
 rxdk_top,bench_flits_per_cycle,1
 rxdk_top,bench_latency_cycles,10.95
 rxdk_top,bench_mbist_cycles,3531
-rxdk_top,cell_area_um2,3228.76
+rxdk_top,cell_area_um2,3348.57
 rxdk_top,core_area_um2,69105.7
 rxdk_top,die_area_um2,69105.7
-rxdk_top,excepted_endpoints,12000
+rxdk_top,excepted_endpoints,9028
 rxdk_top,exceptions,34
-rxdk_top,hold_slack_ns,0.001828
+rxdk_top,hold_slack_ns,0.004852
 rxdk_top,max_delays_ns,13
 rxdk_top,multicycles,3
 rxdk_top,period_ns,1
-rxdk_top,power_mw,284.351
-rxdk_top,setup_slack_ns,0.090847
-rxdk_top,synth_cells,15252
+rxdk_top,power_mw,284.775
+rxdk_top,setup_slack_ns,0.157121
+rxdk_top,synth_cells,15212
 rxdk_top,timed_endpoints,54508
-rxdk_top,wire_length_um,459383
+rxdk_top,wire_length_um,457149
