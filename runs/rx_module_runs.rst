@@ -224,14 +224,18 @@ The whole sign-off of the rebuilt layout (``rx-s5``) passed 25 checks. Crossings
 - From the all-ones start, ``flit_data`` moved at the second core edge of the power-up reset (288 errors). The bench's resets started low, so the reset synchronizers' cell models, which clear on a falling edge, saw none and cleared only at the first clock edge, one edge later than the hardware. The bench's resets now start high and fall at time zero.
 - The planted stuck bit in ``u_module_2.u_ram_5.u_macro`` was never set, because the gate-level harness names that instance ``u_u_ram_5.u_macro``. The macro models now compare paths without leading ``u_`` prefixes.
 
-A gate-level run alone (``--only gatesim``) then passed all 24 runs on the synthesized and final netlists from every start.
+A gate-level run alone (``--only gatesim``) then passed all 24 runs on the synthesized and final netlists from every start, and the whole sign-off of the same layout (``rx-s6``) passed:
+
+::
+
+   SIGNOFF PASS rx_module: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
 
 .. list-table::
    :header-rows: 1
 
    * - figure
      - ``rx-s3`` (layout of 96a451f)
-     - ``rx-s5`` (layout of 773250e)
+     - ``rx-s6`` (layout of 773250e)
    * - cells after synthesis
      - 15,502
      - 15,459
