@@ -18,17 +18,17 @@ The Makefile builds every view from a clean checkout. None of them is kept in th
    * - LEF abstracts
      - ``rxdk_top`` and ``rx_module``, with pins and routing obstructions
    * - Liberty timing models
-     - ``rx_module`` and ``rxdk_top`` at the SS and FF corners
+     - ``rx_module`` and ``rxdk_top`` at SS, TT and FF, each written in a session of its own from an SDC without driving cells (``make views-rx_module views-rxdk_top``)
    * - netlists
      - both levels after the last ECO, with SPEF and the constraints of each mode
    * - pin orders
      - every port's edge, layer and position
    * - scan description
-     - the eight chains, their order through the four partitions and the top, the lockup latches and the inverting scan cells
+     - the eight chains, their order through the four partitions and the top, the lockup latches and the inverting scan cells (Scan chains and memory BIST, generated tables by ``make scan-doc``)
    * - BIST description
-     - the TAP instructions, the MBIST sequence and the map of the 40 fail bits to macros
+     - the TAP instructions, the MBIST sequence and the map of the 40 fail bits to macros (Scan chains and memory BIST)
    * - BIST results
-     - the memory BIST simulations on the final netlist, a passing run and a run with a planted fault
+     - the sign-off's gate-level runs ``test=mbist`` and ``test=mbist_stuck`` on both levels' final netlists, a passing run and a run with a planted fault in each level's macros
 
 Clocks and resets
 -----------------
@@ -58,7 +58,7 @@ Each reset may be asserted alone. The Interface specification (section Resets) s
 Power
 -----
 
-The block has one supply pair, ``VDD`` and ``VSS``, at the kit's 0.7 V. Timing is signed off at 0.63 V (SS) and at FF. The grid is fed from bumps at 45 um pitch, with ``VDD`` and ``VSS`` alternating on the M9 straps. The sign-off IR-drop figure treats the bumps as the only feed points and leaves the package out, so the chip must place its bumps on those positions. M8 and M9 carry only the block's power, and its signals use M1 to M7. The estimated power of one instance is about 0.21 W with back-to-back scrambled flits (plan, section Power).
+The block has one supply pair, ``VDD`` and ``VSS``, at the kit's 0.7 V. Timing is signed off at 0.63 V (SS) and at FF. The grid is fed from bumps at 45 um pitch, with ``VDD`` and ``VSS`` alternating on the M9 straps. The sign-off IR-drop figure treats the bumps as the only feed points and leaves the package out, so the chip must place its bumps on those positions. M8 and M9 carry only the block's power, and its signals use M1 to M7. The plan estimates about 0.21 W for one instance with back-to-back scrambled flits (plan, section Power). Sign-off measured 0.285 W at TT on the bench's workload, of which 0.265 W is the four partitions and the capture macros as their views and settings state them. The static drop from the bumps is 1.80% at the top and 0.34% in the partition.
 
 What the link must do
 ---------------------
@@ -67,7 +67,7 @@ The block relies on the link and the chip for the following:
 
 - Send whole flits of 32 UI (four valid groups) on every module.
 - After a realign request, send an idle gap of at least 32 groups (256 UI), as the link does while it retrains (Interface specification, section Realign handshake).
-- Keep the skew between modules within 64 UI (2 core cycles), and the deskew of every data lane against its module's valid lane within 0 to 31 UI.
+- Keep the skew between modules within 64 UI (2 core cycles), and the deskew of every data lane against its module's valid lane within 0 to 47 UI (``DESKEW_UI`` is 48).
 - Accept one flit in every core cycle in which ``flit_valid`` is high, since ``flit_data`` has no backpressure.
 - Hold ``trst_n`` low at power-up.
 - Hold every reset low for at least 8 cycles of each clock.
