@@ -32,11 +32,11 @@ top-r4x,rxdk_top,detailed_route,,,,,125,,6029c7c,trial on r4: M4 kept free 0.5 u
 top-c5,rxdk_top,cts,85.1,0.0,6.0,,,,6029c7c,trial: output-register leaves one buffer later (75 leaves); 504 hold buffers against 1499; port registers within 31 ps
 top-r5,rxdk_top,detailed_route,97.0,0.0,9.4,0,4,,6029c7c,M2/M4/M6 kept free 0.5 um above the partitions; output-register leaves delayed; 4 markers left at cfg pins beside M5 straps; route hold repair padded 1400 ends
 top-r6,rxdk_top,detailed_route,89.5,0.0,1.9,0,0,,6029c7c,north pins kept 0.1 um clear of the M5 strap pairs; route hold margin -0.5; 1001 hold buffers in all
-top-r7,rxdk_top,detailed_route,72.2,0.0,4.2,0,0,,6029c7c,scan_en tree reaches the partitions' pins (repair with -case_ports); 784 hold buffers before the ECO
-top-f1,rxdk_top,finish,150.8,0.0,4.8,0,0,51455,6029c7c,after the ECO on extracted parasitics (hold -22.9 ps before it); 23113 cells; design area with macros and partitions
-top-s1,rxdk_top,signoff,166.0,0.0,-0.7,0,0,69106,6029c7c,whole sign-off: FAIL on hold at cfg_in (2 endpoints); clock slew 64.9 ps; IR 3.71/4.70%; scan_in macro pins in equiv/rtl; crossings; gatesim (RTL); levels
-top-f2,rxdk_top,finish,89.1,0.0,3.9,0,0,51628,6029c7c,M8/M9 straps 1.96 um at 6 um; BUFx8 output-register delay; ECO delayed 963 endings under 6 ps extracted hold; 24540 cells
-top-s2,rxdk_top,signoff,,0.0,,0,0,69106,6029c7c,whole sign-off: slack clocks equiv rtl pass; IR 2.05/2.75%; test_mode slew 1.04 ns at the partitions; crossings entry for rx_rst_n matched nothing; gatesim (RTL); levels
+top-r7,rxdk_top,detailed_route,72.2,0.0,4.2,0,0,,uncommitted,"scan_en tree reaches the partitions' pins (repair with -case_ports); 784 hold buffers before the ECO; run on scripts not yet committed, whose later form landed in ca8db6e"
+top-f1,rxdk_top,finish,150.8,0.0,4.8,0,0,51455,uncommitted,"after the ECO on extracted parasitics (hold -22.9 ps before it); 23113 cells; design area with macros and partitions; run on scripts not yet committed, whose later form landed in ca8db6e"
+top-s1,rxdk_top,signoff,166.0,0.0,-0.7,0,0,69106,uncommitted,"whole sign-off: FAIL on hold at cfg_in (2 endpoints); clock slew 64.9 ps; IR 3.71/4.70%; scan_in macro pins in equiv/rtl; crossings; gatesim (RTL); levels; run on scripts not yet committed, whose later form landed in ca8db6e"
+top-f2,rxdk_top,finish,89.1,0.0,3.9,0,0,51628,uncommitted,"M8/M9 straps 1.96 um at 6 um; BUFx8 output-register delay; ECO delayed 963 endings under 6 ps extracted hold; 24540 cells; run on scripts not yet committed, whose later form landed in ca8db6e"
+top-s2,rxdk_top,signoff,,0.0,,0,0,69106,uncommitted,"whole sign-off: slack clocks equiv rtl pass; IR 2.05/2.75%; test_mode slew 1.04 ns at the partitions; crossings entry for rx_rst_n matched nothing; gatesim (RTL); levels; run on scripts not yet committed, whose later form landed in ca8db6e"
 flat-1,rxdk_top,flat_timing,-123.2,-7115.9,1.8,,,,ab27bf8,flat timing on top-f2 with rx-s3: mbist SS misses by 123.2 ps from u_mbist_control/bist_run to a partition read address (review R28); the mbist FF session did not finish
 rx-f3,rx_module,finish,0.0,0.0,9.0,0,0,,0c9fafa,BIST write side on the static mode and read side on a registered bist_run (R28); write-clock OA222 rebuilt as AO22 (R29)
 rx-s4,rx_module,signoff,0.0,,8.1,,,,0c9fafa,whole sign-off stopped after crossings (raw rx_rst_n reaches the write enables in mbist through the consensus form of the reset bypass) and LVS (GDS not streamed again)
