@@ -165,6 +165,11 @@ reason = "lockup latches at each change of clock domain and at the end of every 
 # an idle one. Each partition counts with its own run's power.
 [power]
 workload = "test=workload"
+# Power and drop are taken over the workload's steady window: back-to-back
+# flits on every module, from 64 cycles after the first released flit until
+# the link goes idle (1,920 core cycles). The run prints both ends.
+from_ns = "stream_start_ns"
+to_ns = "stream_end_ns"
 macro_mw.fakeram7_64x256 = 1.18
 
 # BUMPS

@@ -93,6 +93,8 @@ package rxdk_tests_pkg;
       longint window_start;
       longint stream_flits;
       real    flits_per_cycle;
+      realtime stream_start;
+      realtime stream_end;
       int     phase_offset;
       logic [31:0] value;
 
@@ -111,8 +113,10 @@ package rxdk_tests_pkg;
                                 board.stream_first_link_ui, 8 * first_group));
       note($sformatf("aligned at frame phase %0d, module skew %0.2f cycles", (8 * first_group + phase_offset) % 32, module_skew()));
 
-      // steady window
+      // steady window: back-to-back flits on every module from here until the
+      // link goes idle; power and static drop are taken over it
       cycles(64);
+      stream_start = $realtime;
       window_start = board.released;
       board.latency_enable = 1;
       cycles(1024);
@@ -120,6 +124,7 @@ package rxdk_tests_pkg;
       flits_per_cycle = real'(board.released - window_start) / 1024.0;
 
       while (link.flit_count - first_flit < 2000) cycles(16);
+      stream_end = $realtime;
       go_idle();
       stream_flits = link.flit_count - first_flit;
       if (board.released != stream_flits)
@@ -135,6 +140,10 @@ package rxdk_tests_pkg;
 
       $display("FIGURE flits_per_cycle %0.3f", flits_per_cycle);
       $display("FIGURE latency_cycles %0.2f", board.latency_worst);
+      $display("FIGURE stream_start_ns %0.1f", stream_start);
+      $display("FIGURE stream_end_ns %0.1f", stream_end);
+      if (stream_end - stream_start < 1000.0 * period_ns)
+        fail("stream", $sformatf("steady window of %0.1f ns is under 1,000 core cycles", stream_end - stream_start));
       if (flits_per_cycle < 1.0) fail("throughput", $sformatf("%0.3f flits per core cycle", flits_per_cycle));
       if (board.latency_worst > real'(LATENCY_LIMIT) || board.latency_flits == 0)
         fail("latency", $sformatf("worst latency %0.2f core cycles over %0d flits", board.latency_worst, board.latency_flits));
