@@ -12,8 +12,10 @@ export PDK_ROOT ?= /opt/pdk
 
 include flow/flow.mk
 include flow/rxdk_top.mk
+include flow/handoff.mk
 include tests/fourstate.mk
 include tests/scan_shift.mk
+include tools/bist_netlist.mk
 
 # TESTS
 # The lock, the bench, its mutants and its coverage at both levels, since RTL freeze.

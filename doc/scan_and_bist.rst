@@ -520,3 +520,79 @@ Running the test
 4. Write ``MBIST_CTRL`` with 0. A realign follows, and the contents of the elastic buffers are lost.
 
 The march of the register files takes 1,280 core cycles, and about 1,284 with the start and the read pipeline. With ``tck`` at 50 MHz one TCK cycle is 20 core cycles, so the TAP traffic takes most of the time. The specification allows 20,000 core cycles for the whole sequence. The testbench run ``test=mbist`` on the RTL measured 3,531 core cycles with every macro passing, and ``test=mbist_stuck`` showed that a stuck bit planted in one macro sets exactly that macro's fail bit.
+
+Run on the final netlists
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make bist-netlist`` runs the memory BIST of all 40 macros on the final netlists of both levels at once. The simulator reads the top's netlist, in which ``rx_module`` is a black box, the partition's netlist, which serves all four instances, the behavioural models of the two macros and the kit's standard-cell models. It runs in four states from X, with no cell delays and no timing checks. The testbench ``rxdk_bist_tb`` drives the ports of the top only. It holds ``trst_n`` and every other reset low from time zero and then goes through the sequence above through the TAP: mode, start, reads of ``MBIST_STATUS`` until done, one read of the whole register, and the end of the mode. The reads for done stop after bit 0, six TCK cycles each, so done is seen within 120 core cycles of being set.
+
+The testbench run ``test=mbist`` checks the fail bits against one expected value, and it takes a done bit of x as not done without failing. The netlist run therefore has its own test, which fails on x or z in any bit shifted out on ``tdo`` and prints each of the 42 status bits. ``scripts/bist_report.py`` then maps each fail bit to its macro, checks that the netlists hold the 40 macros and the four partitions, and writes ``report.tsv`` and ``report.txt`` into the run's folder (``build/bist_netlist/clean`` by default). The run fails on a fail bit that is set or unknown, on done not being seen within 20,000 core cycles, on any error of the testbench, and on a netlist that is missing or that the simulator cannot read.
+
+``make bist-netlist-fault`` plants a stuck-at-0 data bit in two macros in one run, bit 41 of ``u_module_3/u_ram_2/u_macro`` and bit 130 of ``u_capture_ram_5/u_macro``. The macro models take several ``PATH:BIT`` entries in ``+stuck_bit``, separated by commas. The target passes only when exactly those two fail bits are set, and then judges the same transcript as a clean run, which must fail on both bits. We also planted one stuck bit in each macro in turn, in 40 runs outside make, and each set exactly its own fail bit. That confirms the map of fail bits to instances in the table below.
+
+The runs read the final netlists of the layouts that the sign-off runs ``rx-s6`` and ``top-s4`` passed, built from commit 773250e (partition) and f2650e4 (top). The testbench and the macro models were those of this change, on commit 8a9b760. Each run took about 5 s of wall time and 330 MB, so the runs of all 40 macros one at a time took under 3 minutes.
+
+.. list-table:: Memory BIST cycles on the final netlists
+   :header-rows: 1
+
+   * - figure
+     - core cycles
+   * - start written to done seen (done not yet set 120 cycles earlier)
+     - 1,341 (1,221)
+   * - whole sequence, first TCK cycle of the mode write to the end of the full status read
+     - 3,031 of 20,000
+   * - the same sequence in the testbench run ``test=mbist``, which reads all 42 bits each time, on these netlists
+     - 3,531
+
+The clean run and the run with both stuck bits gave the same cycles, and the RTL gives the same figures under the same tests. In the table below, "two planted" is ``make bist-netlist-fault`` and "planted alone" is the run with a stuck bit in that macro only, in which every other fail bit stayed clear.
+
+========  ==================  ==========================  =========  ===========  =============
+fail bit  macro               instance path               clean run  two planted  planted alone
+========  ==================  ==========================  =========  ===========  =============
+0         fakeregfile_128x64  u_module_0/u_ram_0/u_macro  pass       pass         fail
+1         fakeregfile_128x64  u_module_0/u_ram_1/u_macro  pass       pass         fail
+2         fakeregfile_128x64  u_module_0/u_ram_2/u_macro  pass       pass         fail
+3         fakeregfile_128x64  u_module_0/u_ram_3/u_macro  pass       pass         fail
+4         fakeregfile_128x64  u_module_0/u_ram_4/u_macro  pass       pass         fail
+5         fakeregfile_128x64  u_module_0/u_ram_5/u_macro  pass       pass         fail
+6         fakeregfile_128x64  u_module_0/u_ram_6/u_macro  pass       pass         fail
+7         fakeregfile_128x64  u_module_0/u_ram_7/u_macro  pass       pass         fail
+8         fakeregfile_128x64  u_module_1/u_ram_0/u_macro  pass       pass         fail
+9         fakeregfile_128x64  u_module_1/u_ram_1/u_macro  pass       pass         fail
+10        fakeregfile_128x64  u_module_1/u_ram_2/u_macro  pass       pass         fail
+11        fakeregfile_128x64  u_module_1/u_ram_3/u_macro  pass       pass         fail
+12        fakeregfile_128x64  u_module_1/u_ram_4/u_macro  pass       pass         fail
+13        fakeregfile_128x64  u_module_1/u_ram_5/u_macro  pass       pass         fail
+14        fakeregfile_128x64  u_module_1/u_ram_6/u_macro  pass       pass         fail
+15        fakeregfile_128x64  u_module_1/u_ram_7/u_macro  pass       pass         fail
+16        fakeregfile_128x64  u_module_2/u_ram_0/u_macro  pass       pass         fail
+17        fakeregfile_128x64  u_module_2/u_ram_1/u_macro  pass       pass         fail
+18        fakeregfile_128x64  u_module_2/u_ram_2/u_macro  pass       pass         fail
+19        fakeregfile_128x64  u_module_2/u_ram_3/u_macro  pass       pass         fail
+20        fakeregfile_128x64  u_module_2/u_ram_4/u_macro  pass       pass         fail
+21        fakeregfile_128x64  u_module_2/u_ram_5/u_macro  pass       pass         fail
+22        fakeregfile_128x64  u_module_2/u_ram_6/u_macro  pass       pass         fail
+23        fakeregfile_128x64  u_module_2/u_ram_7/u_macro  pass       pass         fail
+24        fakeregfile_128x64  u_module_3/u_ram_0/u_macro  pass       pass         fail
+25        fakeregfile_128x64  u_module_3/u_ram_1/u_macro  pass       pass         fail
+26        fakeregfile_128x64  u_module_3/u_ram_2/u_macro  pass       fail         fail
+27        fakeregfile_128x64  u_module_3/u_ram_3/u_macro  pass       pass         fail
+28        fakeregfile_128x64  u_module_3/u_ram_4/u_macro  pass       pass         fail
+29        fakeregfile_128x64  u_module_3/u_ram_5/u_macro  pass       pass         fail
+30        fakeregfile_128x64  u_module_3/u_ram_6/u_macro  pass       pass         fail
+31        fakeregfile_128x64  u_module_3/u_ram_7/u_macro  pass       pass         fail
+32        fakeram7_64x256     u_capture_ram_0/u_macro     pass       pass         fail
+33        fakeram7_64x256     u_capture_ram_1/u_macro     pass       pass         fail
+34        fakeram7_64x256     u_capture_ram_2/u_macro     pass       pass         fail
+35        fakeram7_64x256     u_capture_ram_3/u_macro     pass       pass         fail
+36        fakeram7_64x256     u_capture_ram_4/u_macro     pass       pass         fail
+37        fakeram7_64x256     u_capture_ram_5/u_macro     pass       fail         fail
+38        fakeram7_64x256     u_capture_ram_6/u_macro     pass       pass         fail
+39        fakeram7_64x256     u_capture_ram_7/u_macro     pass       pass         fail
+========  ==================  ==========================  =========  ===========  =============
+
+The run leaves out:
+
+- Timing. Every cell switches with no delay, so the run shows the function of the netlists and nothing about their speed. A run with 10 ps on every flip-flop and latch output, as the scan shift simulation uses, gave the same 40 results and cycles, but the testbench then reports ``tdo`` changing 10 ps after the falling edge of ``tck``. The target therefore runs at zero delay.
+- The macros themselves. Their models are behavioural, with no timing, and a planted fault is a data bit held at 0 on every write. Faults of addressing, coupling and retention are not modelled.
+- Scan and the other test modes, because ``test_mode`` and ``scan_en`` stay at 0.

@@ -92,5 +92,51 @@ expect pass "" env FLAT_GATHER=1 FLAT_DIR=$flat/good tclsh scripts/flat_timing.t
 expect fail "mbist slow setup -123.2" env FLAT_GATHER=1 FLAT_DIR=$flat/bad_mbist tclsh scripts/flat_timing.tcl
 expect fail "no summary of mbist fast" env FLAT_GATHER=1 FLAT_DIR=$flat/bad_mbist tclsh scripts/flat_timing.tcl
 
+# PIN ORDER
+pins=$cases/pin_order
+expect pass "" scripts/pin_order.py $pins/good.def
+expect fail "data_out[0] on M5 at (4.388, 8.958) is not on the die edge" scripts/pin_order.py $pins/bad_off_edge.def
+expect fail "port ready has no pin shape" scripts/pin_order.py $pins/bad_no_shape.def
+expect fail "cannot run" scripts/pin_order.py $pins/bad_unparsed.def
+
+# HAND-OFF VIEWS
+# The partition's copies against the record of the top's floorplan, the
+# sign-off configuration and the sign-off run's inputs. One copy is the slow
+# model of an earlier layout; the other record is of a floorplan that read the
+# abstract's LEF.
+handoff=$cases/handoff
+handoff_signoff="--config $handoff/signoff.toml --report $handoff/report.json --passed $handoff/report.json"
+expect pass "" scripts/handoff_check.py --copies $handoff/views --record $handoff/record.md5 $handoff_signoff
+expect fail "copies_mismatched/rx_module_slow.lib differs from tests/cases/handoff/views/rx_module_slow.lib as the top's floorplan read it" \
+    scripts/handoff_check.py --copies $handoff/copies_mismatched --record $handoff/record.md5 $handoff_signoff
+expect fail "differs from build/rxdk_top/abstract/rx_module.lef as the top's floorplan read it" \
+    scripts/handoff_check.py --copies $handoff/views --record $handoff/record_abstract.md5 $handoff_signoff
+expect fail "cannot run" scripts/handoff_check.py --copies $handoff/views --record $handoff/missing.md5 $handoff_signoff
+
+# MEMORY BIST OF THE FINAL NETLISTS
+# The report judges bench transcripts of the final netlists' runs, clean and
+# with two planted stuck bits. The runner is given stand-in netlists that
+# cannot be read, or whose TAP shifts out only 0 or x.
+bist=$cases/bist_netlist
+bist_netlists="--top $bist/top.v --partition $bist/partition.v"
+bist_planted="--planted u_module_3/u_ram_2/u_macro:41 --planted u_capture_ram_5/u_macro:130"
+expect pass "" scripts/bist_report.py --transcript $bist/clean.transcript $bist_netlists
+expect pass "" scripts/bist_report.py --transcript $bist/two_faults.transcript $bist_netlists $bist_planted
+expect fail "fail bit 26 (u_module_3/u_ram_2/u_macro) set" scripts/bist_report.py \
+    --transcript $bist/two_faults.transcript $bist_netlists
+expect fail "fail bit 37 (u_capture_ram_5/u_macro) set" scripts/bist_report.py \
+    --transcript $bist/two_faults.transcript $bist_netlists --planted u_module_3/u_ram_2/u_macro:41
+expect fail "fail bit 26 (u_module_3/u_ram_2/u_macro) not set" scripts/bist_report.py \
+    --transcript $bist/clean.transcript $bist_netlists $bist_planted
+expect fail "fail bit 5 (u_module_0/u_ram_5/u_macro) is unknown" scripts/bist_report.py \
+    --transcript $bist/unknown_bit.transcript $bist_netlists
+expect fail "bench ended without BENCH PASS" scripts/bist_report.py --transcript $bist/cut.transcript $bist_netlists
+bist_run="tools/bist_netlist.sh --out ${BIST_NETLIST_DIR:-build/bist_netlist}/cases"
+expect fail "cannot read netlist" bash $bist_run --top $bist/top.v --partition $bist/missing.v
+expect fail "cannot read the netlists" bash $bist_run --top $bist/top.v --partition $bist/partition_truncated.v
+expect fail "no module rx_module" bash $bist_run --top $bist/top.v --partition $bist/partition_renamed.v
+expect fail "time-out: done still 0" bash $bist_run $bist_netlists
+expect fail "tdo is x" bash $bist_run --top $bist/top_unknown_tdo.v --partition $bist/partition.v
+
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]
