@@ -82,29 +82,32 @@ if {$mode eq "shift"} {
     set_output_delay {*}$core_outside -clock_fall -max 5000 $scan_outputs
     set_output_delay {*}$core_outside -clock_fall -min 0 $scan_outputs
 } else {
-    # With scan_en at 0 the chains stand still and every scan flop takes D, so
-    # the scan pins carry nothing that is captured. They are only bounded.
-    set_max_delay 1000 -ignore_clock_latency -from $scan_inputs
-
     # The chains enter partition 0 at checks of its timing model, which need a
     # clocked arrival, as the resets do
     set_input_delay {*}$core_outside 0 $scan_inputs
 
-    # Chain ends are read only by the tester, which reads nothing in this mode
-    set_max_delay 1000 -ignore_clock_latency -to $scan_outputs
-
-    # No scan data is captured in this mode, so hold is not checked
-    set_false_path -hold -from $scan_inputs
-
-    # Nothing is captured from the chains in this mode
-    set_false_path -hold -to $scan_outputs
-
-    # The hops from one partition's chain end to the next segment carry nothing
-    # that is captured either, because scan_en held at 0 makes every scan flop
-    # take D. They keep a loose bound in place of a 1 GHz check. The chains
-    # are stitched after the first placement, and until then the partitions'
-    # chain ends drive nothing, so the bound waits for the lockup latches.
+    # The chains are stitched after the first placement. Until then the scan
+    # ports and the partitions' chain ends drive nothing, so the exceptions
+    # below wait for the lockup latches that the stitching adds.
     if {[llength [get_cells -quiet scan_lockup_*]]} {
+        # With scan_en at 0 the chains stand still and every scan flop takes
+        # D, so the scan pins carry nothing that is captured. They are only
+        # bounded.
+        set_max_delay 1000 -ignore_clock_latency -from $scan_inputs
+
+        # Chain ends are read only by the tester, which reads nothing in this mode
+        set_max_delay 1000 -ignore_clock_latency -to $scan_outputs
+
+        # No scan data is captured in this mode, so hold is not checked
+        set_false_path -hold -from $scan_inputs
+
+        # Nothing is captured from the chains in this mode
+        set_false_path -hold -to $scan_outputs
+
+        # The hops from one partition's chain end to the next segment carry
+        # nothing that is captured either, because scan_en held at 0 makes
+        # every scan flop take D. They keep a loose bound in place of a 1 GHz
+        # check.
         set scan_hops [get_pins {u_module_*/scan_out[*]}]
         set_max_delay 2000 -ignore_clock_latency -through $scan_hops
 
