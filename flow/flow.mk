@@ -84,7 +84,10 @@ $(1)_finish_FROM := eco
 $$(foreach stage,place cts route eco finish,$$(eval $$(call stage_rules,$(1),$$(stage))))
 
 # GDS
-$$($(1)_BUILD)/finish.gds: $$($(1)_BUILD)/finish.odb $(FLOW_DIR)/lib/stream_gds.sh
+$$($(1)_BUILD)/stamps/gds.md5: flow-force
+	$$(call stamp_recipe,$(FLOW_DIR)/lib/stream_gds.sh $$($(1)_SETUP),)
+
+$$($(1)_BUILD)/finish.gds: $$($(1)_BUILD)/finish.odb $$($(1)_BUILD)/stamps/gds.md5
 	env SETUP_TCL=$$($(1)_SETUP) DESIGN_TOP=$(1) DEF=$$($(1)_BUILD)/finish.def GDS=$$@ \
 		sh $(FLOW_DIR)/lib/stream_gds.sh > $$($(1)_BUILD)/logs/gds.log 2>&1 \
 		|| { tail -20 $$($(1)_BUILD)/logs/gds.log; exit 1; }
@@ -95,17 +98,20 @@ $$($(1)_BUILD)/finish.gds: $$($(1)_BUILD)/finish.odb $(FLOW_DIR)/lib/stream_gds.
 # functional constraints without set_driving_cell.
 $(1)_VIEWS := $$($(1)_BUILD)/views
 
-$$($(1)_VIEWS)/sdc/func.sdc: $$($(1)_SDC_INPUTS)
-	@mkdir -p $$(dir $$@)
-	for file in $$^; do sed '/^set_driving_cell/d' $$$$file > $$(dir $$@)/$$$$(basename $$$$file); done
+$$($(1)_BUILD)/stamps/views.md5: flow-force
+	$$(call stamp_recipe,$(FLOW_DIR)/lib/write_view.tcl $$($(1)_SDC_INPUTS) $$($(1)_SETUP),)
 
-$$($(1)_VIEWS)/$(1).lef: $$($(1)_BUILD)/finish.odb $(FLOW_DIR)/lib/write_view.tcl
+$$($(1)_VIEWS)/sdc/func.sdc: $$($(1)_BUILD)/stamps/views.md5
+	@mkdir -p $$(dir $$@)
+	for file in $$($(1)_SDC_INPUTS); do sed '/^set_driving_cell/d' $$$$file > $$(dir $$@)/$$$$(basename $$$$file); done
+
+$$($(1)_VIEWS)/$(1).lef: $$($(1)_BUILD)/finish.odb $$($(1)_BUILD)/stamps/views.md5
 	@mkdir -p $$(dir $$@)
 	env SETUP_TCL=$$($(1)_SETUP) VIEW=lef DATABASE=$$< OUTPUT=$$@ \
 		$$(call PNR_RUN,$(FLOW_DIR)/lib/write_view.tcl,$$($(1)_BUILD)/logs/view_lef.log) \
 		|| { tail -20 $$($(1)_BUILD)/logs/view_lef.log; exit 1; }
 
-$$($(1)_VIEWS)/$(1)_%.lib: $$($(1)_BUILD)/finish.odb $$($(1)_VIEWS)/sdc/func.sdc $(FLOW_DIR)/lib/write_view.tcl
+$$($(1)_VIEWS)/$(1)_%.lib: $$($(1)_BUILD)/finish.odb $$($(1)_VIEWS)/sdc/func.sdc
 	env SETUP_TCL=$$($(1)_SETUP) VIEW=$$* DATABASE=$$< SPEF=$$($(1)_BUILD)/finish.spef \
 		VIEW_SDC=$$($(1)_VIEWS)/sdc/func.sdc OUTPUT=$$@ \
 		$$(call PNR_RUN,$(FLOW_DIR)/lib/write_view.tcl,$$($(1)_BUILD)/logs/view_$$*.log) \
