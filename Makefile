@@ -77,6 +77,45 @@ $(FLAT_DIR)/%.summary:
 		sta -no_init -exit scripts/flat_timing.tcl > $(FLAT_DIR)/$*.log 2>&1 \
 		|| { tail -5 $(FLAT_DIR)/$*.log; exit 1; }
 
+# SIGN-OFF
+# From a clean build/: the partition to GDS and views and its whole sign-off,
+# then the top likewise, flat timing, the scan shift and four-state
+# simulations, memory BIST on the whole final netlist, the target scripts and
+# the hand-off. Only a sign-off verdict of SIGNOFF PASS lets the run go on.
+SIGNOFF_FLAGS ?=
+TOP_LEFS := $(LEF_DIR)/asap7_tech_1x_201209.lef $(LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef \
+	$(LEF_DIR)/asap7sc7p5t_28_SL_1x_220121a.lef $(LEF_DIR)/fakeram7_64x256.lef $(PARTITION_VIEWS)/rx_module.lef
+
+.PHONY: signoff-rx_module signoff-rxdk_top targets
+
+signoff:
+	$(MAKE) signoff-rx_module
+	$(MAKE) signoff-rxdk_top
+	$(MAKE) flat-timing
+	$(MAKE) scan-shift
+	$(MAKE) fourstate
+	$(MAKE) bist-netlist
+	$(MAKE) bist-netlist-fault
+	$(MAKE) targets
+	$(MAKE) handoff
+
+signoff-rx_module signoff-rxdk_top: signoff-%:
+	$(MAKE) finish-$* views-$* gds-$*
+	@mkdir -p $(BUILD_ROOT)/logs
+	set -o pipefail; signoff run signoff/$*.toml $(SIGNOFF_FLAGS) 2>&1 | tee $(BUILD_ROOT)/logs/signoff_$*.log
+	@tail -1 $(BUILD_ROOT)/logs/signoff_$*.log | grep -q '^SIGNOFF PASS' \
+		|| { echo "FAIL signoff/$*.toml is not signed off"; exit 1; }
+
+targets:
+	python3 scripts/check_vt.py build/rx_module/finish.def
+	python3 scripts/check_vt.py build/rxdk_top/finish.def
+	python3 scripts/check_channels.py build/rxdk_top/finish.def $(PARTITION_VIEWS)/rx_module.lef
+	python3 scripts/check_scan.py build/rx_module/reports/scan_chains.tsv
+	python3 scripts/check_scan.py build/rxdk_top/reports/scan_chains.tsv
+	python3 scripts/check_ir_sum.py
+	python3 scripts/check_floorplan.py rx_module build/rx_module/finish.def flow/rx_module/setup.tcl $(PARTITION_LEFS)
+	python3 scripts/check_floorplan.py rxdk_top build/rxdk_top/finish.def flow/rxdk_top/setup.tcl $(TOP_LEFS)
+
 # PROTOCOL MODELS
 # Run outside CI; see model/murphi.
 model:
