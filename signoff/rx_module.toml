@@ -127,3 +127,9 @@ workload = "test=workload"
 # the link goes idle (1,920 core cycles). The run prints both ends.
 from_ns = "stream_start_ns"
 to_ns = "stream_end_ns"
+
+# FAULTS
+# The BIST engine's assertion, on the engines of the partition and the top alike
+[[fault]]
+patch = "tests/faults/bist_read_while_write.patch"
+fails = "bench"

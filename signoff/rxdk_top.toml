@@ -252,3 +252,21 @@ sources.VSS = [
     ["M9", 466.000, 107.470], ["M9", 466.000, 109.470], ["M9", 466.000, 111.470], ["M9", 466.000, 113.470], ["M9", 466.000, 115.470], ["M9", 466.000, 117.470], ["M9", 466.000, 119.470], ["M9", 466.000, 121.470], ["M9", 466.000, 123.470],
     ["M9", 472.000, 107.470], ["M9", 472.000, 109.470], ["M9", 472.000, 111.470], ["M9", 472.000, 113.470], ["M9", 472.000, 115.470], ["M9", 472.000, 117.470], ["M9", 472.000, 119.470], ["M9", 472.000, 121.470], ["M9", 472.000, 123.470],
 ]
+
+# FAULTS
+# Each breaks one design invariant, which its assertion reports before any check of the testbench
+[[fault]]
+patch = "tests/faults/release_unwritten.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/release_after_alignment.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/read_gray_binary.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/bist_read_while_write.patch"
+fails = "bench"
