@@ -306,7 +306,7 @@ The top is about 490 um wide and 150 um high. From south to north it is built in
 
 The partitions start at x = 5.5, 126.5, 247.5 and 368.5 um. The release controller, the synchronizers and the alignment controller sit in the middle of the capture band, between the macro pairs of partitions 1 and 2. The configuration block sits near its pins at the north centre. The TAP and the test control sit at the west end, near their pins. The flit bits of slice *k* leave the north edge above partition *k*. Macros block M1 to M4 only, so the flit wires and the capture write data cross the capture macros on M5 and M7.
 
-Power enters from bumps at 45 um pitch onto M9 straps that alternate between ``VDD`` and ``VSS``. M8 straps spread it, and M7 straps join the partitions' M6 pins. M8 and M9 may be at most 2 um wide, so both carry 1.96 um straps at a 6 um pitch, a third of each layer for each net, and M7 carries straps of its widest width, 0.544 um, every 2.7 um in turn. Sign-off is given the bumps as the only feed points. A 45 um grid over the outline holds 33 bumps in three rows, 17 for ``VDD`` and 16 for ``VSS``. Each bump's 16 um pad lies over two M9 straps of its net and feeds them along the pad's whole length, so each bump is given as nine points 2 um apart on each of those straps.
+Power enters from bumps at 45 um pitch onto M9 straps that alternate between ``VDD`` and ``VSS``. M8 straps spread it, and M7 straps join the partitions' M6 pins. M8 and M9 may be at most 2 um wide, and the deck wants 1 um between any two long edges on them, so both carry 1.96 um straps at a 6 um pitch, a third of each layer for each net. M7 carries straps of its widest width, 0.544 um, every 2.7 um in turn, and every 0.9 um over the partitions, where the top routes almost no signal on M7. M5 straps stand every 2.7 um, as in the partition, so that no cell of the output-slice band is more than about 1.4 um of M1 and M2 rail from a strap. Sign-off is given the bumps as the only feed points. A 45 um grid over the outline holds 33 bumps in three rows, 17 for ``VDD`` and 16 for ``VSS``. Each bump's 16 um pad lies over two M9 straps of its net and feeds them along the pad's whole length, so each bump is given as nine points 2 um apart on each of those straps.
 
 The top's clock trees are built by the tree builder. ``core_clk`` reaches the top's registers, the eight capture macros and the four partitions' ``core_clk`` pins. The partitions' views state their own insertion delay, and the tree meets each partition pin that much earlier, so that the partitions' registers are clocked with the top's. The capture macros stay on the tree builder's macro tree, which balances them with the registers (see the top's run record for the alternatives that were tried). ``tck`` has its own small tree for the TAP, and each ``rx_clk_k`` is one buffer from its port to the partition's pin below it.
 
@@ -544,7 +544,7 @@ The width is 4 x 116.0 + 3 x 5 = 479 um of partitions and gaps, plus about 5.5 u
 IR drop
 ~~~~~~~
 
-The specification allows a static drop of 3% per rail at 1.25 times the power of back-to-back scrambled flits on all modules. The drop is linear in the current, so the allowance is 3% / 1.25 = 2.4% at the workload's power, which is where sign-off measures it. The partition's drop counts from its M6 pins and the top's drop from the bumps to those pins, so the two add. We give the partition 0.6% and the top 1.8%. At the typical 0.7 V these are 4.2 mV and 12.6 mV. The top carries the current of the whole block, about 0.37 A at 1.25 times the estimated power, or about 23 mA per ``VDD`` bump. A partition carries about 56 mA over a short distance, but its register files draw their current through thin M4 stripes, hence the dense M5 straps over them.
+The specification allows a static drop of 3% per rail at 1.25 times the power of back-to-back scrambled flits on all modules. The drop is linear in the current, so the allowance is 3% / 1.25 = 2.4% at the power of that stream, which is where sign-off measures it. Both levels take power and drop over the workload's steady window only (``[power] from_ns`` and ``to_ns``), which the workload prints as ``stream_start_ns`` and ``stream_end_ns``. The window opens 64 cycles after the first released flit and closes when the link goes idle, so it holds 1,920 core cycles of back-to-back flits on every module and leaves out reset, configuration, alignment, drain and readback. The partition's drop counts from its M6 pins and the top's drop from the bumps to those pins, so the two add. We give the partition 0.6% and the top 1.8%. At the typical 0.7 V these are 4.2 mV and 12.6 mV. The top carries the current of the whole block, about 0.37 A at 1.25 times the estimated power, or about 23 mA per ``VDD`` bump. A partition carries about 56 mA over a short distance, but its register files draw their current through thin M4 stripes, hence the dense M5 straps over them.
 
 Power
 ~~~~~
@@ -575,7 +575,7 @@ Power
 
 The block takes about 0.21 W, or 2.8 W/mm\ :sup:`2` over its 0.0735 mm\ :sup:`2`, and 0.26 W at 1.25 times the workload. The macro figures are the specification's 3 mW per active register file and 4 mW per capture macro while capturing.
 
-Sign-off adds ``[power] macro_mw`` to the power that a macro's own Liberty gives, so the setting must be derived from those views. The placeholder views charge 1.345 pJ on each edge of every clock pin (2.69 mW per clock pin at 1 GHz), 0.013 pJ per data-pin transition and 0.129 mW of leakage. A register file has two running clock pins and 64 write-data pins, so its view already gives about 5.9 mW. A capture macro has one clock pin, and its clock and leakage come to 2.82 mW, so ``macro_mw`` adds 1.18 mW to each capture macro and 0 to each register file. Whatever the data pins add on top comes from the workload's activity, so the capture figure is exact or conservative while capturing, and the register-file figure is conservative by about 2.5 mW. The workload power judged by sign-off is about 0.3 W against the 0.21 W above, and the IR-drop check is judged at that higher power.
+Sign-off adds ``[power] macro_mw`` to the power that a macro's own Liberty gives, so the setting must be derived from those views. The placeholder views charge 1.345 pJ on each edge of every clock pin (2.69 mW per clock pin at 1 GHz), 0.013 pJ per data-pin transition and 0.129 mW of leakage. A register file has two running clock pins and 64 write-data pins, so its view already gives about 5.9 mW. A capture macro has one clock pin, and its clock and leakage come to 2.82 mW, so ``macro_mw`` adds 1.18 mW to each capture macro and 0 to each register file. Whatever the data pins add on top comes from the workload's activity, so the capture figure is exact or conservative while capturing, and the register-file figure is conservative by about 2.5 mW. The power judged by sign-off over the steady window is about 0.29 W against the 0.21 W above, and the IR-drop check is judged at that higher power. Most of it is clock and macro power, which runs in every cycle, so the window raises the figure by less than 1% over the average of the whole workload run.
 
 Scan chains
 ~~~~~~~~~~~

@@ -276,10 +276,13 @@ set_io_pin_constraint -pin_names $test_pins -group -order
 
 # The M5 supply straps reach the north and south edges, with their via
 # stacks down to the edge rails on M3 and M4, so no pin of the north edge may
-# stand within 0.1 um of a strap pair.
+# stand within 0.1 um of a strap pair. They stand 2.7 um apart, as in the
+# partition: at 5.4 um a clock buffer in the output slice band lay 2.7 um of
+# thin M1 and M2 rail from the nearest strap, and the rails and their via
+# stacks made over a third of the top's worst drop.
 set m5_strap_width 0.12
 set m5_strap_spacing 0.072
-set m5_strap_pitch 5.4
+set m5_strap_pitch 2.7
 set m5_strap_offset 0.3
 set strap_clearance 0.1
 set pin_excludes {}
@@ -337,7 +340,8 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width $m5_strap_width -spacing $m5_strap_spacing -pitch $m5_strap_pitch \
     -offset $m5_strap_offset
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 2.156 -pitch 5.4 -offset 2.0
+set m7_core_vdd 2.0
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 2.156 -pitch 5.4 -offset $m7_core_vdd
 add_pdn_stripe -grid core -layer M8 -width $upper_strap_width -spacing $upper_strap_spacing \
     -pitch $upper_strap_pitch -offset 1.0
 add_pdn_stripe -grid core -layer M9 -width $upper_strap_width -spacing $upper_strap_spacing \
@@ -352,8 +356,24 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-define_pdn_grid -name partitions -voltage_domains CORE -macro -cells rx_module
-add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
+# Over the partitions, where the top routes almost no signal on M7, four more
+# M7 straps join each pair of the core grid in every 5.4 um, so M7 stands
+# 0.544 um wide every 0.9 um, VDD and VSS in turn. They carry the partitions'
+# current down to their M6 pins. A macro grid measures its stripe offsets from
+# its instance, so each partition gets a grid of its own, with offsets that
+# put its straps between those of the core grid. Such a grid starts its
+# first stripe half a pitch past the offset.
+foreach partition $partitions {
+    set name [$partition getName]
+    set x0 [expr {double([lindex [$partition getOrigin] 0]) / $dbu}]
+    define_pdn_grid -name grid_$name -voltage_domains CORE -macro -instances $name
+    foreach vdd_position [list [expr {$m7_core_vdd + 1.8}] [expr {$m7_core_vdd + 3.6}]] {
+        set offset [expr {fmod(fmod($vdd_position - $x0 - 2.7, 5.4) + 5.4, 5.4)}]
+        add_pdn_stripe -grid grid_$name -layer M7 -width 0.544 -spacing 2.156 -pitch 5.4 -offset $offset
+    }
+    add_pdn_connect -grid grid_$name -layers {M6 M7} -cut_pitch 0.078
+    add_pdn_connect -grid grid_$name -layers {M7 M8}
+}
 
 # Over the capture macros the M5 straps stand at 2.16 um, so that each of the
 # macro's horizontal M4 supply stripes is joined at several places per net.
