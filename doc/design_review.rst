@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was checked against the statement of work before design work began, by working concrete cases through it and recomputing its budgets. Each row below is a case that failed, with the fix now in the plan or the Interface specification and the test or run that covers it. Rows R1 to R19 come from the review of the first plan. Rows R20 to R23 come from the review of the fixed plan. Test names are the testbench's runs (``test=NAME``).
+The plan was checked against the statement of work before design work began, by working concrete cases through it and recomputing its budgets. Each row below is a case that failed, with the fix now in the plan or the Interface specification and the test or run that covers it. Rows R1 to R19 come from the review of the first plan. Rows R20 to R23 come from the review of the fixed plan. Test names are the testbench's runs (``test=NAME``). The gate-level runs are those of each level's sign-off (``rx-s6``, ``top-s4``), which take every testbench run on that level's synthesized and final netlists from four start states, with the other level as RTL. The partition's runs place its netlist in all four places under the top's RTL, and the top's runs keep the partitions as RTL.
 
 .. list-table::
    :header-rows: 1
@@ -21,47 +21,47 @@ The plan was checked against the statement of work before design work began, by 
      - In mbist mode the register files' read pins were driven only by the idle release path. The first r0 of March C- read nothing useful, and all 32 register files reported a failure.
      - serious
      - The BIST engine reaches the read pins as well as the write pins through multiplexers, and both ports run on ``core_clk`` in mbist mode.
-     - ``test=mbist`` on RTL, on both levels' netlists and on the final flat netlist. ``test=mbist_stuck`` sets exactly the fail bit of the macro with the planted fault.
+     - ``test=mbist`` on the RTL and in the gate-level runs of both levels, each on one level's netlists with the other level as RTL. ``test=mbist_stuck`` plants a stuck bit in ``u_module_2.u_ram_5`` and in ``u_capture_ram_6`` in the same runs, and exactly that macro's fail bit must be set. ``make bist-netlist`` runs the march on the whole final netlist, the top's netlist with the partition's in its four places, from ``trst_n`` low and through the TAP, with zero-delay cells and behavioural macro models: all 40 fail bits stay clear, and ``make bist-netlist-fault`` sets exactly the fail bits of the two macros given a stuck bit (``u_module_3/u_ram_2`` and ``u_capture_ram_5``).
    * - R3
      - The realign request reaches the four receive domains up to about 2 ns apart. A burst starting in that window is a frame start for some modules and not for others, and flits made of slices of flit *j* and flit *j* + 4 were released without an error.
      - serious
      - ``ctrl_realign`` is a level held until every module acknowledges it. The top accepts the alignment only if the four restarts arrive within *W* core cycles of each other, and realigns otherwise.
-     - ``test=realign_race``, repeated with random receive clock phases and bursts
+     - ``test=realign_race``, 40 realign requests at random times in single-flit bursts one idle group apart, each after one module's receive phase has moved later
    * - R4
      - The valid detector classified whole 32-UI words. A single-flit burst at frame phase 8 gives words that are neither all valid nor all idle, so lock was never declared.
      - serious
      - Every 8-UI group at the found phase is classified as idle, valid or malformed, and lock and loss count consecutive groups.
-     - ``test=bursts``, one to four flits at every frame phase with idle gaps of 8, 16 and 24 UI
+     - ``test=bursts``, bursts of one to four flits, the length drawn at random, with idle gaps of 8, 16 and 24 UI. The run fails unless bursts are released at all 32 frame phases, but it does not take every length to every phase. ``test=config`` checks lock and loss at each of the eight group start phases.
    * - R5
      - ``flit_valid`` was part of the clock-gated output register. After a burst it stayed high and the last flit was delivered again in every idle cycle. During reset the gate stayed closed, so it was never reset.
      - serious
      - ``flit_valid`` is a separate register on the free-running clock with a synchronous reset. The output slices now load on an enable from the free clock as well, so no gate has to open for the reset.
-     - ``test=bursts``, flits counted exactly, and the four-state simulation
+     - ``test=bursts``, flits counted exactly, and the four-state simulation of the final netlists (``make fourstate``), which judges ``flit_valid`` from inside the reset onwards
    * - R6
      - The TAP took its reset through a TCK synchronizer. With TCK stopped at power-up the TAP state and ``mbist_mode`` stayed unknown, and after ``trst_n`` rose the first TCK edges were lost.
      - serious
      - The TAP registers are reset asynchronously by ``trst_n``. The multiplexers use ``mbist_mode & ~test_mode``. ``trst_n`` must be low at power-up.
-     - the four-state simulation with TCK stopped and ``trst_n`` pulsed, and ``test=tap`` with an access in the first TCK cycle after ``trst_n`` rises
+     - the four-state simulation, with TCK stopped from power-up until after ``trst_n`` has risen, which judges ``tdo`` and every partition's ``bist_mode``, and ``test=tap`` with an access in the first TCK cycle after ``trst_n`` rises
    * - R7
      - When ``rx_clk_2`` stopped in mid-traffic, lock was still shown. Release stalled while capture ran on and overwrote the flits before the failure.
      - serious
      - Each partition drives a heartbeat. No change for 16 core cycles counts as a stopped clock, which stops release and capture.
-     - ``test=errors``, one receive clock stopped in mid-traffic, with the status and the 64 captured flits checked
+     - ``test=errors``, the receive clock of module 2 stopped in sparse traffic, with ``ERROR`` and ``CAPTURE_STATUS`` checked and every flit that the capture buffer holds read back at four of its 64 words (21 flits with seed 1), and clocks stopped twice in back-to-back traffic
    * - R8
      - A deskew write one cycle after module 2 was disabled reached the gearboxes before the partition had seen the disable, so they worked with a half-changed select.
      - serious
      - Each module acknowledges the disable. A write to its settings is answered *not permitted* until the acknowledgement is seen, and release stops while any module is disabled.
-     - ``test=config``
+     - ``test=config``, a deskew write right behind a disable, and guarded writes to a module whose stopped clock keeps it from acknowledging
    * - R9
      - The rows in the register-file channels are closed by macros on both sides. The stock tap insertion left them without taps, so every cell there broke the tap distance.
      - serious
      - The floorplan script places a tap in every row piece that has none.
-     - ``signoff run --early`` on the placed partition in CI, and the partition's placement check in the sign-off run
+     - ``signoff run --early`` on the placed partition in CI, and the tap rule of the placement check in the partition's sign-off (``rx-s6``)
    * - R10
      - TDO changes on the falling edge of TCK. A 10 ns output delay counted from the rising edge left no time in any mode.
      - serious
      - ``tdo`` is launched on the falling edge and its 10 ns budget counts from that edge, with the reason written in the constraints.
-     - the full sign-off run's timing check on ``tdo`` in all four modes, and ``test=tap``
+     - the top's sign-off timing, which times ``tdo`` from the falling edge in all four modes (``top-s4``), and ``test=tap``, in which the bench fails any change of ``tdo`` away from a falling edge of TCK
    * - R11
      - Capture readback collides with capture writes on the single-port macros.
      - minor
@@ -71,42 +71,42 @@ The plan was checked against the statement of work before design work began, by 
      - The register files have their pins on the 33.6 um edge, and the first macro row was wider than the outline.
      - minor
      - The partition width is derived from a row of four mirrored pairs (plan, section Partition outline).
-     - the floorplan check (``scripts/check_floorplan``), macro orientation and pin edges
+     - the floorplan check (``scripts/check_floorplan.py``), which finds the eight register files in one row under the north edge, mirrored in pairs with their pins facing the channels. CI runs it on the placed partition. On the routed partition of ``rx-s6`` it passes when run by hand, and no make target runs it there.
    * - R13
      - The outline was sized on the synthesized area, before the scan swap, clock tree and repair, so the routed block would stand above 56%.
      - minor
      - The height is computed from the area after those steps.
-     - the floorplan check (``scripts/check_floorplan``) on the routed partition's utilization
+     - the utilization band of the floorplan check, 52 to 58% on the placed partition in CI. On the routed partition of ``rx-s6`` it reads 55.70% against 54 to 58% when run by hand, and no make target runs it there. The partition's sign-off reports 55.87% and sets no limit on it.
    * - R14
      - The partition's 0.6% drop is tight at the register files, which draw several mA through their M4 supply stripes.
      - minor
      - M5 straps at 2.16 um pitch cross every register file and join each M4 stripe at about four places per net.
-     - the full sign-off run's ir check on the partition
+     - the ir check of the partition's sign-off (``rx-s6``, VDD 0.302% and VSS 0.336% against 0.6%). The register files have typical-only views and no layout, so their current and the drop are estimates.
    * - R15
      - Memory BIST with the link up let BIST data leave as flits, and the write-clock multiplexer switches without regard to the clocks.
      - minor
      - Release and capture stop in mbist mode, leaving the mode starts a realign, and BIST starts at least 8 core cycles after the mode changes.
-     - ``test=mbist_traffic``, BIST in mid-traffic and traffic again afterwards
+     - ``test=mbist_traffic``, BIST in mid-traffic and traffic again afterwards. Release must stop from 16 core cycles after the mode is set, capture must show itself stopped, and a realign must follow the mode. No run checks the wait of 8 core cycles before BIST starts, because the bench sets the start bit long after the mode.
    * - R16
      - A large lock threshold together with the largest module skew could leave too little room in the buffer.
      - minor
      - Thresholds are 4-bit fields. Writing starts only at a restart after an accepted realign, and release stops above 8 unreleased entries, far below the 128 entries of the buffer (plan, section Occupancy limit).
-     - ``test=skew`` at the largest threshold and skew
+     - ``test=skew`` at lock threshold 15, with module offsets of 0, 32, 32 and 64 UI, which came to 1.83 core cycles of skew with seed 1 against the 2 tolerated
    * - R17
      - The top's BIST engine needs multiplexers onto the capture macros' pins, which capture writes and readback also use.
      - minor
      - BIST multiplexers sit on every capture macro pin, and capture stops in mbist mode.
-     - ``test=mbist``, fail bits 32 to 39
+     - ``test=mbist``, in which all eight capture RAMs pass with fail bits 32 to 39 clear, and ``test=mbist_stuck`` with a stuck bit in ``u_capture_ram_6``, which must set fail bit 38 alone. ``test=mbist_traffic`` checks capture again after the march.
    * - R18
      - Sign-off adds ``[power] macro_mw`` to the macros' own Liberty power, which the placeholder views already set. Adding 3 mW or 4 mW per macro would count the macros twice.
      - minor
      - A register file's Liberty already gives 5.5 mW at 1 GHz, above the statement's 3 mW, so its ``macro_mw`` is 0 and its figure is conservative. A capture macro's gives 2.8 mW, so ``macro_mw`` adds 1.18 mW to reach the statement's 4 mW while capturing (Constraints, section Power).
-     - the full sign-off run's power figures per macro instance and its ir check
+     - the power check of both sign-offs (``rx-s6``, ``top-s4``). Each register file counts 5.56 mW from its Liberty alone, and the top's macro power of 265.2 mW is the four partitions' 58.3 mW each and 4.0 mW for each capture RAM (2.82 mW from its Liberty and the 1.18 mW added). The ir checks run at that power.
    * - R19
      - At the top the receive clocks have no registers of their own, so the point from which the 0.4 ns PHY budget counts was unclear.
      - minor
      - The budget counts at the top's ports, and the partition's share is derived from it (plan, section Port budgets).
-     - ``signoff run --early`` on the top in CI, and the full sign-off run's timing check with the PHY input paths read
+     - the top's sign-off, which holds ``phy_*`` to a 0.4 ns input delay at its ports in every mode (``top-s4``), the partition's, which holds its derived 0.45 ns at its pins (``rx-s6``), flat timing of both levels together (``flat-3``), and ``signoff run --early`` on the top in CI
    * - R20
      - One-flit bursts with one idle group between them put frame starts 40 UI apart. Modules that saw ``ctrl_realign`` fall on either side of one frame start restarted one flit apart, and the restarts arrived at the top within *W*, so a misaligned link was accepted.
      - serious
@@ -121,12 +121,12 @@ The plan was checked against the statement of work before design work began, by 
      - The Gray pointer was loaded with the write register, one receive edge before the macro write. A receive clock that stopped between the two edges left the top with a pointer over an unwritten entry, which it released.
      - serious
      - ``wr_ptr_gray`` is registered on the edge that performs the macro write. The latency grows by one receive cycle, to 11.2 core cycles at 32 UI and 12.2 at 48 UI, still within 14.
-     - ``test=errors`` with a receive clock stopped in mid-traffic, and ``test=workload`` for the latency
+     - ``test=errors``, which stops a receive clock three times in traffic while the scoreboard fails any flit with an unwritten slice, and ``test=workload`` for the latency. No bench run places the stop between the two edges. The protocol model's release run with a stopped clock passes, and it finds an unwritten entry released when the early pointer is planted (``early_pointer``).
    * - R23
      - A receive reset cleared the write pointer at once. The jump to zero is not a one-bit Gray step, so the synchronizers could show a pointer that seemed to advance, and the top could release unwritten entries before it saw the module go down.
      - serious
      - The module clears its status on the first receive edge in reset and holds ``wr_ptr_gray`` for four more receive edges before clearing it, so release stops before the pointer changes (plan, section Resets).
-     - ``test=resets``, each reset alone, in mid-traffic and with an access in the first cycle after it ends
+     - ``test=resets``, a receive reset of each module in turn at a random point in burst traffic, with ``STATUS``, ``ERROR`` and ``CAPTURE_STATUS`` checked during it and traffic after it, while the scoreboard fails any flit with an unwritten slice. The protocol model's release run with a reset passes, and it finds an unwritten entry released when the pointer is cleared with the status (``reset_pointer_at_once``).
    * - R24
      - Found by the first bench runs. The gearboxes' write registers and the output slices sat on clocks gated by a latch, and the simulator took the registers that feed them after their update on the same edge. The first flit of every alignment was lost and the last was delivered twice.
      - serious
@@ -141,7 +141,7 @@ The plan was checked against the statement of work before design work began, by 
      - Found by the protocol model. A module's acknowledgement and its restart flag change on one receive edge but cross to the top in synchronizers of their own. An old restart could still show in the first cycle after the top dropped the request and open the alignment window for a module that had not restarted.
      - serious
      - The top drops ``ctrl_realign`` only when it sees every acknowledgement high and every restart low.
-     - the protocol model's alignment runs; the bench cannot show a synchronizer resolving late
+     - the protocol model's alignment runs (``make model``, outside CI). The bench cannot show a synchronizer resolving late.
    * - R27
      - Found by the protocol model. A receive reset that hits a module just as the top captures its acknowledgement lets the top drop the request, while the module's ``ctrl_realign`` synchronizer still holds the old level after the reset and the module acts on a request that has ended.
      - minor
@@ -151,9 +151,11 @@ The plan was checked against the statement of work before design work began, by 
      - Found by flat timing of the first finished top in mbist at SS. The partition's buffer muxes were steered by ``bist_run``, which the partition's mbist mode held at 1 and its other modes blocked with ``bist_mode`` at 0, so neither level timed ``bist_run`` into the register files' read and write ports. Flat, the path from ``u_mbist_control/bist_run`` to a read address of partition 0 missed by 123 ps.
      - serious
      - The write-clock mux and the write port now follow ``bist_mode & ~test_mode`` alone, as the plan has it. The read port, which the top still uses for a few cycles after the TAP sets the mode, follows ``bist_run`` through a register beside the pins, which also starts the engine. The partition's mbist mode no longer holds ``bist_run``, so the start of a run is timed at both levels.
-     - flat timing in mbist; ``test=mbist``, ``test=mbist_traffic``
+     - flat timing in mbist at SS and FF (``flat-3``), the partition's sign-off, whose mbist constraints no longer hold ``bist_run``, and ``test=mbist`` and ``test=mbist_traffic``
    * - R29
      - Found by the partition's crossing check. Synthesis built the write-clock mux as an ``OA222`` with a consensus term, which keeps the clock that the mode leaves out on every write pin, so the check found 584 crossings a mode into a domain of both clocks. Once that was mended, the same form of the receive reset's test bypass let the raw ``rx_rst_n`` reach the write enables, which run on ``core_clk`` in mbist.
      - minor
      - The floorplan stage of both levels rebuilds every such cell as an ``AO22`` of the same function, which passes one input for each select value. The constraints still stop the unused clock at the write pins.
-     - the partition's crossing check; equivalence of the final netlist
+     - the crossing checks of both sign-offs (``rx-s6``, ``top-s4``), which find no unlisted crossing in func, capture or mbist, and the equivalence check of each level's final netlist against its synthesized one
+
+The RTL frozen at commit 54056b2 held no assertion of the release control's invariants (every released entry lies below each module's write pointer and within 128 entries of it, release happens only while aligned, and the read pointer's Gray copy matches it), nor of the BIST engine's rule that it never reads and writes in one cycle. They had fired in the gate-level runs from random start states, before the reset had acted, and were removed. Commit c479394 restores all four, each judged only once its domain's synchronized reset has been seen low and then released. The synthesized netlists of both levels are byte-identical with and without them. Each assertion is seen to fire on a planted fault (``tests/faults``), which both sign-offs run as faults. The capture control's assertion on the readback multicycle path stays as it was.

@@ -50,3 +50,10 @@ flat-2,rxdk_top,flat_timing,0.0,0.0,6.0,,,,16467d2,flat timing on top-s3 with rx
 top-f4,rxdk_top,finish,138.6,0.0,5.1,0,0,,f2650e4,test_mode repeaters held at BUFx8 and the top's own test_mode loads on a repeater of their own; 24376 placed cells
 top-s4,rxdk_top,signoff,157.1,0.0,4.9,0,0,69106,f2650e4,SIGNOFF PASS rxdk_top: 29 checks; IR 1.798% VDD 1.571% VSS; 284.8 mW; clock slew 34.5 ps; port registers within 24.5 ps of the mean
 flat-3,rxdk_top,flat_timing,0.0,0.0,4.9,,,,f2650e4,flat timing on top-s4 with rx-s6: every mode met at SS and FF; across the partition pins setup 89.2 ps and hold 29.0 ps at FF
+rx-w0,rx_module,power,,,,,,,66f5a9a,--only power ir on the layout of rx-s6 averaged over the whole workload run: 58.30 mW; IR 0.302% VDD 0.336% VSS
+rx-w1,rx_module,power,,,,,,,66f5a9a,--only power ir on the layout of rx-s6 over the steady window of 1920 cycles: 58.44 mW; IR 0.310% VDD 0.342% VSS
+top-w0,rxdk_top,power,,,,,,,66f5a9a,--only power ir on the layout of top-s4 averaged over the whole workload run: 284.77 mW; IR 1.798% VDD 1.571% VSS
+top-w1,rxdk_top,power,,,,,,,66f5a9a,--only power ir on the layout of top-s4 over the steady window: 286.34 mW; IR 1.817% VDD (fails 1.8) 1.581% VSS
+top-f5,rxdk_top,finish,138.6,0.0,5.1,0,0,,439294a,M5 straps every 2.7 um and M7 every 0.9 um over the partitions; scan-pin bounds wait for the stitched chains
+top-c1,rxdk_top,signoff,82.8,0.0,6.5,0,,,439294a,--only power ir routing slack clocks electrical grid on top-f5: all pass; drop read at 52 mW because the re-streamed partition GDS no longer matched rx-s6 so the partitions counted at their timing views' power
+top-c2,rxdk_top,power,,,,,,,439294a,--only power ir on top-f5 with each partition at 58.44 mW as macro_mw in a scratch configuration: 285.80 mW; IR 1.385% VDD 1.106% VSS at the pins of u_module_2

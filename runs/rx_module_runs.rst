@@ -258,6 +258,32 @@ A gate-level run alone (``--only gatesim``) then passed all 24 runs on the synth
      - 584 unlisted a mode
      - none unlisted
 
+Power on the steady window
+--------------------------
+
+Sign-off took power, and the static drop at that power, as the average of the whole workload run, which includes reset, the configuration writes, the alignment wait, the drain after the link goes idle and the readback. The workload now prints the ends of its steady window (``stream_start_ns`` 250.5, ``stream_end_ns`` 2170.5, 1,920 core cycles of back-to-back flits), and ``[power] from_ns`` and ``to_ns`` name them. We measured both bases on the layout of ``rx-s6`` with ``--only power,ir``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - basis
+     - power
+     - drop VDD
+     - drop VSS
+   * - ``rx-w0``
+     - whole run, 2,245.5 ns
+     - 58.30 mW
+     - 0.302%
+     - 0.336%
+   * - ``rx-w1``
+     - steady window, 1,920 ns
+     - 58.44 mW
+     - 0.310%
+     - 0.342%
+
+The register files' clock power (44.5 mW of the 58.4) runs in every cycle, so the window adds only 0.2%. The drop stays far under the partition's 0.6% and under the 0.57% that leaves 5% of it, so the partition's grid is unchanged.
+
 Not run or left open
 --------------------
 

@@ -423,6 +423,83 @@ Flat timing of the final layout (``flat-3``) met every mode, with hold at FF 4.9
 
 On the same netlists the scan shift simulation shifted every chain through the top and its four partitions at its expected length (2,219 to 2,224 cycles), and the four-state power-up simulation found no control output unknown after reset.
 
+Power on the steady window
+--------------------------
+
+``top-s4`` took power and drop as the average of the whole workload run. Both levels now take them over the workload's steady window of 1,920 core cycles of back-to-back flits (``[power] from_ns`` and ``to_ns``). On the layout of ``top-s4``, with ``--only power,ir``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - basis
+     - power
+     - drop VDD
+     - drop VSS
+   * - ``top-w0``
+     - whole run
+     - 284.77 mW
+     - 1.798%
+     - 1.571%
+   * - ``top-w1``
+     - steady window
+     - 286.34 mW
+     - 1.817% (fails 1.8%)
+     - 1.581%
+
+Each partition counts with the 58.3 mW of its own run and the capture RAMs with their Liberty and ``macro_mw``, 265.2 mW together, so the window moves only the top's own logic. Even so the VDD drop crossed the top's share.
+
+Where the drop builds up
+------------------------
+
+The worst cell of ``top-w0`` is ``clkbuf_leaf_66_core_clk`` at (229.23, 89.91) um, in the output-slice band above partition 1, at 12.6 mV. To see what each part of the grid adds, we ran the sign-off's drop analysis on the same database with one layer's or one cut layer's resistance set near zero at a time. The drop that remains:
+
+.. code-block:: text
+
+   layer made ideal   none  M1    M2    V1    V2    V3    V4    M5    V5    M6    V6    M7    V7    M8    V8    M9
+   VDD drop (%)       1.80  1.65  1.65  1.66  1.72  1.67  1.71  1.61  1.78  1.50  1.78  1.42  1.77  1.37  1.72  1.36
+
+- The M1 and M2 rails, their vias and the stacks down from the M5 straps (V1 to V4) and M5 itself make about a third of the worst drop. The M5 straps stood 5.4 um apart, so the clock buffer sat up to 2.7 um of 18 nm rail from a strap, in the band where the slices draw the most current.
+- M8 and M9 are at their limit: 2 um is their widest width and the deck wants 1 um between any two long edges, so 1.96 um straps every 3 um are the most metal they can carry.
+- M7 and M6 carry the partitions' current, 233 mW of the 286, down to their M6 pins. The partitions' own pins stood at 11.6 mV, the next-worst place.
+- The cuts between M6 and M9 add little (V5 to V7 under 0.03 points each).
+
+We rebuilt the grid on the routed database of ``top-s4`` in a scratch session, for each change alone and for two together, and repeated the analysis:
+
+.. code-block:: text
+
+   change                                              VDD drop   worst place
+   none                                                1.80%      clock buffer, slice band
+   M5 straps every 2.7 um                              1.66%      partition 1 pins
+   M7 straps every 2.7 um everywhere                   1.73%      clock buffer, slice band
+   both                                                0.96%      partition 3 pins
+   M5 every 2.7 um, M7 every 0.9 um over partitions    1.38%      partition 1 pins
+
+The top routes 66.4 mm of signal on M7, of which 57.0 mm lie in the capture band and north strip, 8.7 mm in the slice band and 0.7 mm over the partitions. We took the last change, which leaves the north half's M7 as it was: M5 straps every 2.7 um, as in the partition, and four more M7 straps in every 5.4 um over each partition, in a macro grid of its own for each instance, so that M7 stands 0.544 um wide every 0.9 um there, VDD and VSS in turn.
+
+On the rebuilt top (``top-f5``, flow figures) setup is +138.6 ps at SS and hold +5.1 ps at FF, as before, with no router violation. A first sign-off of it with ``--only power,ir,routing,slack,clocks,electrical,grid`` (``top-c1``) passed every check it ran, but its drop, 0.70% and 0.74%, is not a figure of this design. The partition's GDS had been streamed again since ``rx-s6``, so sign-off no longer took that run as the partition's own and counted each partition at the power of its timing view alone: 52 mW in the drop analysis, against 286 mW. We repeated the drop with each partition given the 58.44 mW of ``rx-w1`` as ``macro_mw`` in a scratch copy of the configuration (``top-c2``, ``--only power,ir``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``top-w1`` (grid of ``top-s4``)
+     - ``top-c2`` (new grid)
+   * - power on the steady window
+     - 286.34 mW
+     - 285.80 mW
+   * - drop VDD (limit 1.8%, aim 1.71%)
+     - 1.817%, at a clock buffer in the slice band
+     - 1.385%, 9.7 mV at the pins of ``u_module_2``
+   * - drop VSS
+     - 1.581%
+     - 1.106%, 7.74 mV at the pins of ``u_module_2``
+   * - sum with the partition's 0.342% (limit 2.4%)
+     - 2.159%
+     - 1.727%
+
+The trial had predicted 1.38%, so the scratch rebuilds are a fair guide for later grid changes. The worst place is now the partitions' own pins, where the current of a whole partition enters, and the slice band is no longer near it. The release sign-off (below) judges the same layout with the partition's own run in place.
+
 Not run or left open
 --------------------
 
