@@ -2,6 +2,8 @@ name,figure,value
 rx_module,bench_flits_per_cycle,1
 rx_module,bench_latency_cycles,10.95
 rx_module,bench_mbist_cycles,3531
+rx_module,bench_stream_end_ns,2170.5
+rx_module,bench_stream_start_ns,250.5
 rx_module,cell_area_um2,2674.25
 rx_module,core_area_um2,8894.27
 rx_module,die_area_um2,8956.9
@@ -10,7 +12,7 @@ rx_module,exceptions,28
 rx_module,hold_slack_ns,0.008097
 rx_module,max_delays_ns,1.6
 rx_module,period_ns,1
-rx_module,power_mw,58.3038
+rx_module,power_mw,58.4389
 rx_module,setup_slack_ns,0
 rx_module,synth_cells,15459
 rx_module,timed_endpoints,33780
@@ -18,17 +20,19 @@ rx_module,wire_length_um,97929
 rxdk_top,bench_flits_per_cycle,1
 rxdk_top,bench_latency_cycles,10.95
 rxdk_top,bench_mbist_cycles,3531
-rxdk_top,cell_area_um2,3348.57
+rxdk_top,bench_stream_end_ns,2170.5
+rxdk_top,bench_stream_start_ns,250.5
+rxdk_top,cell_area_um2,3198.94
 rxdk_top,core_area_um2,69105.7
 rxdk_top,die_area_um2,69105.7
 rxdk_top,excepted_endpoints,9028
 rxdk_top,exceptions,34
-rxdk_top,hold_slack_ns,0.004852
+rxdk_top,hold_slack_ns,0.006514
 rxdk_top,max_delays_ns,13
 rxdk_top,multicycles,3
 rxdk_top,period_ns,1
-rxdk_top,power_mw,284.775
-rxdk_top,setup_slack_ns,0.157121
+rxdk_top,power_mw,285.795
+rxdk_top,setup_slack_ns,0.082805
 rxdk_top,synth_cells,15212
 rxdk_top,timed_endpoints,54508
-rxdk_top,wire_length_um,457149
+rxdk_top,wire_length_um,451944
