@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was checked against the statement of work before design work began, by working concrete cases through it and recomputing its budgets. Each row below is a case that failed, with the fix now in the plan or the Interface specification and the test or run that covers it. Rows R1 to R19 come from the review of the first plan. Rows R20 to R23 come from the review of the fixed plan. Test names are the testbench's runs (``test=NAME``). The gate-level runs are those of each level's sign-off (``rx-s6``, ``top-s4``), which take every testbench run on that level's synthesized and final netlists from four start states, with the other level as RTL. The partition's runs place its netlist in all four places under the top's RTL, and the top's runs keep the partitions as RTL.
+The plan was checked against the statement of work before design work began, by working concrete cases through it and recomputing its budgets. Each row below is a case that failed, with the fix now in the plan or the Interface specification and the test or run that covers it. Rows R1 to R19 come from the review of the first plan. Rows R20 to R23 come from the review of the fixed plan. Test names are the testbench's runs (``test=NAME``). The gate-level runs are those of each level's sign-off (``rx-s6``, ``top-s4``, and at Release 1.0 ``rx-r1``, ``top-r1``), which take every testbench run on that level's synthesized and final netlists from four start states, with the other level as RTL. The partition's runs place its netlist in all four places under the top's RTL, and the top's runs keep the partitions as RTL.
 
 .. list-table::
    :header-rows: 1
@@ -21,7 +21,7 @@ The plan was checked against the statement of work before design work began, by 
      - In mbist mode the register files' read pins were driven only by the idle release path. The first r0 of March C- read nothing useful, and all 32 register files reported a failure.
      - serious
      - The BIST engine reaches the read pins as well as the write pins through multiplexers, and both ports run on ``core_clk`` in mbist mode.
-     - ``test=mbist`` on the RTL and in the gate-level runs of both levels, each on one level's netlists with the other level as RTL. ``test=mbist_stuck`` plants a stuck bit in ``u_module_2.u_ram_5`` and in ``u_capture_ram_6`` in the same runs, and exactly that macro's fail bit must be set. ``make bist-netlist`` runs the march on the whole final netlist, the top's netlist with the partition's in its four places, from ``trst_n`` low and through the TAP, with zero-delay cells and behavioural macro models: all 40 fail bits stay clear, and ``make bist-netlist-fault`` sets exactly the fail bits of the two macros given a stuck bit (``u_module_3/u_ram_2`` and ``u_capture_ram_5``).
+     - ``test=mbist`` on the RTL and in the gate-level runs of both levels, each on one level's netlists with the other level as RTL. ``test=mbist_stuck`` plants a stuck bit in ``u_module_2.u_ram_5`` and in ``u_capture_ram_6`` in the same runs, and exactly that macro's fail bit must be set. ``make bist-netlist`` runs the march on the whole final netlist, the top's netlist with the partition's in its four places, from ``trst_n`` low and through the TAP, with zero-delay cells and behavioural macro models: all 40 fail bits stay clear, and ``make bist-netlist-fault`` sets exactly the fail bits of the two macros given a stuck bit (``u_module_3/u_ram_2`` and ``u_capture_ram_5``). Both ran on the final netlists of Release 1.0 in the release run (``rel-2``).
    * - R3
      - The realign request reaches the four receive domains up to about 2 ns apart. A burst starting in that window is a frame start for some modules and not for others, and flits made of slices of flit *j* and flit *j* + 4 were released without an error.
      - serious
@@ -56,12 +56,12 @@ The plan was checked against the statement of work before design work began, by 
      - The rows in the register-file channels are closed by macros on both sides. The stock tap insertion left them without taps, so every cell there broke the tap distance.
      - serious
      - The floorplan script places a tap in every row piece that has none.
-     - ``signoff run --early`` on the placed partition in CI, and the tap rule of the placement check in the partition's sign-off (``rx-s6``)
+     - ``signoff run --early`` on the placed partition in CI, and the tap rule of the placement check in the partition's sign-off (``rx-s6``, ``rx-r1``)
    * - R10
      - TDO changes on the falling edge of TCK. A 10 ns output delay counted from the rising edge left no time in any mode.
      - serious
      - ``tdo`` is launched on the falling edge and its 10 ns budget counts from that edge, with the reason written in the constraints.
-     - the top's sign-off timing, which times ``tdo`` from the falling edge in all four modes (``top-s4``), and ``test=tap``, in which the bench fails any change of ``tdo`` away from a falling edge of TCK
+     - the top's sign-off timing, which times ``tdo`` from the falling edge in all four modes (``top-s4``, ``top-r1``), and ``test=tap``, in which the bench fails any change of ``tdo`` away from a falling edge of TCK
    * - R11
      - Capture readback collides with capture writes on the single-port macros.
      - minor
@@ -71,17 +71,17 @@ The plan was checked against the statement of work before design work began, by 
      - The register files have their pins on the 33.6 um edge, and the first macro row was wider than the outline.
      - minor
      - The partition width is derived from a row of four mirrored pairs (plan, section Partition outline).
-     - the floorplan check (``scripts/check_floorplan.py``), which finds the eight register files in one row under the north edge, mirrored in pairs with their pins facing the channels. CI runs it on the placed partition. On the routed partition of ``rx-s6`` it passes when run by hand, and no make target runs it there.
+     - the floorplan check (``scripts/check_floorplan.py``), which finds the eight register files in one row under the north edge, mirrored in pairs with their pins facing the channels. CI runs it on the placed partition. On the routed partition it runs in ``make targets``, which ``make signoff`` calls, and passed in the release run (``rel-2``).
    * - R13
      - The outline was sized on the synthesized area, before the scan swap, clock tree and repair, so the routed block would stand above 56%.
      - minor
      - The height is computed from the area after those steps.
-     - the utilization band of the floorplan check, 52 to 58% on the placed partition in CI. On the routed partition of ``rx-s6`` it reads 55.70% against 54 to 58% when run by hand, and no make target runs it there. The partition's sign-off reports 55.87% and sets no limit on it.
+     - the utilization band of the floorplan check, 52 to 58% on the placed partition in CI. On the routed partition it reads 55.70% against 54 to 58% in ``make targets`` of the release run (``rel-2``). The flow's report gives 55.87%, and the partition's sign-off sets no limit on it.
    * - R14
      - The partition's 0.6% drop is tight at the register files, which draw several mA through their M4 supply stripes.
      - minor
      - M5 straps at 2.16 um pitch cross every register file and join each M4 stripe at about four places per net.
-     - the ir check of the partition's sign-off (``rx-s6``, VDD 0.302% and VSS 0.336% against 0.6%). The register files have typical-only views and no layout, so their current and the drop are estimates.
+     - the ir check of the partition's sign-off on the workload's steady window (``rx-r1``, VDD 0.310% and VSS 0.342% against 0.6%). The register files have typical-only views and no layout, so their current and the drop are estimates.
    * - R15
      - Memory BIST with the link up let BIST data leave as flits, and the write-clock multiplexer switches without regard to the clocks.
      - minor
@@ -101,12 +101,12 @@ The plan was checked against the statement of work before design work began, by 
      - Sign-off adds ``[power] macro_mw`` to the macros' own Liberty power, which the placeholder views already set. Adding 3 mW or 4 mW per macro would count the macros twice.
      - minor
      - A register file's Liberty already gives 5.5 mW at 1 GHz, above the statement's 3 mW, so its ``macro_mw`` is 0 and its figure is conservative. A capture macro's gives 2.8 mW, so ``macro_mw`` adds 1.18 mW to reach the statement's 4 mW while capturing (Constraints, section Power).
-     - the power check of both sign-offs (``rx-s6``, ``top-s4``). Each register file counts 5.56 mW from its Liberty alone, and the top's macro power of 265.2 mW is the four partitions' 58.3 mW each and 4.0 mW for each capture RAM (2.82 mW from its Liberty and the 1.18 mW added). The ir checks run at that power.
+     - the power check of both sign-offs (``rx-r1``, ``top-r1``). Each register file counts 5.56 mW from its Liberty alone, and the top's macro power of 265.8 mW is the four partitions' 58.44 mW each and 4.0 mW for each capture RAM (2.82 mW from its Liberty and the 1.18 mW added). The ir checks run at that power.
    * - R19
      - At the top the receive clocks have no registers of their own, so the point from which the 0.4 ns PHY budget counts was unclear.
      - minor
      - The budget counts at the top's ports, and the partition's share is derived from it (plan, section Port budgets).
-     - the top's sign-off, which holds ``phy_*`` to a 0.4 ns input delay at its ports in every mode (``top-s4``), the partition's, which holds its derived 0.45 ns at its pins (``rx-s6``), flat timing of both levels together (``flat-3``), and ``signoff run --early`` on the top in CI
+     - the top's sign-off, which holds ``phy_*`` to a 0.4 ns input delay at its ports in every mode (``top-r1``), the partition's, which holds its derived 0.45 ns at its pins (``rx-r1``), flat timing of both levels together (``flat-4``), and ``signoff run --early`` on the top in CI
    * - R20
      - One-flit bursts with one idle group between them put frame starts 40 UI apart. Modules that saw ``ctrl_realign`` fall on either side of one frame start restarted one flit apart, and the restarts arrived at the top within *W*, so a misaligned link was accepted.
      - serious
@@ -151,11 +151,11 @@ The plan was checked against the statement of work before design work began, by 
      - Found by flat timing of the first finished top in mbist at SS. The partition's buffer muxes were steered by ``bist_run``, which the partition's mbist mode held at 1 and its other modes blocked with ``bist_mode`` at 0, so neither level timed ``bist_run`` into the register files' read and write ports. Flat, the path from ``u_mbist_control/bist_run`` to a read address of partition 0 missed by 123 ps.
      - serious
      - The write-clock mux and the write port now follow ``bist_mode & ~test_mode`` alone, as the plan has it. The read port, which the top still uses for a few cycles after the TAP sets the mode, follows ``bist_run`` through a register beside the pins, which also starts the engine. The partition's mbist mode no longer holds ``bist_run``, so the start of a run is timed at both levels.
-     - flat timing in mbist at SS and FF (``flat-3``), the partition's sign-off, whose mbist constraints no longer hold ``bist_run``, and ``test=mbist`` and ``test=mbist_traffic``
+     - flat timing in mbist at SS and FF (``flat-3``, ``flat-4``), the partition's sign-off, whose mbist constraints no longer hold ``bist_run``, and ``test=mbist`` and ``test=mbist_traffic``
    * - R29
      - Found by the partition's crossing check. Synthesis built the write-clock mux as an ``OA222`` with a consensus term, which keeps the clock that the mode leaves out on every write pin, so the check found 584 crossings a mode into a domain of both clocks. Once that was mended, the same form of the receive reset's test bypass let the raw ``rx_rst_n`` reach the write enables, which run on ``core_clk`` in mbist.
      - minor
      - The floorplan stage of both levels rebuilds every such cell as an ``AO22`` of the same function, which passes one input for each select value. The constraints still stop the unused clock at the write pins.
-     - the crossing checks of both sign-offs (``rx-s6``, ``top-s4``), which find no unlisted crossing in func, capture or mbist, and the equivalence check of each level's final netlist against its synthesized one
+     - the crossing checks of both sign-offs (``rx-s6``, ``top-s4``, ``rx-r1``, ``top-r1``), which find no unlisted crossing in func, capture or mbist, and the equivalence check of each level's final netlist against its synthesized one
 
 The RTL frozen at commit 54056b2 held no assertion of the release control's invariants (every released entry lies below each module's write pointer and within 128 entries of it, release happens only while aligned, and the read pointer's Gray copy matches it), nor of the BIST engine's rule that it never reads and writes in one cycle. They had fired in the gate-level runs from random start states, before the reset had acted, and were removed. Commit c479394 restores all four, each judged only once its domain's synchronized reset has been seen low and then released. The synthesized netlists of both levels are byte-identical with and without them. Each assertion is seen to fire on a planted fault (``tests/faults``), which both sign-offs run as faults. The capture control's assertion on the readback multicycle path stays as it was.

@@ -111,7 +111,7 @@ The partition's views in ``build/handoff/rx_module/`` must be exactly the ones t
 
 The GDS copy is compared with the last two. The check also fails unless both sign-off runs passed. It has been seen to fail on a copy of the slow model from an earlier layout and on a record of a floorplan that read the abstract's LEF (``tests/cases/handoff``). The pin order has its own bad cases in ``tests/cases/pin_order``. ``tests/run_checks.sh`` runs both.
 
-The record is written whenever make considers the top's floorplan, which is rebuilt whenever a view is newer. A view copied over with an old time would still escape it, but not the comparison with the sign-off run's inputs. The record of the present top (``top-s4``) was written after its floorplan, from views that are older than the top's synthesis and that match the inputs of its sign-off run.
+The record is written whenever make considers the top's floorplan, which is rebuilt whenever a view is newer. A view copied over with an old time would still escape it, but not the comparison with the sign-off run's inputs. In the release run (``rel-2``), which built both levels from an empty build folder, the record was written before the top's floorplan from the views that the partition's flow had just written, and ``make handoff`` found the five hand-off copies equal to it and to the inputs of ``top-r1`` in all nine comparisons.
 
 Clocks and resets
 -----------------
@@ -141,7 +141,7 @@ Each reset may be asserted alone. The Interface specification (section Resets) s
 Power
 -----
 
-The block has one supply pair, ``VDD`` and ``VSS``, at the kit's 0.7 V. Timing is signed off at 0.63 V (SS) and at FF. The grid is fed from bumps at 45 um pitch, with ``VDD`` and ``VSS`` alternating on the M9 straps. The sign-off IR-drop figure treats the bumps as the only feed points and leaves the package out, so the chip must place its bumps on those positions. M8 and M9 carry only the block's power, and its signals use M1 to M7. The plan estimates about 0.21 W for one instance with back-to-back scrambled flits (plan, section Power). Sign-off measured 0.285 W at TT on the bench's workload, of which 0.265 W is the four partitions and the capture macros as their views and settings state them. The static drop from the bumps is 1.80% at the top and 0.34% in the partition.
+The block has one supply pair, ``VDD`` and ``VSS``, at the kit's 0.7 V. Timing is signed off at 0.63 V (SS) and at FF. The grid is fed from bumps at 45 um pitch, with ``VDD`` and ``VSS`` alternating on the M9 straps. The sign-off IR-drop figure treats the bumps as the only feed points and leaves the package out, so the chip must place its bumps on those positions. M8 and M9 carry only the block's power, and its signals use M1 to M7. The plan estimates about 0.21 W for one instance with back-to-back scrambled flits (plan, section Power). Sign-off measured 285.8 mW at TT over the workload's 1,920 core cycles of back-to-back flits on every module (``top-r1``), of which each partition is the 58.44 mW of its own run (``rx-r1``) and each capture macro 4.0 mW as its view and settings state it. The static drop over the same window is 1.385% on ``VDD`` and 1.106% on ``VSS`` from the bumps to the partitions' pins, and 0.310% and 0.342% inside the partition, 1.727% together against 2.4%.
 
 What the link must do
 ---------------------

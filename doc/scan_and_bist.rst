@@ -91,7 +91,7 @@ The expected length comes from the chain report, with the effect of each lockup 
      - 2,288 to 2,293
      - 6.0 s for 4,512 cycles
 
-The table is from the final netlists of the sign-off runs ``rx-s6`` and ``top-s4``, on a machine loaded with other runs. Every chain of both runs showed the expected length and polarity with no mismatch. The check has been seen to fail on a partition netlist copy in which the lockup latch of chain 2 had been replaced by a buffer. That chain then lost one shift cycle (452 found, 453 expected). ``tests/run_checks.sh`` runs the check on a small netlist in ``tests/cases/scan_shift``, with a rewired copy and a report that misses one flip-flop, both of which must fail.
+The table is from the final netlists of the sign-off runs ``rx-s6`` and ``top-s4``, on a machine loaded with other runs. Every chain of both runs showed the expected length and polarity with no mismatch. The release run (``rel-2``) repeated the check on the final netlists of ``rx-r1`` and ``top-r1`` with the same lengths and polarities and no mismatch. The check has been seen to fail on a partition netlist copy in which the lockup latch of chain 2 had been replaced by a buffer. That chain then lost one shift cycle (452 found, 453 expected). ``tests/run_checks.sh`` runs the check on a small netlist in ``tests/cases/scan_shift``, with a rewired copy and a report that misses one flip-flop, both of which must fail.
 
 Chains
 ~~~~~~
@@ -530,7 +530,7 @@ The testbench run ``test=mbist`` checks the fail bits against one expected value
 
 ``make bist-netlist-fault`` plants a stuck-at-0 data bit in two macros in one run, bit 41 of ``u_module_3/u_ram_2/u_macro`` and bit 130 of ``u_capture_ram_5/u_macro``. The macro models take several ``PATH:BIT`` entries in ``+stuck_bit``, separated by commas. The target passes only when exactly those two fail bits are set, and then judges the same transcript as a clean run, which must fail on both bits. We also planted one stuck bit in each macro in turn, in 40 runs outside make, and each set exactly its own fail bit. That confirms the map of fail bits to instances in the table below.
 
-The runs read the final netlists of the layouts that the sign-off runs ``rx-s6`` and ``top-s4`` passed, built from commit 773250e (partition) and f2650e4 (top). The testbench and the macro models were those of this change, on commit 8a9b760. Each run took about 5 s of wall time and 330 MB, so the runs of all 40 macros one at a time took under 3 minutes.
+The first runs read the final netlists of the layouts that the sign-off runs ``rx-s6`` and ``top-s4`` passed, built from commit 773250e (partition) and f2650e4 (top), with the testbench and the macro models of commit 8a9b760. Each run took about 5 s of wall time and 330 MB, so the runs of all 40 macros one at a time took under 3 minutes. The release run (``rel-2``, commit c887bc9) ran ``make bist-netlist`` and ``make bist-netlist-fault`` on the final netlists of Release 1.0, which ``rx-r1`` and ``top-r1`` signed off, and gave the same cycles and the same results in the first two result columns below. The 40 runs with one planted bit each were not repeated on those netlists.
 
 .. list-table:: Memory BIST cycles on the final netlists
    :header-rows: 1

@@ -72,3 +72,8 @@ Not checked
 - Timing of any kind, because the cells have no delays.
 - The macros themselves. The models are behavioural, and a planted fault is a data bit held at 0 on writes.
 - The netlist runs are not in ``tests/run_checks.sh``. They take about 5 s each but need the final netlists, which CI does not build. The checks run there judge stored transcripts of these runs and stand-in netlists that are missing, truncated, without ``rx_module``, or whose TAP shifts out only 0 or x.
+
+Release run
+-----------
+
+The release run (``rel-2``, ``runs/release_runs.rst``) ran both targets from an empty build folder on the final netlists of Release 1.0 (commit c887bc9), which the sign-off runs ``rx-r1`` and ``top-r1`` passed. Both passed with the same reports as above: no fail bit in the clean run, exactly bits 26 and 37 with the two planted faults, 1,341 core cycles from start to done and 3,031 for the whole sequence. The 40 runs with one planted bit each were not repeated there.

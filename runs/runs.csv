@@ -27,7 +27,7 @@ rx-s3,rx_module,signoff,0.0,,8.2,,0,,96a451f,whole sign-off: 25 pass; fails gate
 top-p7,rxdk_top,place,18.2,0.0,10.4,,,,6029c7c,partition's own views (115.992 x 77.22); 3088 buffers
 top-c4,rxdk_top,cts,102.5,0.0,10.1,,,,6029c7c,partition's views; core_clk 273-295 ps at SS; 1346 hold buffers
 top-r3,rxdk_top,global_route,68.6,0.0,8.8,8 gcells,,,6029c7c,repair_design on global routes added 14080 buffers over the blocks; overflow; design repair left out there
-top-r4,rxdk_top,detailed_route,69.3,0.0,7.3,0,349,,6029c7c,markers at the partitions' north pin edge (M4 end-of-line, V4, M6 against the block); extraction refused the shorts (RCX-0577)
+top-r4,rxdk_top,detailed_route,69.3,0.0,7.3,0,349,,6029c7c,markers at the partitions' north pin edge (M4 end-of-line; V4; M6 against the block); extraction refused the shorts (RCX-0577)
 top-r4x,rxdk_top,detailed_route,,,,,125,,6029c7c,trial on r4: M4 kept free 0.5 um above the partitions and 4155 nets routed again
 top-c5,rxdk_top,cts,85.1,0.0,6.0,,,,6029c7c,trial: output-register leaves one buffer later (75 leaves); 504 hold buffers against 1499; port registers within 31 ps
 top-r5,rxdk_top,detailed_route,97.0,0.0,9.4,0,4,,6029c7c,M2/M4/M6 kept free 0.5 um above the partitions; output-register leaves delayed; 4 markers left at cfg pins beside M5 straps; route hold repair padded 1400 ends
@@ -57,3 +57,9 @@ top-w1,rxdk_top,power,,,,,,,66f5a9a,--only power ir on the layout of top-s4 over
 top-f5,rxdk_top,finish,138.6,0.0,5.1,0,0,,439294a,M5 straps every 2.7 um and M7 every 0.9 um over the partitions; scan-pin bounds wait for the stitched chains
 top-c1,rxdk_top,signoff,82.8,0.0,6.5,0,,,439294a,--only power ir routing slack clocks electrical grid on top-f5: all pass; drop read at 52 mW because the re-streamed partition GDS no longer matched rx-s6 so the partitions counted at their timing views' power
 top-c2,rxdk_top,power,,,,,,,439294a,--only power ir on top-f5 with each partition at 58.44 mW as macro_mw in a scratch configuration: 285.80 mW; IR 1.385% VDD 1.106% VSS at the pins of u_module_2
+rx-s7,rx_module,signoff,0.0,0.0,8.1,0,0,8957,a69fd61,rel-1 from a fresh clone with --record: SIGNOFF PASS rx_module 29 checks; 58.44 mW on the steady window; IR 0.310% VDD 0.342% VSS; report folder lost with the machine and figures kept in signoff.csv
+top-s5,rxdk_top,signoff,82.8,0.0,6.5,0,0,69106,a69fd61,rel-1 from a fresh clone with --record: SIGNOFF PASS rxdk_top 30 checks; 285.80 mW; IR 1.385% VDD 1.106% VSS; report folder lost with the machine and figures kept in signoff.csv
+rx-r1,rx_module,signoff,0.0,0.0,8.1,0,0,8957,c887bc9,rel-2 make signoff from a fresh clone with --release: SIGNOFF PASS rx_module 30 checks; worst flip-flop path +81.1 ps (setup 0 is the end lockup latch of chain 7); 58.44 mW; IR 0.310% VDD 0.342% VSS
+top-r1,rxdk_top,signoff,82.8,0.0,6.5,0,0,69106,c887bc9,rel-2 make signoff from a fresh clone with --release: SIGNOFF PASS rxdk_top 31 checks; 285.80 mW; IR 1.385% VDD 1.106% VSS at u_module_2; clock slew 36.6 ps; port skew 29.1 ps
+flat-4,rxdk_top,flat_timing,0.0,0.0,6.5,,,,c887bc9,rel-2 flat timing on top-r1 with rx-r1: every mode met at SS and FF; setup 0 at the partitions' end lockup latches; across the partition pins setup 90.0 ps and hold 26.4 ps
+rel-2,rxdk_top,release,,,,,,,c887bc9,make signoff SIGNOFF_FLAGS=--release from a fresh clone with an empty build folder: every step passed in 49 min 53 s; see release_runs.rst

@@ -498,10 +498,10 @@ On the rebuilt top (``top-f5``, flow figures) setup is +138.6 ps at SS and hold 
      - 2.159%
      - 1.727%
 
-The trial had predicted 1.38%, so the scratch rebuilds are a fair guide for later grid changes. The worst place is now the partitions' own pins, where the current of a whole partition enters, and the slice band is no longer near it. The release sign-off (below) judges the same layout with the partition's own run in place.
+The trial had predicted 1.38%, so the scratch rebuilds are a fair guide for later grid changes. The worst place is now the partitions' own pins, where the current of a whole partition enters, and the slice band is no longer near it. The release sign-off judges the same layout with the partition's own run in place (``top-r1``, in the Release 1.0 runs record): 1.385% on VDD and 1.106% on VSS, as in ``top-c2``.
 
 Not run or left open
 --------------------
 
 - DRC ran on 150 of the die's 750 windows, which sign-off draws; other windows need another ``--seed``. The 250,795 stock markers lie in rules that stock blocks break too and are not judged. The capture RAMs are black boxes taken as their LEF pins, and paths and power through them are estimates from their typical-only views.
-- The top's IR margin on VDD is 0.002 points; a placement change can take it over.
+- The top's IR margin on VDD was 0.002 points at ``top-s4``. The rebuilt grid leaves 0.415 points (1.385% against 1.8%, ``top-r1``), more than the 5% of the share aimed at.

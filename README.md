@@ -4,59 +4,60 @@ Guillemot-RXDK is the receive deskew and flit-alignment unit of one four-module 
 
 ![The finished top: four partitions on the south edge, the capture RAM pairs above them](doc/images/rxdk_top_layout.png)
 
-**Signed off at both levels:** `signoff run` gives SIGNOFF PASS for `rx_module` (run `rx-s6`, 27 checks) and for `rxdk_top` (run `top-s4`, 29 checks, with the partition's run passing under it). Figures name their runs, which `runs/runs.csv` lists with their commits; the sign-off records are in `runs/signoff.csv`. The partition's layout is built from commit 773250e and the top's from commit f2650e4, with the bench of commit 872a43a.
+**Release 1.0** is the design of commit c887bc9, signed off by one run of `make signoff SIGNOFF_FLAGS=--release` from a fresh clone with an empty `build/` (run `rel-2`, 49 min 53 s, record in `runs/release_runs.rst`). `signoff run` gave SIGNOFF PASS with its release bars for `rx_module` (run `rx-r1`, 30 checks) and for `rxdk_top` (run `top-r1`, 31 checks, with `rx-r1` as the partition's run), and every project check of the run passed. The commits after c887bc9 change only records and documents. Figures name their runs, which `runs/runs.csv` lists with their commits; the sign-off records are in `runs/signoff.csv`, written by the `--record` run `rel-1` of the same layouts (`rx-s7`, `top-s5`).
 
 ## Targets and results
 
+All figures are from `rel-2` at commit c887bc9 unless the run column says otherwise.
+
 | target | limit | result | run |
 |---|---|---|---|
-| clock, every mode | 1.0 GHz (10 ns in shift) | partition: setup and hold met in all four modes at SS, TT and FF (worst hold +8.1 ps at FF); top: met in all four modes at SS, TT and FF (setup +157.1 ps, hold +4.9 ps at FF) | `rx-s6`, `top-s4` |
-| flat timing across the hierarchy | every mode at SS and FF | every mode met at SS and FF (hold +4.9 ps at FF; across the partition pins setup +89.2 ps, hold +29.0 ps) | `make flat-timing`, run `flat-3` |
-| throughput | 1 flit per core cycle | 1.000 | bench `test=workload` |
+| clock, every mode | 1.0 GHz (10 ns in shift) | partition: setup and hold met in all four modes at SS, TT and FF; sign-off's setup figure is 0 ps because the end lockup latch of chain 7 borrows time, and the worst flip-flop path has +81.1 ps at SS (`u_frame_control/status_enabled` to its port; +137.2 ps register to register); hold +8.1 ps at FF. Top: setup +82.8 ps at SS, hold +6.5 ps at FF | `rx-r1`, `top-r1` |
+| flat timing across the hierarchy | every mode at SS and FF | every mode met at SS and FF (setup 0 only at the partitions' end lockup latches, +82.8 ps on flip-flop paths; hold +6.5 ps at FF; across the partition pins setup +90.0 ps, hold +26.4 ps) | `make flat-timing`, run `flat-4` |
+| throughput | 1 flit per core cycle | 1.000 | bench `test=workload` in `rx-r1`, `top-r1` |
 | latency, worst lane, largest deskew, nonzero frame phase | 14 core cycles | 10.95 | bench `test=workload` |
-| MBIST through the TAP, all 40 macros | 20,000 core cycles | 3,531, all pass; a planted stuck bit sets exactly its macro's fail bit, also in the gate-level runs | bench `test=mbist`, `test=mbist_stuck`; gatesim of `rx-s6`, `top-s4` |
-| partition utilization | 56% | 55.87% routed | `rx-s6` |
-| cells | about 100,000 placed | 100,112 placed (4 x 18,934 and 24,376 at the top); 76,998 after synthesis | `rx-s6`, `top-s4` |
-| Vt mix | SLVT at most 28% of cells | partition 0.34%, top 0.69% | `scripts/check_vt.py` on the final DEFs |
-| channels between partitions | at most 10 um | 5.112 um | `scripts/check_channels.py` on the final top |
-| scan | 8 chains a level, each within 1.05 x the mean, lockup latches at clock changes | partition 452 or 453 flops a chain (16 lockup latches), top 411 or 412 (8); every chain shifts its length in simulation at both levels and through the whole | `scripts/check_scan.py`, `make scan-shift` |
-| DRC, LVS, routing | no marker | partition 0 DRC, 0 router violations, LVS clean; top the same | `rx-s6`, `top-s4` |
-| clock trees | slew at most 60 ps, port registers within 50 ps of the mean | partition 22.5 ps, 9.1 ps; top 34.5 ps, 24.5 ps | `rx-s6`, `top-s4` |
-| static IR drop | partition 0.6%, top 1.8%, sum 2.4% | partition 0.336%; top 1.798% (VDD; VSS 1.571%), with the bumps as the only feed points; sum 2.134% | `rx-s6`, `top-s4`, `scripts/check_ir_sum.py` |
-| power on the workload | none | partition 58.3 mW; whole block 284.8 mW | `rx-s6`, `top-s4` |
-| four-state power-up | no control output unknown after reset | both levels pass (11 signals judged in the partition, 82 at the top) | `make fourstate` |
-| coverage | 90% lines and branches | partition 100% and 99.1%; top 99.7% and 99.4% | `rx-s6`, `top-s4` |
-| mutants | 85% of 30, 70% of 20 in control | partition 96.7% and 95%; top 90% and 90% | `rx-s6`, `top-s4` |
+| MBIST through the TAP, all 40 macros | 20,000 core cycles | on the whole final netlist (top and four partitions): all 40 pass, done 1,341 core cycles after the start, 3,031 for the whole sequence through the TAP; two planted stuck bits set exactly their two fail bits. Bench on the RTL and on each level's netlist: 3,531 | `make bist-netlist`, `make bist-netlist-fault`; bench `test=mbist`, `test=mbist_stuck` |
+| partition utilization | 56% | 55.87% routed (flow report); 55.70% by the floorplan check | `rel-2` |
+| cells | about 100,000 placed | 99,910 placed standard cells (4 x 18,934 and 24,174 at the top); 77,048 after synthesis (4 x 15,459 + 15,212) | `rx-r1`, `top-r1` |
+| Vt mix | SLVT at most 28% of cells | partition 0.34%, top 1.66% | `scripts/check_vt.py` in `rel-2` |
+| channels between partitions | at most 10 um | 5.112 um | `scripts/check_channels.py` in `rel-2` |
+| scan | 8 chains a level, each within 1.05 x the mean, lockup latches at clock changes | partition 452 or 453 flops a chain (16 lockup latches), top 411 or 412 (8); every chain shifts its length in simulation at both levels and through the whole | `scripts/check_scan.py`, `make scan-shift` in `rel-2` |
+| DRC, LVS, routing | no marker | partition 0 DRC, 0 router violations, LVS clean; top the same | `rx-r1`, `top-r1` |
+| clock trees | slew at most 60 ps, port registers within 50 ps of the mean | partition 22.5 ps, 9.1 ps; top 36.6 ps, 29.1 ps | `rx-r1`, `top-r1` |
+| static IR drop, on the workload's steady window | partition 0.6%, top 1.8%, sum 2.4% | partition 0.310% VDD, 0.342% VSS; top 1.385% VDD, 1.106% VSS at the pins of `u_module_2`, with the bumps as the only feed points; sum 1.727%. Each level keeps more than 5% of its share | `rx-r1`, `top-r1`, `scripts/check_ir_sum.py` |
+| power, back-to-back flits on all modules (1,920 core cycles of the workload) | none | partition 58.44 mW; whole block 285.8 mW | `rx-r1`, `top-r1` |
+| four-state power-up | no control output unknown after reset | both levels pass (11 signals judged in the partition, 82 at the top) | `make fourstate` in `rel-2` |
+| coverage | 90% lines and branches | partition 100% and 99.1%; top 99.7% and 99.4% | `rx-r1`, `top-r1` |
+| mutants | 85% of 30, 70% of 20 in control | partition 96.7% and 95%; top 90% and 90% | `rx-r1`, `top-r1` |
+| outline | partition at most 8,960 um2, top at most 69,110 um2 | 8,956.9 um2 (115.992 x 77.22 um); 69,106 um2 (490.32 x 140.94 um) | `rx-r1`, `top-r1` |
 
 ## RTL freeze
 
-The RTL is frozen as it stands at commit 54056b2, its last change. From there on an RTL change needs a reason from a report, a review or a failing test, and CI runs coverage at both levels. The frozen design measures:
+The RTL is frozen as it stands at commit 54056b2. After the freeze one RTL change landed, for a review finding: commit c479394 restored four invariant assertions, each judged once its domain's reset has been applied and released, and left both synthesized netlists byte-identical. An RTL change needs a reason from a report, a review or a failing test, and CI runs coverage at both levels. The frozen design measures, at Release 1.0:
 
 | figure | partition | top |
 |---|---|---|
 | cells after synthesis | 15,459 | 15,212 of its own |
-| standard-cell area, placed | 2,674 um2 | 3,349 um2 of its own |
+| standard-cell area, placed | 2,674 um2 | 3,199 um2 of its own |
 | macro area | 2,247 um2 (8 register files) | 48,276 um2 (4 partitions, 8 capture RAMs) |
-| routed utilization | 55.87% | 74.88%, with the partitions and capture RAMs as macros |
+| routed utilization (flow report) | 55.87% | 74.67%, with the partitions and capture RAMs as macros |
 | outline | 115.992 x 77.22 um, from the 56% target | 490.32 x 140.94 um |
 
 ## Status
 
 Closed:
 
-- Specification, interface, plan with derived sizes, constraints and the design review (R1 to R29) are in `doc/`, with the scan chain and BIST description in `doc/scan_and_bist.rst`. The alignment and release protocol was model-checked before the RTL (`model/murphi`, run by `make model`, which needs Debian's `rumur`).
-- RTL of both levels at full size, `DESKEW_UI` = 48 (`runs/deskew_sizing.rst`). The testbench passes all twelve runs on the RTL and on both levels' netlists from every start state.
-- Both levels are signed off: `signoff run signoff/rx_module.toml` passes all 27 checks that apply (`rx-s6`) and `signoff run signoff/rxdk_top.toml` all 29 (`top-s4`), in the four modes at SS, TT and FF, with DRC, LVS, IR drop at the bumps, crossings and gate-level runs from every start.
-- Scan shift simulation through every chain of the final netlists, the four-state power-up simulation, flat timing and the target scripts have run on the final layouts.
+- Specification, interface, plan with derived sizes, constraints and the design review (R1 to R29) are in `doc/`, with the scan chain and BIST description in `doc/scan_and_bist.rst` and the hand-off in `doc/integration.rst`. The alignment and release protocol was model-checked before the RTL (`model/murphi`, run by `make model`, which needs Debian's `rumur`).
+- RTL of both levels at full size, `DESKEW_UI` = 48 (`runs/deskew_sizing.rst`). The testbench passes all twelve runs on the RTL and on both levels' netlists from every start state, with the release control's and the BIST engine's invariant assertions in place; each assertion fires on a planted fault (`tests/faults`), which both sign-offs run.
+- Both levels are signed off at Release 1.0 with the release bars: nothing is pending (`rx-r1`, `top-r1`), in the four modes at SS, TT and FF, with DRC, LVS, IR drop at the bumps on the steady window, crossings and gate-level runs from every start.
+- Memory BIST of all 40 macros on the whole final netlist through the TAP, flat timing, scan shift through every chain, the four-state power-up, the target scripts and the hand-off views, all from the release run.
 
 Open:
 
-- The top's static IR drop on VDD is 1.798% against 1.8%, a margin of 0.002 points at a clock leaf buffer, so a placement change can take it over. The grid's M8 and M9 already carry straps of their widest width.
-- The capture RAMs and register files have typical-only views and no layout, so paths, power and IR drop through them are estimates, as the sign-off runs note.
-- A receive clock that loses an edge while aligned can drop a whole flit unseen (R25). The specification makes this an obligation of the link.
-- R27 of the design review: the module's `ctrl_realign` synchronizer is not held clear through the pointer hold after a receive reset. At worst the module restarts late and the alignment window rejects it; no bench run places a reset on that cycle.
-- Gate-level runs start from a random state, and design-invariant assertions fired there before the reset had acted, so they were removed: those of the release control, and the BIST engine's check that it never reads and writes in one cycle. Those invariants now rest on the bench's results alone. The assertion that holds the readback multicycle path stays.
-- The locked `cells` figures (42,000 and 32,000) are twice the statement's 21,000 and 16,000. They only loosen the size bar, which the design meets either way.
+- The capture RAMs and register files have typical-only views and no layout, so paths, power and IR drop through them are estimates, as the sign-off runs note, and their GDS cells are empty until the memories' own layouts are merged (`doc/integration.rst`, section GDS).
+- A receive clock that loses an edge while aligned can drop a whole flit unseen (R25). The specification makes a receive clock that keeps every edge while aligned an obligation of the link.
+- R27 of the design review is a known erratum: the module's `ctrl_realign` synchronizer is not held clear through the pointer hold after a receive reset. At the ports, a receive reset that lands on the cycle in which the top captures that module's acknowledgement can make the module act on a request that has already ended and restart late. The alignment window then rejects that alignment, the top counts a rejected alignment and starts the handshake again (Interface specification, section Realign handshake), so release starts later. No bench run places a reset on that cycle.
+- The BIST run on the whole netlist has no cell delays and behavioural macro models (`doc/scan_and_bist.rst`, section Memory BIST).
 
 ## Building and testing
 
@@ -64,7 +65,15 @@ The test command, which CI runs, is
 
     make test
 
-It lints the RTL, runs the sign-off command's lock, design, bench, mutant and coverage checks on both levels, takes the partition through synthesis and global placement with its flow checks and an equivalence proof of the placed netlist, runs `signoff --early` on both levels and the project's own target checks on their test cases. The layout targets are `make finish-rx_module views-rx_module gds-rx_module` and `make finish-rxdk_top gds-rxdk_top`, and the stages `floorplan-`, `place-`, `cts-`, `route-` and `eco-` of each level. On the finished layouts, `signoff run signoff/rx_module.toml` and `signoff run signoff/rxdk_top.toml` sign each level off, and `make flat-timing`, `make scan-shift`, `make fourstate` and `make scan-doc` run the project's own checks. `make model` runs the protocol models.
+It lints the RTL, runs the sign-off command's lock, design, bench, mutant and coverage checks on both levels, takes the partition through synthesis and global placement with its flow checks and an equivalence proof of the placed netlist, runs `signoff --early` on both levels and the project's own target checks on their test cases. It takes about 10 minutes.
+
+The command that signs the design off is
+
+    make signoff
+
+From a clean checkout, with `build/` empty or a link to an empty folder, it builds the partition to GDS and views (ECO stage included) and runs `signoff run signoff/rx_module.toml`, then builds the top and runs `signoff run signoff/rxdk_top.toml`, and then runs flat timing, the scan shift and four-state simulations, memory BIST on the whole final netlist (`make bist-netlist` and its planted-fault twin `make bist-netlist-fault`), the target scripts (`make targets`: Vt, channels, scan, IR sum, floorplan) and the hand-off (`make handoff`, listed in `doc/integration.rst`). It stops at the first step that fails, and at a sign-off verdict other than SIGNOFF PASS. `SIGNOFF_FLAGS` passes options to both sign-offs: `--release` for the release bars, or `--record` to renew `runs/signoff.csv` (the two cannot share a run). It took 50 minutes on 15 cores (`rel-2`).
+
+The layout targets are also there alone: `make finish-rx_module views-rx_module gds-rx_module` and `make finish-rxdk_top views-rxdk_top gds-rxdk_top`, and the stages `floorplan-`, `place-`, `cts-`, `route-` and `eco-` of each level. `make scan-doc` writes the scan chain description, and `make model` runs the protocol models.
 
 The project needs the installed `signoff` command, which is the sign-off of every level, and the synthesis, layout, simulation and equivalence tools named in [tools/README.rst](tools/README.rst), with OpenROAD, OpenSTA, Verilator and KLayout. Everything that names those four tools lives in `tools/`.
 
@@ -77,7 +86,7 @@ The project needs the installed `signoff` command, which is the sign-off of ever
 | `tb/`, `model/` | testbench `rxdk_tb`, its reference model, and the four-state power-up benches in `tb/fourstate` |
 | `sdc/` | constraints per level and mode (`func`, `shift`, `capture`, `mbist`) |
 | `flow/` | layout flow: per-level setup, floorplan, clock and ECO scripts, shared stage scripts, make rules |
-| `signoff/` | sign-off configuration and locked limits of both levels, open items in `signoff/pending` |
+| `signoff/` | sign-off configuration and locked limits of both levels |
 | `designs/` | design descriptions read by the sign-off command |
 | `doc/` | plan, interface specification, constraints, design review, scan and BIST, integration notes |
 | `runs/` | table of runs, sign-off records and records of the runs that decided something |
