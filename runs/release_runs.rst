@@ -60,6 +60,11 @@ The release run (``rel-2``)
 
 The whole block holds 99,910 placed standard cells (4 x 18,934 + 24,174), and 77,048 cells after synthesis as sign-off's ``synth_cells`` counts them (4 x 15,459 + 15,212).
 
+Continuous integration
+----------------------
+
+``bash .ci/run`` on a clean clone with an empty ``HOME`` (``make test``) passed on the release commit c887bc9 in 8 min 41 s, with the release run loading the machine, and on 39c138d, which adds this record and the README of the release, in 7 min 38 s: 51 own checks passed, 0 failed.
+
 Excerpts
 --------
 
