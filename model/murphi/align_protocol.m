@@ -9,7 +9,8 @@ const
   MIN_GAP: 21;                  -- idle groups before an eligible frame start
   LOCK_GROUPS: 1;
   LOSS_GROUPS: 2;
-  RESET_HOLD: 4;                -- receive cycles the pointer is held after reset
+  RESET_HOLD: 4;                -- receive edges in reset before the pointer clears
+  RESET_EDGES: 4;               -- receive edges in reset, up to its synchronized release
   HEARTBEAT_LIMIT: 4;           -- core cycles, shortened
   MAX_FAULTS: 1;                -- malformed groups, resets and clock stops per run
   LATE_CAPTURES: 2;             -- first stages that resolve to the new value, per run
@@ -31,6 +32,9 @@ const
   SKIP_MALFORMED: false;
   EARLY_POINTER: false;
   RESET_POINTER_AT_ONCE: false;
+
+  -- the request synchronizer is held cleared while in reset (off: it samples through)
+  REALIGN_HELD: true;
 
 type
   module_t: 0..MODULES - 1;
@@ -58,7 +62,7 @@ type
     delay: delay_t;             -- groups behind the earliest module
     clock_running: boolean;
     mode: mode_t;
-    hold: 1..RESET_HOLD;
+    reset_edges: 1..RESET_EDGES;  -- edges still due in reset
 
     realign_meta: boolean;
     realign_sync: boolean;
@@ -280,15 +284,18 @@ begin
   m[k].realign_sync := m[k].realign_meta;
   m[k].realign_meta := ctrl;
 
-  -- the request synchronizer stays cleared until the pointer hold ends
   if m[k].mode = RESET then
-    m[k].realign_meta := false;
-    m[k].realign_sync := false;
-    if m[k].hold > 1 then
-      m[k].hold := m[k].hold - 1;
-    else
-      undefine m[k].hold;
+    if REALIGN_HELD then
+      m[k].realign_meta := false;
+      m[k].realign_sync := false;
+    end;
+    if RESET_EDGES + 1 - m[k].reset_edges = RESET_HOLD then
       m[k].pointer := 0;
+    end;
+    if m[k].reset_edges > 1 then
+      m[k].reset_edges := m[k].reset_edges - 1;
+    else
+      undefine m[k].reset_edges;
       m[k].mode := IDLE;
       m[k].enabled := true;
     end;
@@ -696,7 +703,7 @@ ruleset phase0: FIRST_PHASE..LAST_PHASE; phase1: FIRST_PHASE..LAST_PHASE; delay:
       m[k].delay := (k = 1) ? delay : 0;
       m[k].clock_running := true;
       m[k].mode := IDLE;
-      undefine m[k].hold;
+      undefine m[k].reset_edges;
       m[k].realign_meta := false;
       m[k].realign_sync := false;
       m[k].idle_run := 0;
@@ -926,9 +933,11 @@ ruleset k: module_t do
     end;
     m[k].clock_running := true;
     m[k].mode := RESET;
-    m[k].hold := RESET_HOLD;
-    m[k].realign_meta := false;
-    m[k].realign_sync := false;
+    m[k].reset_edges := RESET_EDGES;
+    if REALIGN_HELD then
+      m[k].realign_meta := false;
+      m[k].realign_sync := false;
+    end;
     m[k].idle_run := 0;
     m[k].valid_run := 0;
     m[k].malformed_run := 0;

@@ -95,12 +95,30 @@ check release_malformed "" no $release $faulty FAULT_KINDS=1
 check release_reset "" no $release $faulty FAULT_KINDS=2
 check release_clock_stop "" no $release $faulty FAULT_KINDS=4 LATE_CAPTURES=0
 
+# RECEIVE RESET OF LEGAL LENGTH
+# 8 receive cycles low and the synchronizer's release two edges later. Without
+# the hold of the request synchronizer it samples through the reset, as the
+# released RTL does.
+legal="RESET_EDGES=10 REALIGN_HELD=false"
+for skew in 0 4; do
+    single="FIRST_PHASE=0 LAST_PHASE=0 FIRST_DELAY=$skew LAST_DELAY=$skew"
+    check alignment_legal_reset_skew$skew "" no $alignment $single FAULT_KINDS=2 $legal
+    check alignment_legal_reset_held_skew$skew "" no $alignment $single FAULT_KINDS=2 RESET_EDGES=10
+done
+single="FIRST_PHASE=0 LAST_PHASE=0 FIRST_DELAY=0 LAST_DELAY=0"
+check alignment_legal_clock_stop_skew0 "" no $alignment $single FAULT_KINDS=4 $legal
+check release_legal_reset "" no $release $faulty FAULT_KINDS=2 $legal
+
 # PLANTED FAULTS
 check any_frame_start "restarted on different flits" no FAULT_KINDS=0 ANY_FRAME_START=true
 check short_gap "restarted on different flits" no FAULT_KINDS=0 MIN_GAP=17
 check level_handshake "already ended" no FAULT_KINDS=0 LEVEL_HANDSHAKE=true
 check skip_malformed "mixes slices\|out of order" no $release FAULT_KINDS=1 SKIP_MALFORMED=true
 check early_pointer "unwritten entry" no $release FAULT_KINDS=4 EARLY_POINTER=true
+for skew in 0 4; do
+    single="FIRST_PHASE=0 LAST_PHASE=0 FIRST_DELAY=$skew LAST_DELAY=$skew"
+    check short_reset_skew$skew "already ended" no $alignment $single FAULT_KINDS=2 REALIGN_HELD=false
+done
 check reset_pointer_at_once "unwritten entry\|mixes slices\|out of order" no $release FAULT_KINDS=2 RESET_POINTER_AT_ONCE=true
 
 [ $failures -eq 0 ]
