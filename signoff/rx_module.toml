@@ -133,3 +133,8 @@ to_ns = "stream_end_ns"
 [[fault]]
 patch = "tests/faults/bist_read_while_write.patch"
 fails = "bench"
+
+# A receive reset that leaves status_enabled high, which the receive resets of test=resets and its reset sweep catch
+[[fault]]
+patch = "tests/faults/enabled_through_receive_reset.patch"
+fails = "bench"

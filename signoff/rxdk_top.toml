@@ -270,3 +270,8 @@ fails = "bench"
 [[fault]]
 patch = "tests/faults/bist_read_while_write.patch"
 fails = "bench"
+
+# A top that waits for restarts while a module is down, which only the reset sweep of test=resets catches
+[[fault]]
+patch = "tests/faults/restart_ignores_module_down.patch"
+fails = "bench"

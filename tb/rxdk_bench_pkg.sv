@@ -154,6 +154,17 @@ package rxdk_bench_pkg;
       return 0;
     endfunction
 
+    // A chosen phase follows the same rule. A target earlier than the phase
+    // now is taken in the next period, one word later on the link.
+    function void move_phase(int k, longint target);
+      if (target == rx_phase_ps[k]) return;
+      if (target < rx_phase_ps[k]) begin
+        link.offset[k] += 32;
+        rx_phase_wraps[k]++;
+      end
+      rx_phase_ps[k] = target;
+    endfunction
+
     // Each forwarded clock has the core period and its own phase.  The word
     // for an edge is launched a fifth of a period after the edge before it, as
     // the PHY does, and the partition holds it from the falling edge in

@@ -366,6 +366,139 @@ package rxdk_tests_pkg;
       wait_released(board.released + 50, 1000, "traffic after a TAP reset ended memory BIST mode");
     endtask
 
+    // RESET SWEEP
+    // A receive reset of one module falls in every core cycle around the edge
+    // on which the top takes the last realign acknowledgement and drops
+    // ctrl_realign. The bench cannot see that edge. On the RTL it comes
+    // CAPTURE_OFFSET edges after the edge that takes the response to the
+    // realign write, at every receive phase, and the sweep covers
+    // SWEEP_MARGIN cycles on either side of it.
+    localparam int CAPTURE_OFFSET = 5;
+    localparam int SWEEP_MARGIN = 4;
+    localparam int SWEEP_SHORT_CYCLES = 8;
+    localparam int SWEEP_LONG_CYCLES = 13;
+    localparam int SWEEP_GAP_DELAY = 16;
+
+    // Receive rising edge (2 * index + 1) / 8 of a period after the core rising edge
+    function longint sweep_phase(int index);
+      return (period_ps / 2 + (2 * index + 1) * period_ps / 8) % period_ps;
+    endfunction
+
+    task sweep_point(input int k, input int offset, input int length, input string where,
+                     inout int accepted, inout int rejected);
+      logic [31:0] counts_before;
+      logic [31:0] counts_after;
+      logic [31:0] value;
+      int restarts_before;
+      longint first_group;
+
+      wait_released(board.released + 8, 400, where);
+      clear_error();
+      cfg_read(ADDR_ALIGN_COUNT, counts_before);
+      restarts_before = board.restarts;
+
+      // The reset falls a quarter period after a receive falling edge, in the
+      // core cycle that starts offset edges after the write's response. The
+      // falling edge is looked for from a quarter period before that cycle,
+      // so that the reset lands in it at every receive phase.
+      cfg_write(ADDR_CONTROL, 32'h0000010F);
+      board.declare_realign(now_ns());
+      cycles(offset - 1);
+      #(period_ns * 0.75);
+      wait_rx_fall(k);
+      #(period_ns / 4.0);
+      set_rx_reset(k, 1'b0);
+      board.declare_realign(now_ns());
+      fork
+        begin
+          cfg_read(ADDR_STATUS, value);
+          if (value[4 + k]) fail("reset", $sformatf("%s: STATUS %h shows the module enabled during its reset", where, value));
+        end
+        begin
+          repeat (length) wait_rx_fall(k);
+          #(period_ns / 4.0);
+          set_rx_reset(k, 1'b1);
+
+          // Only this gap may restart the link. It comes at a fixed time after
+          // the reset, once the module has locked again and the top has asked
+          // for the next realign.
+          cycles(SWEEP_GAP_DELAY);
+          void'(link.append_idle(REALIGN_GAP + 4));
+          first_group = link.frontier;
+        end
+      join
+      wait_restart(restarts_before, 300, where);
+      if (board.restarts > restarts_before && board.stream_first_link_ui != 8 * first_group)
+        fail("align", $sformatf("%s: restart on the flit at link UI %0d, expected %0d after the gap",
+                                where, board.stream_first_link_ui, 8 * first_group));
+      wait_released(board.released + 4, 200, where);
+
+      // The top is not aligned during the reset, so no ERROR bit may be set
+      cfg_read(ADDR_ALIGN_COUNT, counts_after);
+      accepted += int'(counts_after[15:0]) - int'(counts_before[15:0]);
+      rejected += int'(counts_after[31:16]) - int'(counts_before[31:16]);
+      if (counts_after != counts_before + 32'd1)
+        fail("align", $sformatf("%s: ALIGN_COUNT went from %h to %h", where, counts_before, counts_after));
+      read_error(value);
+      if (value != 0) fail("reset", $sformatf("%s: ERROR is %h", where, value));
+    endtask
+
+    // An outer and an inner module, four receive phases each, visited in the
+    // order that only moves the phase later. The sweep stops at the first
+    // point that fails, because every later point would start from a broken
+    // alignment and wait out its limits.
+    task reset_sweep();
+      int modules[2];
+      int lengths[2];
+      int first;
+      int index;
+      int points;
+      int accepted;
+      int rejected;
+      int errors_before;
+      string where;
+      string ending;
+
+      modules = '{3, 1};
+      lengths = '{SWEEP_SHORT_CYCLES, SWEEP_LONG_CYCLES};
+      void'($value$plusargs("sweep_reset_cycles=%d", lengths[0]));
+      points = 0;
+      accepted = 0;
+      rejected = 0;
+      errors_before = errors;
+
+      // bursts without realign gaps, once the last one has passed
+      link.realign_every = 0;
+      void'(link.set_mode(LINK_BURSTS));
+      wait_link(link.frontier + 8, 400);
+
+      for (int m = 0; m < 2 && errors == errors_before; m++) begin
+        first = 0;
+        for (int i = 1; i < 4; i++) begin
+          if ((sweep_phase(i) - rx_phase_ps[modules[m]] + period_ps) % period_ps
+              < (sweep_phase(first) - rx_phase_ps[modules[m]] + period_ps) % period_ps) first = i;
+        end
+        for (int step = 0; step < 4 && errors == errors_before; step++) begin
+          index = (first + step) % 4;
+          move_phase(modules[m], sweep_phase(index));
+          if (module_skew() > real'(SKEW_LIMIT)) fail("bench", "the sweep moved the module skew beyond the tolerated limit");
+          for (int j = 0; j < 2 && errors == errors_before; j++) begin
+            for (int offset = CAPTURE_OFFSET - SWEEP_MARGIN;
+                 offset <= CAPTURE_OFFSET + SWEEP_MARGIN && errors == errors_before; offset++) begin
+              where = $sformatf("reset of module %0d for %0d cycles at phase %0d/8, %0d cycles after the realign write",
+                                modules[m], lengths[j], 2 * index + 1, offset);
+              sweep_point(modules[m], offset, lengths[j], where, accepted, rejected);
+              points++;
+            end
+          end
+        end
+      end
+      ending = "";
+      if (errors != errors_before) ending = ", stopped at the first failing point";
+      note($sformatf("reset sweep: %0d points, %0d alignments accepted, %0d rejected, resets %0d to %0d cycles after the realign write%s",
+                     points, accepted, rejected, CAPTURE_OFFSET - SWEEP_MARGIN, CAPTURE_OFFSET + SWEEP_MARGIN, ending));
+    endtask
+
     task test_resets();
       bring_up();
       cycles(30);
@@ -375,6 +508,7 @@ package rxdk_tests_pkg;
       core_reset_in_traffic();
       for (int k = 0; k < MODULES; k++) receive_reset_in_traffic(k);
       tap_reset_in_traffic();
+      reset_sweep();
       go_idle();
       check_drained("resets");
       check_counts("resets");
