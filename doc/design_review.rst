@@ -145,8 +145,8 @@ The plan was checked against the statement of work before design work began, by 
    * - R27
      - Found by the protocol model. A receive reset that hits a module just as the top captures its acknowledgement lets the top drop the request, while the module's ``ctrl_realign`` synchronizer still holds the old level after the reset and the module acts on a request that has ended.
      - minor
-     - Open. The model's rule is to hold the module's ``ctrl_realign`` synchronizer cleared until the pointer hold after a receive reset ends. The RTL does not do this yet. A module that restarts late in this way is at worst rejected by the alignment window, which the model shows for the restart rule, but no bench run places a reset on that cycle.
-     - none yet; listed as open
+     - Closed as unreachable under the reset rule of the Interface specification, section Resets: every clock runs at least 8 cycles while its reset is low, and the reset synchronizer releases two edges later. The synchronizer samples the dropped request for several edges before the reset ends, and the top raises no new request while it sees the module down. The model found the case with a reset of four edges. The design stays as released.
+     - ``test=resets``, whose reset sweep puts resets of 8 and 13 cycles on modules 3 and 1 in every core cycle from four before to four after the top's capture, at four receive phases, and requires every following realign to be accepted at its first attempt (run ``sweep-1``, 144 of 144). The model's ``alignment_legal_reset`` and ``release_legal_reset`` checks pass with the synchronizer sampling through the reset, and ``short_reset`` finds the case at four edges (run ``model-2``). Record in ``runs/r27_reachability.rst``.
    * - R28
      - Found by flat timing of the first finished top in mbist at SS. The partition's buffer muxes were steered by ``bist_run``, which the partition's mbist mode held at 1 and its other modes blocked with ``bist_mode`` at 0, so neither level timed ``bist_run`` into the register files' read and write ports. Flat, the path from ``u_mbist_control/bist_run`` to a read address of partition 0 missed by 123 ps.
      - serious
@@ -159,3 +159,43 @@ The plan was checked against the statement of work before design work began, by 
      - the crossing checks of both sign-offs (``rx-s6``, ``top-s4``, ``rx-r1``, ``top-r1``), which find no unlisted crossing in func, capture or mbist, and the equivalence check of each level's final netlist against its synthesized one
 
 The RTL frozen at commit 54056b2 held no assertion of the release control's invariants (every released entry lies below each module's write pointer and within 128 entries of it, release happens only while aligned, and the read pointer's Gray copy matches it), nor of the BIST engine's rule that it never reads and writes in one cycle. They had fired in the gate-level runs from random start states, before the reset had acted, and were removed. Commit c479394 restores all four, each judged only once its domain's synchronized reset has been seen low and then released. The synthesized netlists of both levels are byte-identical with and without them. Each assertion is seen to fire on a planted fault (``tests/faults``), which both sign-offs run as faults. The capture control's assertion on the readback multicycle path stays as it was.
+
+Review of the plan after Release 1.0
+------------------------------------
+
+The plan for R27 after Release 1.0 was checked against the released RTL, the Interface specification and both sign-off configurations. It first settled whether R27 can occur, and held a functional ECO in reserve for the case that it can. Rows E1 to E5 are the faults found in that plan. Since R27 cannot occur, the ECO was not built, and E3 to E5, which concern only the ECO, do not apply.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 33 20
+
+   * - row
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - The plan took R27 as reachable, but the model's reset lasted four receive edges, shorter than the specification allows. With a legal reset the request synchronizer has sampled the dropped request long before the reset ends, so a fix might not be needed.
+     - serious
+     - Reachability is settled first, by a directed sweep and by the model at the legal reset length, each with and without the rule. Only a late restart seen there would lead to the ECO.
+     - ``test=resets`` (run ``sweep-1``) and the model's legal and short reset checks (run ``model-2``): not reachable
+   * - E2
+     - A separate directed run would have been the thirteenth of the bench, and the sign-off's design check allows twelve.
+     - serious
+     - The sweep is part of ``test=resets``.
+     - the design, bench, coverage, mutant and fault checks of both levels with the sweep in place (run ``fn-1``), twelve runs each
+   * - E3
+     - An ECO that copied whole fan-in cones of the request from a new synthesis would replace the sized cells of the frame control's critical paths.
+     - serious
+     - The ECO would have been one AND gate on the synchronizer's output.
+     - not applicable: no ECO, since R27 cannot occur
+   * - E4
+     - Keeping the 1.0 top with new partition views conflicts with the hand-off check's record and with the top's make rules, which would place the top again.
+     - serious
+     - A 1.1 top would have copied the 1.0 database and run none of the top's rules.
+     - not applicable: no ECO and no second top
+   * - E5
+     - A mask driven by the receive reset would put ``rx_rst_n`` at the head of the frame control's deepest cone and lengthen its arcs in the partition's Liberty.
+     - serious
+     - The mask would have used the pointer's delayed reset flip-flop alone.
+     - not applicable: no mask, since R27 cannot occur

@@ -236,6 +236,8 @@ The block has six asynchronous reset inputs: ``core_rst_n``, ``rx_rst_n_0`` to `
 
 A receive reset must not let the top release an entry on a pointer that is about to jump. The module lowers its status bits on the first receive edge in reset and holds ``wr_ptr_gray`` for four more receive edges before clearing it. With both signals crossing on the same kind of wire and synchronizer, the top has seen the status fall at most 3.2 core cycles after that first edge (a metastable first stage included), and release is blocked from the next edge. The pointer clears on the fifth receive edge after the first, and the cleared value cannot reach the synchronizer outputs before about 6 cycles after the first edge. Release has therefore stopped about two core cycles before the jump can be seen, and the pointers are ignored until the next alignment is accepted.
 
+A receive reset can also fall while the top takes the module's realign acknowledgement. The request synchronizer has no reset and samples through the receive reset. The top drops ``ctrl_realign`` when it takes the acknowledgements and raises no request while it sees a module disabled, and a module raises ``status_enabled`` only once out of reset. A legal reset keeps the module in reset for at least 10 receive edges, so the synchronizer has sampled the dropped request for several edges when the reset ends, and the module answers only the next request. Holding the synchronizer cleared through the reset would only matter for resets shorter than the rule (``runs/r27_reachability.rst``).
+
 Floorplan
 ---------
 
