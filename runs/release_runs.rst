@@ -149,3 +149,39 @@ Not run or left open
 - The capture RAMs and register files have typical-only views and no layout, so paths, power and the drop through them are estimates, as both sign-offs note.
 - DRC at the top ran on the windows that sign-off draws, as in every top run; the markers in rules that stock blocks break too are not judged.
 - The BIST run on the netlist has no cell delays, as the scan and BIST description states.
+
+Release 1.0 again, with the reset sweep (``rel-3``)
+---------------------------------------------------
+
+R27 was closed as unreachable (``runs/r27_reachability.rst``), so the design stays as released and only the testbench, the protocol model, two sign-off faults and documents changed after c887bc9. ``make signoff SIGNOFF_FLAGS=--release`` ran once more from a fresh clone of commit 892b921, with ``build/`` a link to an empty folder, from 08:55 to 09:44 UTC: 49 min 0 s of wall time. Every step passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - verdict
+     - against ``rel-2``
+   * - ``signoff run signoff/rx_module.toml --release`` (``rx-r2``)
+     - SIGNOFF PASS, 30 checks (N/A: frozen, antenna, rebuilt, levels)
+     - all 127 figures equal except the bench's RTL simulation time (6.5 s, was 3.9 s); gate-level runs 24 of 24 with the sweep in ``test=resets``; faults 2 of 2
+   * - ``signoff run signoff/rxdk_top.toml --release`` (``top-r2``)
+     - SIGNOFF PASS, 31 checks (N/A: frozen, antenna, rebuilt)
+     - all 132 figures equal except the RTL simulation time (5.5 s, was 4.9 s); gate-level runs 24 of 24; faults 5 of 5, ``restart_ignores_module_down`` among them
+   * - ``make flat-timing`` (``flat-5``)
+     - pass
+     - the same table as ``flat-4``
+   * - ``make scan-shift``, ``make fourstate``
+     - pass
+     - the same chain lengths and polarities, 11 and 82 signals judged
+   * - ``make bist-netlist``, ``make bist-netlist-fault``
+     - pass
+     - 0 of 40 fail bits, done after 1,341 core cycles, 3,031 for the sequence; exactly bits 26 and 37 in the fault run
+   * - ``make targets``
+     - pass
+     - the same figures (SLVT 0.34% and 1.66%, channels 5.112 um, IR sum 1.727%)
+   * - ``make handoff``
+     - pass
+     - 5 partition views match in 9 comparisons
+
+The hand-off folders of ``rel-2`` and ``rel-3`` hold the same 34 and 36 files. Every file has the same checksum except the GDS and SPEF files of both levels, and those differ only in their time stamps: the SPEF files in their ``*DATE`` line, and the GDS files, with the dates of their library and structure records blanked, are equal byte for byte.
+

@@ -66,3 +66,7 @@ rel-2,rxdk_top,release,,,,,,,c887bc9,make signoff SIGNOFF_FLAGS=--release from a
 model-2,model,model,,,,,,,3fc5d8d,make model with the reset's length and the request synchronizer's hold as settings: 28 of 28 checks as expected in 21 min; legal resets of 10 edges pass with the synchronizer sampling or held; a four-edge reset without the hold finds R27 (planted); see r27_reachability.rst
 sweep-1,rxdk_top,bench,,,,,,,c15363a,test=resets with the reset sweep on the released RTL: 144 points (modules 3 and 1; four receive phases; resets of 8 and 13 cycles; every core cycle from 4 before to 4 after the capture) all accepted at the first attempt; also with resets of 4/2/1 cycles; planted fault restart_ignores_module_down caught; see r27_reachability.rst
 fn-1,both,function,,,,,,,c15363a,signoff --only lock design bench coverage mutants faults on both levels with the reset sweep: all pass; RTL simulation 5.9 s each; partition bench 16/16 coverage 100/99.1 mutants 96.7/95 faults 2/2; top bench 20/20 coverage 99.7/99.4 mutants 90/90 faults 5/5 (restart_ignores_module_down caught by test=resets)
+rx-r2,rx_module,signoff,0.0,0.0,8.1,0,0,8957,892b921,rel-3 make signoff from a fresh clone with --release and the reset sweep in the bench: SIGNOFF PASS rx_module 30 checks; every figure equal to rx-r1 except RTL simulation time 6.5 s
+top-r2,rxdk_top,signoff,82.8,0.0,6.5,0,0,69106,892b921,rel-3 make signoff from a fresh clone with --release and the reset sweep in the bench: SIGNOFF PASS rxdk_top 31 checks; every figure equal to top-r1 except RTL simulation time 5.5 s; faults 5 of 5
+flat-5,rxdk_top,flat_timing,0.0,0.0,6.5,,,,892b921,rel-3 flat timing on top-r2 with rx-r2: the same table as flat-4
+rel-3,rxdk_top,release,,,,,,,892b921,make signoff SIGNOFF_FLAGS=--release from a fresh clone with an empty build folder after R27 was closed: every step passed in 49 min 0 s; hand-off equal to rel-2 apart from time stamps; see release_runs.rst

@@ -4,11 +4,11 @@ Guillemot-RXDK is the receive deskew and flit-alignment unit of one four-module 
 
 ![The finished top: four partitions on the south edge, the capture RAM pairs above them](doc/images/rxdk_top_layout.png)
 
-**Release 1.0** is the design of commit c887bc9, signed off by one run of `make signoff SIGNOFF_FLAGS=--release` from a fresh clone with an empty `build/` (run `rel-2`, 49 min 53 s, record in `runs/release_runs.rst`). `signoff run` gave SIGNOFF PASS with its release bars for `rx_module` (run `rx-r1`, 30 checks) and for `rxdk_top` (run `top-r1`, 31 checks, with `rx-r1` as the partition's run), and every project check of the run passed. The commits after c887bc9 change only records and documents. Figures name their runs, which `runs/runs.csv` lists with their commits; the sign-off records are in `runs/signoff.csv`, written by the `--record` run `rel-1` of the same layouts (`rx-s7`, `top-s5`).
+**Release 1.0** is the design of commit c887bc9, signed off by one run of `make signoff SIGNOFF_FLAGS=--release` from a fresh clone with an empty `build/` (run `rel-2`, 49 min 53 s, record in `runs/release_runs.rst`). `signoff run` gave SIGNOFF PASS with its release bars for `rx_module` (run `rx-r1`, 30 checks) and for `rxdk_top` (run `top-r1`, 31 checks, with `rx-r1` as the partition's run), and every project check of the run passed. The commits after c887bc9 change the testbench, the protocol model, the sign-off faults, records and documents, and no file that builds the design. Release 1.0 was signed off again on commit 892b921, with the reset sweep that closes R27 in the testbench, by the same command from a fresh clone (run `rel-3`, record in `runs/release_runs.rst`). Both levels gave SIGNOFF PASS with every figure of `rel-2`, and every project step passed. Figures name their runs, which `runs/runs.csv` lists with their commits; the sign-off records are in `runs/signoff.csv`, written by the `--record` run `rel-1` of the same layouts (`rx-s7`, `top-s5`).
 
 ## Targets and results
 
-All figures are from `rel-2` at commit c887bc9 unless the run column says otherwise.
+All figures are from `rel-2` at commit c887bc9 unless the run column says otherwise. The run `rel-3` at commit 892b921 gave the same figures in both sign-offs (`rx-r2`, `top-r2`) and in every project step, with hand-off files equal to those of `rel-2` apart from their time stamps.
 
 | target | limit | result | run |
 |---|---|---|---|
@@ -33,7 +33,7 @@ All figures are from `rel-2` at commit c887bc9 unless the run column says otherw
 
 ## RTL freeze
 
-The RTL is frozen as it stands at commit 54056b2. After the freeze one RTL change landed, for a review finding: commit c479394 restored four invariant assertions, each judged once its domain's reset has been applied and released, and left both synthesized netlists byte-identical. An RTL change needs a reason from a report, a review or a failing test, and CI runs coverage at both levels. The frozen design measures, at Release 1.0:
+The RTL is frozen as it stands at commit 54056b2. Since Release 1.0 the locked files hold `rtl/` and `macros/` as released, and the lock check of both sign-offs compares them (`rx-r2`, `top-r2`). After the freeze one RTL change landed, for a review finding: commit c479394 restored four invariant assertions, each judged once its domain's reset has been applied and released, and left both synthesized netlists byte-identical. An RTL change needs a reason from a report, a review or a failing test, and CI runs coverage at both levels. The frozen design measures, at Release 1.0:
 
 | figure | partition | top |
 |---|---|---|
@@ -47,16 +47,16 @@ The RTL is frozen as it stands at commit 54056b2. After the freeze one RTL chang
 
 Closed:
 
-- Specification, interface, plan with derived sizes, constraints and the design review (R1 to R29) are in `doc/`, with the scan chain and BIST description in `doc/scan_and_bist.rst` and the hand-off in `doc/integration.rst`. The alignment and release protocol was model-checked before the RTL (`model/murphi`, run by `make model`, which needs Debian's `rumur`).
-- RTL of both levels at full size, `DESKEW_UI` = 48 (`runs/deskew_sizing.rst`). The testbench passes all twelve runs on the RTL and on both levels' netlists from every start state, with the release control's and the BIST engine's invariant assertions in place; each assertion fires on a planted fault (`tests/faults`), which both sign-offs run.
-- Both levels are signed off at Release 1.0 with the release bars: nothing is pending (`rx-r1`, `top-r1`), in the four modes at SS, TT and FF, with DRC, LVS, IR drop at the bumps on the steady window, crossings and gate-level runs from every start.
+- Specification, interface, plan with derived sizes, constraints and the design review (R1 to R29, and E1 to E5 after Release 1.0) are in `doc/`, with the scan chain and BIST description in `doc/scan_and_bist.rst` and the hand-off in `doc/integration.rst`. The alignment and release protocol was model-checked before the RTL (`model/murphi`, run by `make model`, which needs Debian's `rumur`).
+- RTL of both levels at full size, `DESKEW_UI` = 48 (`runs/deskew_sizing.rst`). The testbench passes all twelve runs on the RTL and on both levels' netlists from every start state, with the release control's and the BIST engine's invariant assertions in place; each assertion fires on a planted fault (`tests/faults`), which both sign-offs run, beside two planted faults of the receive reset's handling that `test=resets` catches.
+- R27 of the design review is closed as unreachable under the reset rule of the Interface specification (section Resets): every clock runs at least 8 cycles while its reset is low, and the reset synchronizer releases two edges later, so a module's `ctrl_realign` synchronizer has sampled the dropped request before the reset ends. The reset sweep of `test=resets` puts resets of 8 and 13 cycles in every core cycle from four before to four after the top's capture of the acknowledgements, on an outer and an inner module at four receive phases, and all 144 following realigns are accepted at the first attempt (run `sweep-1`). The protocol model finds no late acknowledgement with a legal reset, with or without holding the synchronizer, and finds it with the four-edge reset that first showed it (run `model-2`). The record is `runs/r27_reachability.rst`, and the design stays as released (`rel-3`).
+- Both levels are signed off at Release 1.0 with the release bars: nothing is pending (`rx-r1`, `top-r1`, and again with the reset sweep `rx-r2`, `top-r2`), in the four modes at SS, TT and FF, with DRC, LVS, IR drop at the bumps on the steady window, crossings and gate-level runs from every start.
 - Memory BIST of all 40 macros on the whole final netlist through the TAP, flat timing, scan shift through every chain, the four-state power-up, the target scripts and the hand-off views, all from the release run.
 
 Open:
 
 - The capture RAMs and register files have typical-only views and no layout, so paths, power and IR drop through them are estimates, as the sign-off runs note, and their GDS cells are empty until the memories' own layouts are merged (`doc/integration.rst`, section GDS).
 - A receive clock that loses an edge while aligned can drop a whole flit unseen (R25). The specification makes a receive clock that keeps every edge while aligned an obligation of the link.
-- R27 of the design review is a known erratum: the module's `ctrl_realign` synchronizer is not held clear through the pointer hold after a receive reset. At the ports, a receive reset that lands on the cycle in which the top captures that module's acknowledgement can make the module act on a request that has already ended and restart late. The alignment window then rejects that alignment, the top counts a rejected alignment and starts the handshake again (Interface specification, section Realign handshake), so release starts later. No bench run places a reset on that cycle.
 - The BIST run on the whole netlist has no cell delays and behavioural macro models (`doc/scan_and_bist.rst`, section Memory BIST).
 
 ## Building and testing
@@ -71,7 +71,7 @@ The command that signs the design off is
 
     make signoff
 
-From a clean checkout, with `build/` empty or a link to an empty folder, it builds the partition to GDS and views (ECO stage included) and runs `signoff run signoff/rx_module.toml`, then builds the top and runs `signoff run signoff/rxdk_top.toml`, and then runs flat timing, the scan shift and four-state simulations, memory BIST on the whole final netlist (`make bist-netlist` and its planted-fault twin `make bist-netlist-fault`), the target scripts (`make targets`: Vt, channels, scan, IR sum, floorplan) and the hand-off (`make handoff`, listed in `doc/integration.rst`). It stops at the first step that fails, and at a sign-off verdict other than SIGNOFF PASS. `SIGNOFF_FLAGS` passes options to both sign-offs: `--release` for the release bars, or `--record` to renew `runs/signoff.csv` (the two cannot share a run). It took 50 minutes on 15 cores (`rel-2`).
+From a clean checkout, with `build/` empty or a link to an empty folder, it builds the partition to GDS and views (ECO stage included) and runs `signoff run signoff/rx_module.toml`, then builds the top and runs `signoff run signoff/rxdk_top.toml`, and then runs flat timing, the scan shift and four-state simulations, memory BIST on the whole final netlist (`make bist-netlist` and its planted-fault twin `make bist-netlist-fault`), the target scripts (`make targets`: Vt, channels, scan, IR sum, floorplan) and the hand-off (`make handoff`, listed in `doc/integration.rst`). It stops at the first step that fails, and at a sign-off verdict other than SIGNOFF PASS. `SIGNOFF_FLAGS` passes options to both sign-offs: `--release` for the release bars, or `--record` to renew `runs/signoff.csv` (the two cannot share a run). It took 50 minutes on 15 cores (`rel-2`), and 49 minutes with the reset sweep (`rel-3`).
 
 The layout targets are also there alone: `make finish-rx_module views-rx_module gds-rx_module` and `make finish-rxdk_top views-rxdk_top gds-rxdk_top`, and the stages `floorplan-`, `place-`, `cts-`, `route-` and `eco-` of each level. `make scan-doc` writes the scan chain description, and `make model` runs the protocol models.
 
