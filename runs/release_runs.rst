@@ -185,3 +185,4 @@ R27 was closed as unreachable (``runs/r27_reachability.rst``), so the design sta
 
 The hand-off folders of ``rel-2`` and ``rel-3`` hold the same 34 and 36 files. Every file has the same checksum except the GDS and SPEF files of both levels, and those differ only in their time stamps: the SPEF files in their ``*DATE`` line, and the GDS files, with the dates of their library and structure records blanked, are equal byte for byte.
 
+CI (``bash .ci/run`` with an empty home folder, from a fresh clone) passed on commit 29b6bb0, which holds the records of this run, in 7 min 46 s with 51 own checks.
