@@ -16,6 +16,8 @@ include flow/handoff.mk
 include tests/fourstate.mk
 include tests/scan_shift.mk
 include tools/bist_netlist.mk
+include eco/spares/spares.mk
+include eco/realign_guard/guard.mk
 
 # TESTS
 # The lock, the bench, its mutants and its coverage at both levels, since RTL freeze.

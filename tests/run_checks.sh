@@ -138,5 +138,24 @@ expect fail "no module rx_module" bash $bist_run --top $bist/top.v --partition $
 expect fail "time-out: done still 0" bash $bist_run $bist_netlists
 expect fail "tdo is x" bash $bist_run --top $bist/top_unknown_tdo.v --partition $bist/partition.v
 
+# SPARE CELLS
+# Three clusters of six cells cover a small die. In the used case one spare
+# nand2 is wired into the logic, which passes only when it is named as used.
+spares=$cases/spares
+spare_targets="--lef $spares/cells.lef --set $spares/set.tsv --clusters 3 --distance 25"
+expect pass "" scripts/check_spares.py $spares/good.def $spare_targets --share 2 4
+expect pass "" scripts/check_spares.py $spares/good_used.def $spare_targets --share 2 4 --used spare_c02_nand2_1
+expect fail "spare output connected spare_c02_nand2_1/Y" scripts/check_spares.py $spares/good_used.def $spare_targets --share 2 4
+expect fail "share 2.72% outside 3 to 4%" scripts/check_spares.py $spares/good.def $spare_targets --share 3 4
+expect fail "clusters 2, expected 3" scripts/check_spares.py $spares/bad_removed_cluster.def $spare_targets --share 2 4
+expect fail "distance 30.294 um from u_core/_12_" scripts/check_spares.py $spares/bad_removed_cluster.def $spare_targets --share 2 4
+expect fail "untied input spare_c00_nand2_1/B: on the rail" scripts/check_spares.py $spares/bad_untied.def $spare_targets --share 2 4
+expect fail "untied input spare_c02_dff_0/CLK: on no net" scripts/check_spares.py $spares/bad_untied.def $spare_targets --share 2 4
+expect fail "untied input spare_c01_inv_0/A: net spare_c00_low" scripts/check_spares.py $spares/bad_untied.def $spare_targets --share 2 4
+expect fail "cluster c02 incomplete: missing 1 inv" scripts/check_spares.py $spares/bad_names.def $spare_targets --share 2 4
+expect fail "spare name spare_c2_inv_0" scripts/check_spares.py $spares/bad_names.def $spare_targets --share 2 4
+expect fail "cannot run" scripts/check_spares.py $spares/bad_unparsed.def $spare_targets --share 2 4
+expect fail "cannot run" scripts/check_spares.py $spares/bad_truncated.def $spare_targets --share 2 4
+
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]
