@@ -8,6 +8,10 @@ import sys
 import tomllib
 
 
+PIN_HEADER = ["edge", "order", "port", "direction", "layer", "position_um", "width_um"]
+RECORD_VIEWS = ("lef", "lib")
+
+
 class CheckError(Exception):
     pass
 
@@ -76,17 +80,68 @@ def read_record(path):
     return record
 
 
+# PIN ORDER
+# Rows of pin_order.py by port, since a port can have more than one shape
+
+def read_pins(path):
+    try:
+        with open(path) as handle:
+            lines = handle.read().splitlines()
+    except OSError as error:
+        raise CheckError(f"cannot read {path}: {error.strerror}")
+    if not lines or lines[0].split("\t") != PIN_HEADER:
+        raise CheckError(f"{path}: the first line is not the pin order header {' '.join(PIN_HEADER)}")
+    pins = {}
+    for number, line in enumerate(lines[1:], start=2):
+        if not line.strip():
+            continue
+        fields = line.split("\t")
+        if len(fields) != len(PIN_HEADER):
+            raise CheckError(f"{path} line {number}: cannot read '{line}'")
+        row = dict(zip(PIN_HEADER, fields))
+        pins.setdefault(row["port"], []).append(row)
+    if not pins:
+        raise CheckError(f"{path}: no pins")
+    return pins
+
+
+def describe(rows):
+    return "; ".join(f"{row['edge']} {row['order']} {row['direction']} {row['layer']} at {row['position_um']} um, "
+                     f"{row['width_um']} um wide" for row in rows)
+
+
+def pin_faults(copy_path, reference_path):
+    copy = read_pins(copy_path)
+    reference = read_pins(reference_path)
+    faults = []
+    for port in sorted(set(copy) | set(reference)):
+        if port not in reference:
+            faults.append(f"pin order {copy_path}: port {port} is not in {reference_path}")
+        elif port not in copy:
+            faults.append(f"pin order {copy_path}: port {port} of {reference_path} is missing")
+        elif copy[port] != reference[port]:
+            faults.append(f"pin order {copy_path}: port {port} is {describe(copy[port])}, "
+                          f"and {describe(reference[port])} in {reference_path}")
+    if len(faults) > 5:
+        faults = faults[:5] + [f"pin order {copy_path}: and {len(faults) - 5} more ports differ from {reference_path}"]
+    return faults, sum(len(rows) for rows in reference.values())
+
+
 def main():
     parser = argparse.ArgumentParser(
         description="Compares the hand-off copies of a partition's views with the views that the top's layout "
-                    "and sign-off read.")
+                    "and sign-off read, and its pin order with a reference.")
     parser.add_argument("--copies", required=True, help="hand-off folder of the partition")
     parser.add_argument("--record", required=True, help="md5 record of the views at the top's floorplan")
+    parser.add_argument("--record-views", nargs="+", choices=RECORD_VIEWS, default=list(RECORD_VIEWS),
+                        help="kinds of view compared with the record (default: all)")
     parser.add_argument("--config", required=True, help="sign-off configuration of the top")
     parser.add_argument("--report", required=True, help="report.json of the top's sign-off run")
     parser.add_argument("--macro", default="rx_module")
     parser.add_argument("--passed", action="append", default=[],
                         help="report.json of a sign-off run whose verdict must be PASS")
+    parser.add_argument("--pins", nargs=2, metavar=("COPY", "REFERENCE"),
+                        help="pin order of the hand-off and the pin order that it must equal")
     arguments = parser.parse_args()
 
     faults = []
@@ -102,7 +157,7 @@ def main():
 
         # the top's layout
         for name in views:
-            if name.endswith(".gds"):
+            if os.path.splitext(name)[1][1:] not in arguments.record_views:
                 continue
             if name not in record:
                 faults.append(f"view {name}: the record {arguments.record} has no entry, so the view that the "
@@ -134,6 +189,11 @@ def main():
                 raise CheckError(f"cannot read the verdict of {report}: {error}")
             if verdict != "PASS":
                 faults.append(f"sign-off {report} says {verdict}")
+
+        # pin order
+        if arguments.pins:
+            found, pin_rows = pin_faults(*arguments.pins)
+            faults += found
     except CheckError as error:
         print(f"FAIL cannot run: {error}")
         return 1
@@ -142,8 +202,12 @@ def main():
         for fault in faults:
             print(f"FAIL hand-off {fault}")
         return 1
-    print(f"partition views: {len(views)} hand-off copies match the top's floorplan record and sign-off "
-          f"({compared} comparisons)")
+    recorded = "the top's floorplan record"
+    if set(arguments.record_views) != set(RECORD_VIEWS):
+        recorded += f" ({' and '.join(sorted(set(arguments.record_views)))} only)"
+    print(f"partition views: {len(views)} hand-off copies match {recorded} and sign-off ({compared} comparisons)")
+    if arguments.pins:
+        print(f"pin order: {pin_rows} pin rows of {arguments.pins[0]} match {arguments.pins[1]}")
     return 0
 
 

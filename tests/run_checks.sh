@@ -113,6 +113,28 @@ expect fail "differs from build/rxdk_top/abstract/rx_module.lef as the top's flo
     scripts/handoff_check.py --copies $handoff/views --record $handoff/record_abstract.md5 $handoff_signoff
 expect fail "cannot run" scripts/handoff_check.py --copies $handoff/views --record $handoff/missing.md5 $handoff_signoff
 
+# HAND-OFF VIEWS OF 1.1
+# The 1.1 top keeps the 1.0 floorplan and its record, so only the LEF is held
+# to the record and the pins to the 1.0 pin order. The 1.1 Liberty differs
+# from 1.0's and is held to the 1.1 top's sign-off alone, which a hand-off of
+# the 1.0 views fails.
+handoff_spares="--config $handoff/signoff_spares.toml --report $handoff/report_spares.json --passed $handoff/report_spares.json"
+handoff_pins="--pins $handoff/views_spares/rx_module_pins.tsv $handoff/pins_1.0.tsv"
+expect pass "" scripts/handoff_check.py --copies $handoff/views_spares --record $handoff/record.md5 --record-views lef \
+    $handoff_pins $handoff_spares
+expect fail "views_spares/rx_module_slow.lib differs from tests/cases/handoff/views/rx_module_slow.lib as the top's floorplan read it" \
+    scripts/handoff_check.py --copies $handoff/views_spares --record $handoff/record.md5 $handoff_pins $handoff_spares
+expect fail "differs from build/rxdk_top/abstract/rx_module.lef as the top's floorplan read it" \
+    scripts/handoff_check.py --copies $handoff/views_spares --record $handoff/record_abstract.md5 --record-views lef \
+    $handoff_pins $handoff_spares
+expect fail "views/rx_module_slow.lib differs from tests/cases/handoff/views_spares/rx_module_slow.lib as the sign-off run read it" \
+    scripts/handoff_check.py --copies $handoff/views --record $handoff/record.md5 --record-views lef $handoff_pins $handoff_spares
+expect fail "port rd_data[0] is north 2 output M5 at 20.3040 um, 0.0240 um wide, and north 2 output M5 at 20.2500 um" \
+    scripts/handoff_check.py --copies $handoff/views_spares --record $handoff/record.md5 --record-views lef \
+    --pins $handoff/pins_moved.tsv $handoff/pins_1.0.tsv $handoff_spares
+expect fail "cannot run" scripts/handoff_check.py --copies $handoff/views_spares --record $handoff/record.md5 --record-views lef \
+    --pins $handoff/views_spares/rx_module_pins.tsv $handoff/missing.tsv $handoff_spares
+
 # MEMORY BIST OF THE FINAL NETLISTS
 # The report judges bench transcripts of the final netlists' runs, clean and
 # with two planted stuck bits. The runner is given stand-in netlists that
