@@ -12,11 +12,11 @@ export PDK_ROOT ?= /opt/pdk
 
 include flow/flow.mk
 include flow/rxdk_top.mk
-include flow/handoff.mk
 include tests/fourstate.mk
 include tests/scan_shift.mk
 include tools/bist_netlist.mk
 include eco/spares/spares.mk
+include flow/handoff.mk
 include eco/realign_guard/guard.mk
 
 # TESTS
@@ -80,17 +80,43 @@ $(FLAT_DIR)/%.summary:
 		|| { tail -5 $(FLAT_DIR)/$*.log; exit 1; }
 
 # SIGN-OFF
-# From a clean build/: the partition to GDS and views and its whole sign-off,
-# then the top likewise, flat timing, the scan shift and four-state
-# simulations, memory BIST on the whole final netlist, the target scripts and
-# the hand-off. Only a sign-off verdict of SIGNOFF PASS lets the run go on.
+# From a clean build/: Release 1.1 builds both levels' 1.0 databases by their
+# own rules, adds the spare clusters to each, and signs off the partition and
+# then the top. Flat timing, the scan shift and four-state simulations, memory
+# BIST on the whole final netlist, the target scripts and the hand-off follow.
+# Only a sign-off verdict of SIGNOFF PASS lets the run go on. signoff-1.0
+# signs off Release 1.0 in the same way.
 SIGNOFF_FLAGS ?=
 TOP_LEFS := $(LEF_DIR)/asap7_tech_1x_201209.lef $(LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef \
 	$(LEF_DIR)/asap7sc7p5t_28_SL_1x_220121a.lef $(LEF_DIR)/fakeram7_64x256.lef $(PARTITION_VIEWS)/rx_module.lef
 
-.PHONY: signoff-rx_module signoff-rxdk_top targets
+# Inputs of the project steps for Release 1.1
+RELEASE_1.1 := FLAT_PARTITION_RUN=rx_module_spares FLAT_TOP_RUN=rxdk_top_spares FLAT_DIR=build/flat_timing_1.1 \
+	SCAN_PARTITION_NETLIST=build/rx_module_spares/finish.v SCAN_TOP_NETLIST=build/rxdk_top_spares/finish.v \
+	SCAN_PARTITION_CHAINS=build/rx_module_spares/reports/scan_chains.tsv \
+	SCAN_PARTITION_REPORT=build/rx_module_spares/reports/scan_chains.rpt \
+	SCAN_TOP_CHAINS=build/rxdk_top_spares/reports/scan_chains.tsv \
+	SCAN_TOP_REPORT=build/rxdk_top_spares/reports/scan_chains.rpt SCAN_SIM_DIR=build/scan_sim_1.1 \
+	FOURSTATE_PARTITION=build/rx_module_spares/finish.v FOURSTATE_TOP=build/rxdk_top_spares/finish.v \
+	FOURSTATE_DIR=build/fourstate_1.1 \
+	BIST_NETLIST_PARTITION=build/rx_module_spares/finish.v BIST_NETLIST_TOP=build/rxdk_top_spares/finish.v \
+	BIST_NETLIST_DIR=build/bist_netlist_1.1
+
+.PHONY: signoff-1.0 signoff-rx_module signoff-rxdk_top signoff-rx_module_spares signoff-rxdk_top_spares \
+	targets targets-1.0
 
 signoff:
+	$(MAKE) signoff-rx_module_spares
+	$(MAKE) signoff-rxdk_top_spares
+	$(MAKE) flat-timing $(RELEASE_1.1)
+	$(MAKE) scan-shift $(RELEASE_1.1)
+	$(MAKE) fourstate $(RELEASE_1.1)
+	$(MAKE) bist-netlist $(RELEASE_1.1)
+	$(MAKE) bist-netlist-fault $(RELEASE_1.1)
+	$(MAKE) targets
+	$(MAKE) handoff
+
+signoff-1.0:
 	$(MAKE) signoff-rx_module
 	$(MAKE) signoff-rxdk_top
 	$(MAKE) flat-timing
@@ -98,25 +124,43 @@ signoff:
 	$(MAKE) fourstate
 	$(MAKE) bist-netlist
 	$(MAKE) bist-netlist-fault
-	$(MAKE) targets
-	$(MAKE) handoff
+	$(MAKE) targets-1.0
+	$(MAKE) handoff-1.0
+
+define signoff_run
+	@mkdir -p $(BUILD_ROOT)/logs
+	set -o pipefail; signoff run signoff/$(1).toml $(SIGNOFF_FLAGS) 2>&1 | tee $(BUILD_ROOT)/logs/signoff_$(1).log
+	@tail -1 $(BUILD_ROOT)/logs/signoff_$(1).log | grep -q '^SIGNOFF PASS' \
+		|| { echo "FAIL signoff/$(1).toml is not signed off"; exit 1; }
+endef
 
 signoff-rx_module signoff-rxdk_top: signoff-%:
 	$(MAKE) finish-$* views-$* gds-$*
-	@mkdir -p $(BUILD_ROOT)/logs
-	set -o pipefail; signoff run signoff/$*.toml $(SIGNOFF_FLAGS) 2>&1 | tee $(BUILD_ROOT)/logs/signoff_$*.log
-	@tail -1 $(BUILD_ROOT)/logs/signoff_$*.log | grep -q '^SIGNOFF PASS' \
-		|| { echo "FAIL signoff/$*.toml is not signed off"; exit 1; }
+	$(call signoff_run,$*)
 
-targets:
-	python3 scripts/check_vt.py build/rx_module/finish.def
-	python3 scripts/check_vt.py build/rxdk_top/finish.def
-	python3 scripts/check_channels.py build/rxdk_top/finish.def $(PARTITION_VIEWS)/rx_module.lef
-	python3 scripts/check_scan.py build/rx_module/reports/scan_chains.tsv
-	python3 scripts/check_scan.py build/rxdk_top/reports/scan_chains.tsv
-	python3 scripts/check_ir_sum.py
-	python3 scripts/check_floorplan.py rx_module build/rx_module/finish.def flow/rx_module/setup.tcl $(PARTITION_LEFS)
-	python3 scripts/check_floorplan.py rxdk_top build/rxdk_top/finish.def flow/rxdk_top/setup.tcl $(TOP_LEFS)
+signoff-rx_module_spares signoff-rxdk_top_spares: signoff-%_spares:
+	$(MAKE) spares-$* views-$*_spares gds-$*_spares spare-list-$*
+	$(call signoff_run,$*_spares)
+
+# TARGET SCRIPTS
+# $(1) and $(2) are the partition's and the top's build folders, $(3) and $(4)
+# their sign-off runs.
+define target_scripts
+	python3 scripts/check_vt.py $(1)/finish.def
+	python3 scripts/check_vt.py $(2)/finish.def
+	python3 scripts/check_channels.py $(2)/finish.def $(1)/views/rx_module.lef
+	python3 scripts/check_scan.py $(1)/reports/scan_chains.tsv
+	python3 scripts/check_scan.py $(2)/reports/scan_chains.tsv
+	python3 scripts/check_ir_sum.py build/signoff/$(3)/report.json build/signoff/$(4)/report.json
+	python3 scripts/check_floorplan.py rx_module $(1)/finish.def flow/rx_module/setup.tcl $(PARTITION_LEFS)
+	python3 scripts/check_floorplan.py rxdk_top $(2)/finish.def flow/rxdk_top/setup.tcl $(TOP_LEFS)
+endef
+
+targets: spare-list-rx_module spare-list-rxdk_top
+	$(call target_scripts,build/rx_module_spares,build/rxdk_top_spares,rx_module_spares,rxdk_top_spares)
+
+targets-1.0:
+	$(call target_scripts,build/rx_module,build/rxdk_top,rx_module,rxdk_top)
 
 # PROTOCOL MODELS
 # Run outside CI; see model/murphi.

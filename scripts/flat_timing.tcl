@@ -4,6 +4,15 @@ set signoff_dir $root/build/signoff
 if {[info exists ::env(SIGNOFF_DIR)]} {
     set signoff_dir [file normalize $::env(SIGNOFF_DIR)]
 }
+# Sign-off runs of the two levels, by run name
+set partition_run rx_module
+if {[info exists ::env(FLAT_PARTITION_RUN)]} {
+    set partition_run $::env(FLAT_PARTITION_RUN)
+}
+set top_run rxdk_top
+if {[info exists ::env(FLAT_TOP_RUN)]} {
+    set top_run $::env(FLAT_TOP_RUN)
+}
 set report_dir $root/build/flat_timing
 if {[info exists ::env(FLAT_DIR)]} {
     set report_dir [file normalize $::env(FLAT_DIR)]
@@ -76,10 +85,10 @@ set mode $::env(FLAT_MODE)
 set corner $::env(FLAT_CORNER)
 
 # INPUTS
-set partition_netlist [need $signoff_dir/rx_module/layout/final.v]
-set top_netlist [need $signoff_dir/rxdk_top/layout/final.v]
-set partition_spef [need $signoff_dir/rx_module/parasitics/$corner_suffix($corner).spef]
-set top_spef [need $signoff_dir/rxdk_top/parasitics/$corner_suffix($corner).spef]
+set partition_netlist [need $signoff_dir/$partition_run/layout/final.v]
+set top_netlist [need $signoff_dir/$top_run/layout/final.v]
+set partition_spef [need $signoff_dir/$partition_run/parasitics/$corner_suffix($corner).spef]
+set top_spef [need $signoff_dir/$top_run/parasitics/$corner_suffix($corner).spef]
 set sdc [need $root/sdc/rxdk_top/$mode.sdc]
 set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 set libs {}

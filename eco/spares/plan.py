@@ -8,7 +8,7 @@ import numpy
 
 
 def read_sites(path):
-    cells, rows, macros = [], [], []
+    cells, rows, macros, gaps = [], [], [], []
     for line in open(path):
         fields = line.split()
         if not fields:
@@ -19,9 +19,11 @@ def read_sites(path):
             rows.append(tuple(float(value) for value in fields[1:5]))
         elif fields[0] == "macro":
             macros.append(tuple(float(value) for value in fields[1:5]))
+        elif fields[0] == "gap":
+            gaps.append(tuple(float(value) for value in fields[1:4]))
         else:
             raise ValueError(f"unknown line: {line.strip()}")
-    return numpy.array(cells), rows, macros
+    return numpy.array(cells), rows, macros, gaps
 
 
 def usable_points(points, rows, macros, keepout):
@@ -34,11 +36,56 @@ def usable_points(points, rows, macros, keepout):
     return inside
 
 
+class Room:
+    """Free row length near a point, from the free stretches of every row."""
+
+    def __init__(self, rows, gaps, widest, resolution=0.054):
+        self.x0 = min(box[0] for box in rows)
+        self.y0 = min(box[1] for box in rows)
+        self.height = rows[0][3] - rows[0][1]
+        self.resolution = resolution
+        row_count = int(round((max(box[3] for box in rows) - self.y0) / self.height))
+        column_count = int(numpy.ceil((max(box[2] for box in rows) - self.x0) / resolution)) + 1
+        free = numpy.zeros((row_count, column_count))
+        wide = numpy.zeros((row_count, column_count))
+        for low, y, high in gaps:
+            row = int(round((y - self.y0) / self.height))
+            first = int(numpy.ceil((low - self.x0) / resolution - 1e-6))
+            last = int(numpy.floor((high - self.x0) / resolution + 1e-6))
+            free[row, first:last] = resolution
+            if high - low >= widest - 1e-6:
+                wide[row, first:last] = resolution
+        self.free = self.integral(free)
+        self.wide = self.integral(wide)
+
+    @staticmethod
+    def integral(grid):
+        total = numpy.zeros((grid.shape[0] + 1, grid.shape[1] + 1))
+        total[1:, 1:] = grid.cumsum(axis=0).cumsum(axis=1)
+        return total
+
+    def sums(self, total, points, half_width, half_rows):
+        row = numpy.floor((points[:, 1] - self.y0) / self.height).astype(int)
+        column = numpy.round((points[:, 0] - self.x0) / self.resolution).astype(int)
+        span = int(round(half_width / self.resolution))
+        row0 = numpy.clip(row - half_rows, 0, total.shape[0] - 1)
+        row1 = numpy.clip(row + half_rows + 1, 0, total.shape[0] - 1)
+        column0 = numpy.clip(column - span, 0, total.shape[1] - 1)
+        column1 = numpy.clip(column + span + 1, 0, total.shape[1] - 1)
+        return total[row1, column1] - total[row0, column1] - total[row1, column0] + total[row0, column0]
+
+    def enough(self, points, half_width, half_rows, length, widest):
+        """Room for a whole cluster: twice its length of free row, and two of
+        its widest cell in stretches that can hold one."""
+        return (self.sums(self.free, points, half_width, half_rows) >= 2 * length) & \
+            (self.sums(self.wide, points, half_width, half_rows) >= 2 * widest)
+
+
 def farthest(centre, cells):
     return (numpy.abs(cells[:, 0] - centre[0]) + numpy.abs(cells[:, 1] - centre[1])).max()
 
 
-def sweep(cells, reach, step, anchors=(), slack=0.0):
+def sweep(cells, reach, step):
     """Centres along the middle of a strip, each as far along as its first
     uncovered cell allows."""
     along = 0 if numpy.ptp(cells[:, 0]) >= numpy.ptp(cells[:, 1]) else 1
@@ -55,14 +102,13 @@ def sweep(cells, reach, step, anchors=(), slack=0.0):
         limit = (position[uncovered] + reach - offset[uncovered]).min()
         centre = numpy.zeros(2)
         centre[along] = numpy.floor(limit / step) * step
-        # A centre on the middle of a channel that meets the strip also
-        # reaches into the channel, so it moves back onto one nearby.
-        near = [anchor for anchor in anchors if limit - slack <= anchor <= limit]
-        if along == 0 and near:
-            centre[along] = max(near)
         centre[across] = middle
+        covered = numpy.abs(position - centre[along]) + offset <= reach
+        if not (covered & uncovered).any():
+            centre[along] = limit
+            covered = numpy.abs(position - centre[along]) + offset <= reach
         centres.append(centre)
-        uncovered &= numpy.abs(position - centre[along]) + offset > reach
+        uncovered &= ~covered
     return centres
 
 
@@ -74,19 +120,30 @@ def main():
     parser.add_argument("--step", type=float, default=1.0, help="step of the lattice offsets and of the candidates, um")
     parser.add_argument("--keepout", type=float, default=2.0, help="cluster centre's distance from a macro, um")
     parser.add_argument("--margin", type=float, default=0.0, help="cluster centre's distance from the core's edge, um")
-    parser.add_argument("--slack", type=float, default=10.0, help="how far a strip's centre may move back to a channel, um")
+    parser.add_argument("--widest", type=float, required=True, help="widest cell of a cluster, um")
+    parser.add_argument("--length", type=float, required=True, help="row length of a whole cluster, um")
+    parser.add_argument("--room", type=float, default=4.0, help="half width of the room test, um")
+    parser.add_argument("--room-rows", type=int, default=3, help="rows above and below in the room test")
     parser.add_argument("--output", required=True)
     args = parser.parse_args()
 
     try:
-        cells, rows, macros = read_sites(args.sites)
+        cells, rows, macros, gaps = read_sites(args.sites)
     except (OSError, ValueError, IndexError) as error:
         print(f"FAIL cannot run: {error}")
         return 1
-    if not len(cells) or not rows:
-        print(f"FAIL cannot run: no cells or rows in {args.sites}")
+    if not len(cells) or not rows or not gaps:
+        print(f"FAIL cannot run: no cells, rows or free stretches in {args.sites}")
         return 1
     reach = args.distance - args.spread
+
+    # A centre needs room for its cluster close by, so that no spare lands
+    # far from the others where the rows are full.
+    room = Room(rows, gaps, args.widest)
+
+    def usable(points):
+        return usable_points(points, rows, macros, args.keepout) & \
+            room.enough(points, args.room, args.room_rows, args.length, args.widest)
 
     # CANDIDATE CENTRES
     low_x = min(box[0] for box in rows)
@@ -96,7 +153,7 @@ def main():
     grid_x, grid_y = numpy.meshgrid(numpy.arange(low_x, high_x, args.step / 2),
                                     numpy.arange(low_y, high_y, args.step / 2))
     candidates = numpy.column_stack([grid_x.ravel(), grid_y.ravel()])
-    candidates = candidates[usable_points(candidates, rows, macros, args.keepout) &
+    candidates = candidates[usable(candidates) &
                             (candidates[:, 0] >= low_x + args.margin) & (candidates[:, 0] <= high_x - args.margin) &
                             (candidates[:, 1] >= low_y + args.margin) & (candidates[:, 1] <= high_y - args.margin)]
 
@@ -127,8 +184,6 @@ def main():
                             key = ("band", span_index if y - y0 < y1 - y else span_index + 1)
         group_index.setdefault(key, len(group_index))
         groups[index] = group_index[key]
-    anchors = sorted((key[2] + min([box[0] for box in macros if box[0] >= key[2] - 1e-6] + [high_x])) / 2
-                     for key in group_index if key[0] == "channel")
     group_keys = sorted(group_index.values(), key=lambda value: [key for key in group_index if group_index[key] == value][0])
 
     # LATTICE
@@ -161,12 +216,12 @@ def main():
                 if best is None or count < best[0]:
                     best = (count, offset_u, offset_v)
         count, offset_u, offset_v = best
-        strip = sweep(cells[in_group], reach, args.step, anchors, args.slack)
+        strip = sweep(cells[in_group], reach, args.step)
         if strip is not None and len(strip) < count:
             # A strip is served best by one line of centres
             lattice_count += len(strip)
             for centre in strip:
-                if not usable_points(centre[None, :], rows, macros, args.keepout)[0]:
+                if not usable(centre[None, :])[0]:
                     distance = numpy.abs(candidates[:, 0] - centre[0]) + numpy.abs(candidates[:, 1] - centre[1])
                     centre = candidates[int(numpy.argmin(distance))]
                 chosen.append(centre)
@@ -182,7 +237,7 @@ def main():
             centre = numpy.array([(mid_u + mid_v) / 2, (mid_u - mid_v) / 2])
             centre = numpy.clip(centre, [low_x + args.margin, low_y + args.margin],
                                 [high_x - args.margin, high_y - args.margin])
-            if not usable_points(centre[None, :], rows, macros, args.keepout)[0]:
+            if not usable(centre[None, :])[0]:
                 distance = numpy.abs(candidates[:, 0] - centre[0]) + numpy.abs(candidates[:, 1] - centre[1])
                 order = numpy.argsort(distance, kind="stable")[:400]
                 spans_found = [farthest(candidates[index], cells[members]) for index in order]

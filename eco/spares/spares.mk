@@ -10,8 +10,14 @@ SPARE_STEP := 1
 
 # Cluster counts that the plan derived from each 1.0 layout; the stage stops
 # if its plan differs, and the spare check holds the final layout to them.
-SPARE_CLUSTERS_rx_module := 14
+SPARE_CLUSTERS_rx_module := 17
 SPARE_CLUSTERS_rxdk_top := 40
+
+# Bands of spare area over standard-cell area, percent
+SPARE_SHARE_rx_module := 1.0 2.0
+SPARE_SHARE_rxdk_top := 2.5 4.5
+rx_module_SPARE_LEFS = $(PARTITION_LEFS)
+rxdk_top_SPARE_LEFS = $(TOP_LEFS)
 
 SPARE_PRIMARY_LEF := $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef
 rx_module_spares_ENV :=
@@ -24,9 +30,9 @@ $(1)_spares_VIEWS := $$($(1)_spares_BUILD)/views
 # SPARE SET
 # The functions that the level's own netlist uses most, in drive strengths
 # that its don't-use list allows
-$$($(1)_spares_BUILD)/reports/spare_set.tsv: $$($(1)_BUILD)/finish.v $(SPARE_DIR)/choose_set.py $$($(1)_SETUP)
+$$($(1)_spares_BUILD)/reports/spare_set.tsv: $$($(1)_BUILD)/finish.odb $(SPARE_DIR)/choose_set.py $$($(1)_SETUP)
 	@mkdir -p $$(dir $$@)
-	python3 $(SPARE_DIR)/choose_set.py $$< --lef $(SPARE_PRIMARY_LEF) \
+	python3 $(SPARE_DIR)/choose_set.py $$($(1)_BUILD)/finish.v --lef $(SPARE_PRIMARY_LEF) \
 		--vt "$$$$(echo 'source $$($(1)_SETUP); puts $$$$primary_vt' | tclsh)" \
 		--dont-use "$$$$(echo 'source $$($(1)_SETUP); puts $$$$dont_use' | tclsh)" \
 		--output $$@ > $$($(1)_spares_BUILD)/reports/spare_set.txt || { cat $$($(1)_spares_BUILD)/reports/spare_set.txt; exit 1; }
@@ -69,7 +75,15 @@ $$($(1)_spares_BUILD)/finish.gds: $$($(1)_spares_BUILD)/finish.odb $(FLOW_DIR)/l
 		sh $(FLOW_DIR)/lib/stream_gds.sh > $$($(1)_spares_BUILD)/logs/gds.log 2>&1 \
 		|| { tail -20 $$($(1)_spares_BUILD)/logs/gds.log; exit 1; }
 
-.PHONY: spares-$(1) views-$(1)_spares gds-$(1)_spares
+# SPARE CHECK
+# The final DEF against the plan's cluster count, the distance rule and the
+# level's band of spare area; the list goes into the hand-off.
+spare-list-$(1): $$($(1)_spares_BUILD)/finish.odb
+	python3 scripts/check_spares.py $$($(1)_spares_BUILD)/finish.def $$(addprefix --lef ,$$($(1)_SPARE_LEFS)) \
+		--set $$($(1)_spares_BUILD)/reports/spare_set.tsv --clusters $$(SPARE_CLUSTERS_$(1)) \
+		--distance $(SPARE_DISTANCE) --share $$(SPARE_SHARE_$(1)) --list $$($(1)_spares_BUILD)/reports/spare_list.tsv
+
+.PHONY: spares-$(1) views-$(1)_spares gds-$(1)_spares spare-list-$(1)
 spares-$(1): $$($(1)_spares_BUILD)/finish.odb
 views-$(1)_spares: $$($(1)_spares_VIEWS)/$(1).lef $$(foreach corner,slow typical fast,$$($(1)_spares_VIEWS)/$(1)_$$(corner).lib)
 gds-$(1)_spares: $$($(1)_spares_BUILD)/finish.gds

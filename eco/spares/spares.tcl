@@ -18,10 +18,44 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 
+# FILL
+# The fill goes before the new cells take their sites, and comes back once
+# they are placed and routed.
+remove_fillers
+
 # SITES FOR THE PLAN
-# Centres of the standard cells, the rows and the macros, in um
+# Centres of the standard cells, the rows, the macros and the free stretches
+# of every row, in um
+set spare_set {}
+set channel [open $::env(SPARE_SET)]
+gets $channel
+while {[gets $channel line] >= 0} {
+    lassign [split $line \t] function master count
+    lappend spare_set $function $master $count
+}
+close $channel
+set widest 0
+set length 0
+foreach {function master_name count} $spare_set {
+    set master [$db findMaster $master_name]
+    if {$master eq "NULL"} {
+        error "spares: no master $master_name"
+    }
+    set widest [expr {max($widest, [$master getWidth])}]
+    incr length [expr {$count * [$master getWidth]}]
+}
+
+set rows [$block getRows]
+set row_height [[[lindex $rows 0] getSite] getHeight]
+set row_y0 [lindex [[lindex $rows 0] getOrigin] 1]
+set row_by_index {}
+foreach row $rows {
+    set index [expr {([lindex [$row getOrigin] 1] - $row_y0) / $row_height}]
+    dict lappend row_by_index $index $row
+}
+array set taken {}
 set channel [open $reports/spare_sites.txt w]
-foreach row [$block getRows] {
+foreach row $rows {
     set box [$row getBBox]
     puts $channel [format "row %.3f %.3f %.3f %.3f" [expr {[$box xMin] / double($dbu)}] \
         [expr {[$box yMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
@@ -35,8 +69,49 @@ foreach inst [$block getInsts] {
     set y1 [expr {[$box yMax] / double($dbu)}]
     if {[$master isBlock]} {
         puts $channel [format "macro %.3f %.3f %.3f %.3f" $x0 $y0 $x1 $y1]
-    } elseif {[$master getName] ni $fill_cells} {
+    } else {
         puts $channel [format "cell %s %.3f %.3f" [$inst getName] [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]
+    }
+    set first [expr {max(0, ([$box yMin] - $row_y0) / $row_height)}]
+    set last [expr {([$box yMax] - $row_y0 - 1) / $row_height}]
+    for {set index $first} {$index <= $last} {incr index} {
+        lappend taken($index) [list [$box xMin] [$box xMax]]
+    }
+}
+
+proc free_stretches {row taken_list low high} {
+    set box [$row getBBox]
+    set start [expr {max($low, [$box xMin])}]
+    set stop [expr {min($high, [$box xMax])}]
+    set free {}
+    foreach interval [lsort -integer -index 0 $taken_list] {
+        lassign $interval x0 x1
+        if {$x1 <= $start} {
+            continue
+        }
+        if {$x0 >= $stop} {
+            break
+        }
+        if {$x0 > $start} {
+            lappend free [list $start $x0]
+        }
+        set start [expr {max($start, $x1)}]
+    }
+    if {$start < $stop} {
+        lappend free [list $start $stop]
+    }
+    return $free
+}
+
+dict for {index row_list} $row_by_index {
+    set occupied [expr {[info exists taken($index)] ? $taken($index) : {}}]
+    foreach row $row_list {
+        set box [$row getBBox]
+        foreach stretch [free_stretches $row $occupied [$box xMin] [$box xMax]] {
+            lassign $stretch low high
+            puts $channel [format "gap %.3f %.3f %.3f" [expr {$low / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+                [expr {$high / double($dbu)}]]
+        }
     }
 }
 close $channel
@@ -44,16 +119,8 @@ close $channel
 # PLAN
 exec python3 $::env(SPARE_DIR)/plan.py $reports/spare_sites.txt --distance $::env(SPARE_DISTANCE) \
     --spread $::env(SPARE_SPREAD) --step $::env(SPARE_STEP) --output $reports/spare_clusters.tsv \
+    --widest [expr {$widest / double($dbu)}] --length [expr {$length / double($dbu)}] \
     >@ stdout 2>@ stderr
-
-set spare_set {}
-set channel [open $::env(SPARE_SET)]
-gets $channel
-while {[gets $channel line] >= 0} {
-    lassign [split $line \t] function master count
-    lappend spare_set $function $master $count
-}
-close $channel
 
 set clusters {}
 set channel [open $reports/spare_clusters.tsv]
@@ -67,19 +134,13 @@ if {[info exists ::env(SPARE_CLUSTERS)] && [llength $clusters] / 3 != $::env(SPA
     error "spares: the plan gives [expr {[llength $clusters] / 3}] clusters, the configuration derived $::env(SPARE_CLUSTERS)"
 }
 
-# FILL AND GUIDES
-# The fill goes before the new cells take their sites, and comes back once
-# they are placed and routed.
-remove_fillers
+# GUIDES
 global_route -start_incremental
 
 # CLUSTERS
-# Each cluster is laid out in three rows around its centre, then legalized
-# onto free sites with every 1.0 cell locked. The inputs of the AND-type
-# gates go to the cluster's tie-high, all others to its tie-low, so that both
-# tie cells drive a load.
+# The inputs of the AND-type gates go to the cluster's tie-high, all others
+# to its tie-low, so that both tie cells drive a load.
 set high_functions {nand2 and2 aoi22 ao32 ao21}
-set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set locked {}
 foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED"} {
@@ -123,55 +184,9 @@ foreach {name x y} $clusters {
 }
 
 # SITES OF THE CLUSTERS
-# Free stretches of each row, from every placed cell and macro. Each spare
-# takes, largest first, the free site nearest to its cluster's centre, so a
-# cluster stays as compact as the free room around its centre allows.
-set rows [$block getRows]
-set row_y0 [[lindex $rows 0] getOrigin]
-set row_y0 [lindex $row_y0 1]
-set row_by_index {}
-foreach row $rows {
-    set index [expr {([lindex [$row getOrigin] 1] - $row_y0) / $row_height}]
-    dict set row_by_index $index $row
-}
-array set taken {}
-foreach inst [$block getInsts] {
-    if {![$inst isPlaced] || [string match spare_* [$inst getName]]} {
-        continue
-    }
-    set box [$inst getBBox]
-    set first [expr {max(0, ([$box yMin] - $row_y0) / $row_height)}]
-    set last [expr {([$box yMax] - $row_y0 - 1) / $row_height}]
-    for {set index $first} {$index <= $last} {incr index} {
-        lappend taken($index) [list [$box xMin] [$box xMax]]
-    }
-}
-
-proc free_stretches {row taken_list low high} {
-    set box [$row getBBox]
-    set start [expr {max($low, [$box xMin])}]
-    set stop [expr {min($high, [$box xMax])}]
-    set free {}
-    foreach interval [lsort -integer -index 0 $taken_list] {
-        lassign $interval x0 x1
-        if {$x1 <= $start} {
-            continue
-        }
-        if {$x0 >= $stop} {
-            break
-        }
-        if {$x0 > $start} {
-            lappend free [list $start $x0]
-        }
-        set start [expr {max($start, $x1)}]
-    }
-    if {$start < $stop} {
-        lappend free [list $start $stop]
-    }
-    return $free
-}
-
-set window [expr {round(12.0 * $dbu)}]
+# Each spare takes, largest first, the free site nearest to its cluster's
+# centre, so a cluster stays as compact as the free room around its centre
+# allows.
 foreach {name x y members} $cluster_members {
     set target_x [expr {round($x * $dbu)}]
     set target_y [expr {round($y * $dbu)}]
@@ -182,32 +197,39 @@ foreach {name x y members} $cluster_members {
     foreach inst $order {
         set width [[$inst getMaster] getWidth]
         set best {}
-        for {set index [expr {$centre_row - 8}]} {$index <= $centre_row + 8} {incr index} {
-            if {![dict exists $row_by_index $index]} {
-                continue
+        # The search widens only where the rows near the centre are full
+        foreach {reach_rows window} [list 8 [expr {round(12.0 * $dbu)}] 20 [expr {round(24.0 * $dbu)}]] {
+            for {set index [expr {$centre_row - $reach_rows}]} {$index <= $centre_row + $reach_rows} {incr index} {
+                if {![dict exists $row_by_index $index]} {
+                    continue
+                }
+                foreach row [dict get $row_by_index $index] {
+                    set site_width [[$row getSite] getWidth]
+                    set origin_x [lindex [$row getOrigin] 0]
+                    set row_centre [expr {[lindex [$row getOrigin] 1] + $row_height / 2}]
+                    set occupied [expr {[info exists taken($index)] ? $taken($index) : {}}]
+                    foreach stretch [free_stretches $row $occupied [expr {$target_x - $window}] [expr {$target_x + $window}]] {
+                        lassign $stretch low high
+                        set low [expr {$origin_x + (($low - $origin_x + $site_width - 1) / $site_width) * $site_width}]
+                        if {$high - $low < $width} {
+                            continue
+                        }
+                        set left [expr {$target_x - $width / 2}]
+                        set left [expr {$origin_x + round(double($left - $origin_x) / $site_width) * $site_width}]
+                        set left [expr {max($low, min($high - $width, $left))}]
+                        set left [expr {$origin_x + (($left - $origin_x) / $site_width) * $site_width}]
+                        if {$left < $low} {
+                            continue
+                        }
+                        set cost [expr {abs($left + $width / 2 - $target_x) + abs($row_centre - $target_y)}]
+                        if {$best eq "" || $cost < [lindex $best 0]} {
+                            set best [list $cost $index $row $left]
+                        }
+                    }
+                }
             }
-            set row [dict get $row_by_index $index]
-            set site_width [[$row getSite] getWidth]
-            set origin_x [lindex [$row getOrigin] 0]
-            set row_centre [expr {[lindex [$row getOrigin] 1] + $row_height / 2}]
-            set occupied [expr {[info exists taken($index)] ? $taken($index) : {}}]
-            foreach stretch [free_stretches $row $occupied [expr {$target_x - $window}] [expr {$target_x + $window}]] {
-                lassign $stretch low high
-                set low [expr {$origin_x + (($low - $origin_x + $site_width - 1) / $site_width) * $site_width}]
-                if {$high - $low < $width} {
-                    continue
-                }
-                set left [expr {$target_x - $width / 2}]
-                set left [expr {$origin_x + round(double($left - $origin_x) / $site_width) * $site_width}]
-                set left [expr {max($low, min($high - $width, $left))}]
-                set left [expr {$origin_x + (($left - $origin_x) / $site_width) * $site_width}]
-                if {$left < $low} {
-                    continue
-                }
-                set cost [expr {abs($left + $width / 2 - $target_x) + abs($row_centre - $target_y)}]
-                if {$best eq "" || $cost < [lindex $best 0]} {
-                    set best [list $cost $index $row $left]
-                }
+            if {$best ne ""} {
+                break
             }
         }
         if {$best eq ""} {
