@@ -143,6 +143,58 @@ The 1.1 top starts from the 1.0 top database and runs no floorplan of its own, s
 
 The 1.1 Liberty models are not compared with the record, because the spares change the partition's parasitics slightly and the models differ from 1.0's by design. The cases in ``tests/cases/handoff`` pass with such models, and fail on a moved pin, on a LEF that differs from the record, and on the 1.0 models handed off in place of the 1.1 ones.
 
+Spare cells
+-----------
+
+Release 1.1 adds clusters of spare cells to both levels, so that a later fix can be made in metal alone. They were added as an ECO on the routed 1.0 databases, and no 1.0 cell moved. Each cluster holds the cells below, in the functions and drive strengths that the level's own netlist uses most, with its own tie cells. Every input is tied to the cluster's ``spare_cNN_high`` or ``spare_cNN_low`` net, and every output is open. The flip-flops have their clock, data, scan input and scan enable tied low and are in no scan chain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - function
+     - partition
+     - top
+   * - inverter
+     - 2 INVx1
+     - 2 INVx1
+   * - buffer
+     - 1 BUFx8
+     - 1 BUFx4
+   * - NAND2, NOR2
+     - 2 each, x1
+     - 2 each, x1
+   * - AND2, OR2, XOR2
+     - 1 each, x2
+     - 1 each, x2
+   * - XNOR2
+     - 1 XNOR2x1
+     - 1 XNOR2x2
+   * - AOI22, OAI22, AO32, AO21
+     - 1 each, x1
+     - 1 each, x1
+   * - scan flip-flop
+     - 2 SDFHx1
+     - 2 SDFHx1
+   * - tie cells
+     - TIEHIx1, TIELOx1
+     - TIEHIx1, TIELOx1
+
+Every standard cell of a level lies within 25 um (Manhattan) of every cell of some cluster. The spare list in the hand-off gives each spare with its cluster and place. A spare that a fix uses is taken off its tie net and keeps its name.
+
+Metal-only ECO
+--------------
+
+A metal-only ECO starts from the 1.1 routed database of a level, and its stage lives in its own folder under ``eco/``, with any RTL change as a patch that make applies to a copy under ``build/``. ``eco/realign_guard`` is the worked example.
+
+1. Synthesize the patched copy. That netlist is the reference of the equivalence proof.
+2. In one session, reconnect the spares that the fix needs in place of their ties, and take the wiring off every net whose pins changed, the cluster's tie nets included. Write the DEF. Then turn every other signal net into special wiring with the same shapes and write a second DEF.
+3. Route the ECO's nets in a session that reads the second DEF, so the router can move no other wire, and splice their wiring into the first DEF.
+4. Read the spliced DEF, extract, write the views and the GDS, and sign off with a ``[frozen]`` table against the 1.1 database that keeps ports, pins, pin order, outline, placement, base layers and clock tree, and compares every metal and via layer, with the ECO's nets as the only exceptions.
+
+No cell is added, moved or resized, and the fill stays as it was. The changed masks are the layers that the ``frozen`` check reports.
+
+A fix that uses a spare flip-flop must also list it under the clock-tree exceptions of ``[frozen]``, with the reason. Its clock pin joins the nearest leaf net of its domain, and hold at FF must be closed with the cluster's spare buffers and inverters, since the new sink may lie 25 um from its leaf buffer and the hold margin at FF is only a few picoseconds. The scan description must then list the flip-flop outside the chains.
+
 Clocks and resets
 -----------------
 

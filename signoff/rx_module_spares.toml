@@ -11,7 +11,7 @@ gds = "build/rx_module_spares/finish.gds"
 
 # Against the 1.0 routed database: nothing of 1.0 may move or change.
 [frozen]
-start = "build/rx_module/finish.odb"
+start = "build/rx_module/finish.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree", "logic"]
 except = ["spare_*"]
 reason = "the spare clusters and their tie nets are the only cells and nets that the ECO adds: inputs on the cluster's own tie cells, outputs open, flip-flops unclocked and outside the scan chains; filler that their sites displaced is not a logic or placement cell"

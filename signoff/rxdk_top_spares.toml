@@ -14,7 +14,7 @@ gds = "build/rxdk_top_spares/finish.gds"
 
 # Against the 1.0 routed database: nothing of 1.0 may move or change.
 [frozen]
-start = "build/rxdk_top/finish.odb"
+start = "build/rxdk_top/finish.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree", "logic"]
 except = ["spare_*"]
 reason = "the spare clusters and their tie nets are the only cells and nets that the ECO adds: inputs on the cluster's own tie cells, outputs open, flip-flops unclocked and outside the scan chains; filler that their sites displaced is not a logic or placement cell"

@@ -103,10 +103,10 @@ def sweep(cells, reach, step):
         centre = numpy.zeros(2)
         centre[along] = numpy.floor(limit / step) * step
         centre[across] = middle
-        covered = numpy.abs(position - centre[along]) + offset <= reach
+        covered = numpy.abs(position - centre[along]) + offset <= reach + 1e-6
         if not (covered & uncovered).any():
             centre[along] = limit
-            covered = numpy.abs(position - centre[along]) + offset <= reach
+            covered = numpy.abs(position - centre[along]) + offset <= reach + 1e-6
         centres.append(centre)
         uncovered &= ~covered
     return centres
@@ -254,6 +254,7 @@ def main():
     while uncovered.any():
         left = cells[uncovered]
         first = left[0]
+        left = left[numpy.abs(left[:, 0] - first[0]) + numpy.abs(left[:, 1] - first[1]) <= 2 * reach]
         near = candidates[numpy.abs(candidates[:, 0] - first[0]) + numpy.abs(candidates[:, 1] - first[1]) <= reach]
         if not len(near):
             print(f"FAIL no candidate reaches the cell at ({first[0]:.2f}, {first[1]:.2f})")

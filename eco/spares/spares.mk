@@ -11,7 +11,7 @@ SPARE_STEP := 1
 # Cluster counts that the plan derived from each 1.0 layout; the stage stops
 # if its plan differs, and the spare check holds the final layout to them.
 SPARE_CLUSTERS_rx_module := 17
-SPARE_CLUSTERS_rxdk_top := 40
+SPARE_CLUSTERS_rxdk_top := 58
 
 # Bands of spare area over standard-cell area, percent
 SPARE_SHARE_rx_module := 1.0 2.0

@@ -150,8 +150,8 @@ foreach inst [$block getInsts] {
 set spares {}
 set cluster_members {}
 foreach {name x y} $clusters {
-    set high [odb::dbNet_create $block ${name}_high]
-    set low [odb::dbNet_create $block ${name}_low]
+    set high [odb::dbNet_create $block spare_${name}_high]
+    set low [odb::dbNet_create $block spare_${name}_low]
     set members {}
     foreach {function master_name count} $spare_set {
         set master [$db findMaster $master_name]
