@@ -142,6 +142,36 @@ signoff-rx_module_spares signoff-rxdk_top_spares: signoff-%_spares:
 	$(MAKE) spares-$* views-$*_spares gds-$*_spares spare-list-$*
 	$(call signoff_run,$*_spares)
 
+# METAL-ONLY ECO REHEARSAL
+# The realign guard of eco/realign_guard on the 1.1 partition, and the 1.1 top
+# around it, with the project steps of 1.1. Not a release.
+REHEARSAL := FLAT_PARTITION_RUN=rx_module_guard FLAT_TOP_RUN=rxdk_top_guard FLAT_DIR=build/flat_timing_guard \
+	SCAN_PARTITION_NETLIST=build/rx_module_guard/finish.v SCAN_TOP_NETLIST=build/rxdk_top_spares/finish.v \
+	SCAN_PARTITION_CHAINS=build/rx_module_guard/reports/scan_chains.tsv \
+	SCAN_PARTITION_REPORT=build/rx_module_guard/reports/scan_chains.rpt \
+	SCAN_TOP_CHAINS=build/rxdk_top_spares/reports/scan_chains.tsv \
+	SCAN_TOP_REPORT=build/rxdk_top_spares/reports/scan_chains.rpt SCAN_SIM_DIR=build/scan_sim_guard \
+	FOURSTATE_PARTITION=build/rx_module_guard/finish.v FOURSTATE_TOP=build/rxdk_top_spares/finish.v \
+	FOURSTATE_DIR=build/fourstate_guard \
+	BIST_NETLIST_PARTITION=build/rx_module_guard/finish.v BIST_NETLIST_TOP=build/rxdk_top_spares/finish.v \
+	BIST_NETLIST_DIR=build/bist_netlist_guard
+
+.PHONY: rehearsal targets-rehearsal
+
+rehearsal:
+	$(MAKE) designs-realign_guard synth-rx_module_guard eco-realign_guard views-realign_guard gds-realign_guard
+	$(call signoff_run,rx_module_guard)
+	$(MAKE) views-rxdk_top_spares
+	$(call signoff_run,rxdk_top_guard)
+	$(MAKE) flat-timing $(REHEARSAL)
+	$(MAKE) scan-shift $(REHEARSAL)
+	$(MAKE) fourstate $(REHEARSAL)
+	$(MAKE) bist-netlist $(REHEARSAL)
+	$(MAKE) targets-rehearsal
+
+targets-rehearsal:
+	$(call target_scripts,build/rx_module_guard,build/rxdk_top_spares,rx_module_guard,rxdk_top_guard)
+
 # TARGET SCRIPTS
 # $(1) and $(2) are the partition's and the top's build folders, $(3) and $(4)
 # their sign-off runs.

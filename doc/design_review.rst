@@ -199,3 +199,48 @@ The plan for R27 after Release 1.0 was checked against the released RTL, the Int
      - serious
      - The mask would have used the pointer's delayed reset flip-flop alone.
      - not applicable: no mask, since R27 cannot occur
+
+Review of the plan for Release 1.1
+----------------------------------
+
+The plan for spare cells and a metal-only ECO was checked against the released flow, scan and sign-off configurations, the integration notes and the sign-off command's notes on ECOs and ``[frozen]``. Rows S1 to S6 are the faults found, and the plan carries each fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 33 20
+
+   * - row
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - A later fix that clocks a spare flip-flop would fail the ECO's ``[frozen]`` clock-tree item, which records every clocked cell with its driver, and the new sink may lie 25 um from its leaf buffer with a few picoseconds of hold at FF.
+     - serious
+     - Such a fix lists the flip-flop under the clock-tree exceptions with its reason, joins its clock to the nearest leaf net of its domain, closes hold at FF with the cluster's spare buffers and inverters, and lists the flip-flop outside the scan chains.
+     - the integration notes, section Metal-only ECO. The rehearsal uses no flip-flop.
+   * - S2
+     - The synchronizer's last stage is a scan flip-flop whose QN net also carries the next scan input. Moving every load of that net to the guard would gate the chain with another shifting flop, and neither equivalence (``scan_en`` at 0) nor sign-off would see it. Both guard inputs exist only as QN nets.
+     - serious
+     - The ECO moves only the functional loads, leaves the scan input on the flip-flop, and uses an OR2 of the inverted nets. The rehearsal passes the project steps of 1.1, the scan shift included.
+     - the ECO stage, which traces the chains again and compares them with 1.1's, and the scan shift with the rehearsal partition at both levels (``make rehearsal``)
+   * - S3
+     - On the dense routed partition the router also moves neighbouring wires and clock trunks, and the project's clean-up reroutes every signal net near a marker, which would shift the partition's Liberty arcs under a frozen top. No layer was compared.
+     - serious
+     - The ECO's nets are routed in a session that holds every other net as special wiring and spliced back, and ``[frozen]`` compares every metal and via layer with the ECO's nets as the only exceptions.
+     - the rehearsal partition's ``frozen`` check, its changed layers and rerouted nets, and its Liberty arcs beside 1.1's (``runs/release_1_1.rst``)
+   * - S4
+     - The 1.1 exceptions named removed fill, which no kept item compares, so ``frozen`` would fail on an unused exception.
+     - serious
+     - The 1.1 exceptions name only ``spare_*``, which covers the spares, their tie cells and their tie nets.
+     - the ``frozen`` check of both 1.1 sign-offs
+   * - S5
+     - A cluster is about 2.3 um\ :sup:`2`, and the top's cells lie in separate bands and channels, so a top count of about 30 was too low.
+     - serious
+     - The count is derived band by band and channel by channel, and the spare check holds each level to it. The derivation gives 58 clusters at the top (4.1%) and 17 in the partition (1.5%), more than the first estimates of about 40 and a dozen (Plan, section Spare clusters).
+     - the spare check on both 1.1 final DEFs in ``make targets``
+   * - S6
+     - The 1.1 top keeps the 1.0 top's floorplan record, so the hand-off check would fail on the 1.1 partition's Liberty, which differs from 1.0's by design.
+     - serious
+     - The 1.1 top starts from the 1.0 top database and runs none of the top's synthesis or floorplan rules. The 1.1 hand-off check holds the partition's LEF and pins to the 1.0 record and its Liberty and GDS to the inputs of the 1.1 top's sign-off.
+     - ``make handoff`` of 1.1 and the cases in ``tests/cases/handoff``

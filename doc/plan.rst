@@ -651,3 +651,60 @@ March C- performs 10 operations per address, one per core cycle, on every macro 
      - 193
 
 The first status capture comes 12 TCK cycles (240 core cycles) after the start and the second at 1,180 core cycles, both before the engines finish. The third finds done. The whole sequence takes 193 x 20 = 3,860 core cycles, under the planned 5,000 and far below the specification's 20,000. The two mode writes are 140 core cycles apart, well beyond the 8 cycles that the write-clock multiplexers need before BIST starts. The BIST run measures the figure (``FIGURE mbist_cycles``).
+
+Release 1.1
+-----------
+
+Release 1.1 adds spare cells to both levels, so that a later fix can be made in the metal layers alone, and rehearses one such fix up to sign-off. The function, the RTL, the ports and the 1.0 placement stay as they are.
+
+Spare clusters
+~~~~~~~~~~~~~~
+
+Each level's set comes from its own netlist. ``eco/spares/choose_set.py`` counts the functions of the 1.0 final netlist and takes, besides the gates that every cluster needs (two inverters, a strong buffer, two NAND2, two NOR2, AND2, OR2, AOI22, OAI22, XOR2, XNOR2 and two flip-flops of the design's scan type), the two most used complex gates (AO32 and AO21 in both levels), each in the drive strength that the netlist uses most among those that the don't-use list allows. The counts that chose them are written to ``build/NAME_spares/reports/spare_set.txt``. A cluster is 19 cells with its own tie-high and tie-low, 2.43 um\ :sup:`2` in the partition and 2.35 um\ :sup:`2` at the top.
+
+Every standard cell must lie within 25 um (Manhattan) of each cell of one cluster. A cluster spreads over about 3 um around its centre, so the centres are planned for a reach of 22 um (``eco/spares/plan.py``). The cells are grouped by band, between rows of macros, and by channel, between the macros of one row. In the (x + y, x − y) coordinates a reach is a square of side 44 um, so each group takes the better of the best offset of that lattice and one line of centres along the group, 44 um apart. A centre also needs room, which the 1.0 rows do not give everywhere: twice the cluster's row length free within 4 um and three rows of it, two stretches of those rows that hold a flip-flop, and no macro within 2 um. A centre without room moves to the nearest point that has it, and the cells that such a move leaves out get clusters of their own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level and group
+     - cells
+     - clusters
+   * - partition, band under the register files
+     - 14,892
+     - 10 (lattice)
+   * - partition, four channels between register files
+     - 558 to 874 each
+     - 1 each
+   * - partition, centres moved for room
+     -
+     - 3
+   * - partition, total
+     - 20,586
+     - 17
+   * - top, south band under the partitions
+     - 2,377
+     - 12 (line)
+   * - top, band of the output registers and controllers
+     - 7,466
+     - 13 (line)
+   * - top, north band
+     - 2,391
+     - 12 (line)
+   * - top, nine channels beside the capture RAM pairs
+     - 220 to 2,505 each
+     - 2 or 3 each, 21 in all
+   * - top, total
+     - 28,389
+     - 58
+
+Each band of the top spans the whole 490 um width, so a line of centres 44 um apart needs 12 or 13 clusters, and each channel is too far from the bands for their clusters to reach its middle. The top therefore needs 58 clusters and 4.1% of its standard-cell area, more than the first estimate of about 40 clusters and 3%, which counted about three clusters a band over each partition and did not count the channels. The partition's 17 clusters are 1.5% of its standard-cell area, where a dozen clusters (1%) was estimated, because the register files leave four channels that each need a cluster of their own and three centres of the lattice had to move for room. The spare check holds each level to exactly its derived count, to the 25 um distance and to a band of share (1 to 2% in the partition, 2.5 to 4.5% at the top).
+
+The stage starts from the level's routed 1.0 database. It removes the filler, places each spare on the free site nearest to its cluster's centre with every 1.0 cell left where it is, routes the tie nets and the wires that the new pins displace, and fills the rows again. The 1.1 top starts from the 1.0 top database with the 1.1 partition's views, so none of the top's synthesis or floorplan rules runs again.
+
+Metal-only ECO
+~~~~~~~~~~~~~~
+
+A metal-only ECO starts from a level's 1.1 database and connects spare cells in place of their ties. It adds, moves and resizes no cell. The router moves neighbouring wires and clock trunks when it is allowed to, so the ECO's nets are routed in a session whose DEF holds every other net as special wiring, and that wiring is spliced back into the layout's DEF. The ECO's sign-off compares every metal and via layer with the 1.1 database, with the ECO's nets as the only exceptions, and keeps the base layers, placement, clock tree, pins and outline.
+
+The rehearsal (``eco/realign_guard``) gates the realign request of the partition with the write control's reset delay, as the review of R27 shaped it. Its RTL patch is applied to a copy under ``build/``, whose synthesis is the reference of the equivalence proof. The two signals exist in the netlist only as QN nets of scan flip-flops, so the gate is the spare OR2 of the inverted nets, which gives the inverted guarded request. It takes the synchronizer's eight functional loads, and the next scan input stays on the flip-flop, so the scan chains are unchanged. The rehearsal is not released, because R27 cannot occur under the reset rule, and the product stays 1.1 without it.

@@ -17,6 +17,24 @@ rx_module,setup_slack_ns,0
 rx_module,synth_cells,15459
 rx_module,timed_endpoints,33780
 rx_module,wire_length_um,97929
+rx_module_spares,bench_flits_per_cycle,1
+rx_module_spares,bench_latency_cycles,10.95
+rx_module_spares,bench_mbist_cycles,3531
+rx_module_spares,bench_stream_end_ns,2170.5
+rx_module_spares,bench_stream_start_ns,250.5
+rx_module_spares,cell_area_um2,2715.64
+rx_module_spares,core_area_um2,8894.27
+rx_module_spares,die_area_um2,8956.9
+rx_module_spares,excepted_endpoints,5080
+rx_module_spares,exceptions,28
+rx_module_spares,hold_slack_ns,0.008097
+rx_module_spares,max_delays_ns,1.6
+rx_module_spares,period_ns,1
+rx_module_spares,power_mw,58.4402
+rx_module_spares,setup_slack_ns,0
+rx_module_spares,synth_cells,15459
+rx_module_spares,timed_endpoints,33780
+rx_module_spares,wire_length_um,98182.4
 rxdk_top,bench_flits_per_cycle,1
 rxdk_top,bench_latency_cycles,10.95
 rxdk_top,bench_mbist_cycles,3531
