@@ -54,3 +54,22 @@ rxdk_top,setup_slack_ns,0.082805
 rxdk_top,synth_cells,15212
 rxdk_top,timed_endpoints,54508
 rxdk_top,wire_length_um,451944
+rxdk_top_spares,bench_flits_per_cycle,1
+rxdk_top_spares,bench_latency_cycles,10.95
+rxdk_top_spares,bench_mbist_cycles,3531
+rxdk_top_spares,bench_stream_end_ns,2170.5
+rxdk_top_spares,bench_stream_start_ns,250.5
+rxdk_top_spares,cell_area_um2,3335.09
+rxdk_top_spares,core_area_um2,69105.7
+rxdk_top_spares,die_area_um2,69105.7
+rxdk_top_spares,excepted_endpoints,9028
+rxdk_top_spares,exceptions,34
+rxdk_top_spares,hold_slack_ns,0.006504
+rxdk_top_spares,max_delays_ns,13
+rxdk_top_spares,multicycles,3
+rxdk_top_spares,period_ns,1
+rxdk_top_spares,power_mw,285.804
+rxdk_top_spares,setup_slack_ns,0.08255
+rxdk_top_spares,synth_cells,15212
+rxdk_top_spares,timed_endpoints,54508
+rxdk_top_spares,wire_length_um,452712

@@ -83,7 +83,15 @@ spare-list-$(1): $$($(1)_spares_BUILD)/finish.odb
 		--set $$($(1)_spares_BUILD)/reports/spare_set.tsv --clusters $$(SPARE_CLUSTERS_$(1)) \
 		--distance $(SPARE_DISTANCE) --share $$(SPARE_SHARE_$(1)) --list $$($(1)_spares_BUILD)/reports/spare_list.tsv
 
-.PHONY: spares-$(1) views-$(1)_spares gds-$(1)_spares spare-list-$(1)
+# PICTURE
+# The macros and the spare clusters alone, for the documents
+$$($(1)_spares_BUILD)/spares.png: $$($(1)_spares_BUILD)/finish.odb $(SPARE_DIR)/image.tcl
+	env QT_QPA_PLATFORM=offscreen SETUP_TCL=$$($(1)_SETUP) $$($(1)_spares_ENV) DEF=$$($(1)_spares_BUILD)/finish.def IMAGE=$$@ \
+		openroad -no_splash -exit $(SPARE_DIR)/image.tcl > $$($(1)_spares_BUILD)/logs/image.log 2>&1 \
+		|| { tail -20 $$($(1)_spares_BUILD)/logs/image.log; exit 1; }
+
+.PHONY: spares-$(1) views-$(1)_spares gds-$(1)_spares spare-list-$(1) spares-image-$(1)
+spares-image-$(1): $$($(1)_spares_BUILD)/spares.png
 spares-$(1): $$($(1)_spares_BUILD)/finish.odb
 views-$(1)_spares: $$($(1)_spares_VIEWS)/$(1).lef $$(foreach corner,slow typical fast,$$($(1)_spares_VIEWS)/$(1)_$$(corner).lib)
 gds-$(1)_spares: $$($(1)_spares_BUILD)/finish.gds
