@@ -70,3 +70,8 @@ rx-r2,rx_module,signoff,0.0,0.0,8.1,0,0,8957,892b921,rel-3 make signoff from a f
 top-r2,rxdk_top,signoff,82.8,0.0,6.5,0,0,69106,892b921,rel-3 make signoff from a fresh clone with --release and the reset sweep in the bench: SIGNOFF PASS rxdk_top 31 checks; every figure equal to top-r1 except RTL simulation time 5.5 s; faults 5 of 5
 flat-5,rxdk_top,flat_timing,0.0,0.0,6.5,,,,892b921,rel-3 flat timing on top-r2 with rx-r2: the same table as flat-4
 rel-3,rxdk_top,release,,,,,,,892b921,make signoff SIGNOFF_FLAGS=--release from a fresh clone with an empty build folder after R27 was closed: every step passed in 49 min 0 s; hand-off equal to rel-2 apart from time stamps; see release_runs.rst
+spare-1,both,eco,,,,,0,,69ea314,spare stage from the 1.0 databases: partition 17 clusters (323 cells; 1.52% of standard-cell area; largest distance 23.73 um) and top 58 clusters (1102 cells; 4.10%; 24.03 um); 0 router violations; timing summaries within 0.4 ps of 1.0
+rx11-s1,rx_module_spares,signoff,0.0,0.0,8.1,0,0,8957,69ea314,signoff --record on spare-1: SIGNOFF PASS rx_module_spares 30 checks; frozen against the 1.0 DEF: 323 cells added and 0 removed or resized or moved; 46 nets rerouted; 58.44 mW; drop 0.310% VDD and 0.342% VSS
+top11-s1,rxdk_top_spares,signoff,82.6,0.0,6.5,0,0,69106,69ea314,signoff --record on spare-1 with rx11-s1 as the partition's run: SIGNOFF PASS rxdk_top_spares 31 checks; frozen: 1102 cells added and 0 removed or resized or moved; 239 nets rerouted; 285.80 mW; drop 1.385% VDD and 1.106% VSS
+flat-6,rxdk_top,flat_timing,0.0,0.0,6.5,,,,69ea314,flat timing on rx11-s1 and top11-s1: every mode met at SS and FF; across the partition pins setup +89.6 ps and hold +26.6 ps
+steps11-1,both,project_steps,,,,,,,69ea314,project steps on the 1.1 layouts: scan shift through every chain at both levels; four-state both levels; BIST on the whole netlist (done 1341 core cycles after the start) and its planted-fault twin; targets including the spare check; hand-off with the S6 check

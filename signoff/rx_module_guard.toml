@@ -142,12 +142,16 @@ from_ns = "stream_start_ns"
 to_ns = "stream_end_ns"
 
 # FAULTS
+# Each fault is planted in the released RTL, so the patched copy that the
+# rehearsal's design reads is made again over it.
 # The BIST engine's assertion, on the engines of the partition and the top alike
 [[fault]]
 patch = "tests/faults/bist_read_while_write.patch"
+build = "make rtl-realign_guard designs-realign_guard"
 fails = "bench"
 
 # A receive reset that leaves status_enabled high, which the receive resets of test=resets and its reset sweep catch
 [[fault]]
 patch = "tests/faults/enabled_through_receive_reset.patch"
+build = "make rtl-realign_guard designs-realign_guard"
 fails = "bench"

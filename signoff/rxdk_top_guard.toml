@@ -262,24 +262,31 @@ sources.VSS = [
 ]
 
 # FAULTS
+# Each fault is planted in the released RTL, so the patched copy that the
+# rehearsal's design reads is made again over it.
 # Each breaks one design invariant, which its assertion reports before any check of the testbench
 [[fault]]
 patch = "tests/faults/release_unwritten.patch"
+build = "make rtl-realign_guard designs-realign_guard"
 fails = "bench"
 
 [[fault]]
 patch = "tests/faults/release_after_alignment.patch"
+build = "make rtl-realign_guard designs-realign_guard"
 fails = "bench"
 
 [[fault]]
 patch = "tests/faults/read_gray_binary.patch"
+build = "make rtl-realign_guard designs-realign_guard"
 fails = "bench"
 
 [[fault]]
 patch = "tests/faults/bist_read_while_write.patch"
+build = "make rtl-realign_guard designs-realign_guard"
 fails = "bench"
 
 # A top that waits for restarts while a module is down, which only the reset sweep of test=resets catches
 [[fault]]
 patch = "tests/faults/restart_ignores_module_down.patch"
+build = "make rtl-realign_guard designs-realign_guard"
 fails = "bench"
