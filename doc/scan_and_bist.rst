@@ -1,7 +1,7 @@
 Scan chains and memory BIST
 ===========================
 
-Production test of the block uses full scan and a March C- memory BIST. Every flip-flop outside the TAP and the reset synchronizers is a scan flip-flop on one of eight chains per level. The chains of the four partitions are threaded through the top, so the tester sees eight chains from ``scan_in[k]`` to ``scan_out[k]``. The 40 SRAM macros are on no chain. They are tested by five BIST engines, which are started and read through the TAP.
+Production test of the block uses full scan and a March C- memory BIST. Every flip-flop outside the TAP and the reset synchronizers is a scan flip-flop on one of eight chains per level. The chains of the four partitions are threaded through the top, so the tester sees eight chains from ``scan_in[k]`` to ``scan_out[k]``. The two spare flip-flops of each spare cluster in Release 1.1 (``spare_cNN_dff_0`` and ``spare_cNN_dff_1``, 34 in the partition and 116 at the top) are on no chain either, with their clock, scan enable and inputs tied low. A metal-only fix that uses one must list it outside the chains here. The 40 SRAM macros are on no chain. They are tested by five BIST engines, which are started and read through the TAP.
 
 Scan
 ----

@@ -1,0 +1,227 @@
+Release 1.1 runs
+================
+
+Release 1.1 is Release 1.0 with spare clusters on both levels, added as an ECO on the routed 1.0 databases (Plan, section Release 1.1). These runs build the spares, sign off both levels and rehearse a metal-only ECO on them. The table of all runs is ``runs.csv``.
+
+Spare cells (``spare-1``)
+-------------------------
+
+``make spares-rx_module`` and ``make spares-rxdk_top`` at commit 69ea314, from the 1.0 databases of the same commit, 8 threads a session. Each level's set was chosen from the function counts of its own 1.0 netlist (``build/NAME_spares/reports/spare_set.txt``). The counts that decided the two extra complex gates and the drive strengths, from the partition's netlist:
+
+.. code-block:: text
+
+     inv    INVx1_ASAP7_75t_L        x2  (4209 in the netlist)
+     buf    BUFx8_ASAP7_75t_L        x1  (2042 in the netlist)
+     ao32   AO32x1_ASAP7_75t_L       x1  (4968 in the netlist)
+     ao21   AO21x1_ASAP7_75t_L       x1  (815 in the netlist)
+     dff    SDFHx1_ASAP7_75t_L       x2  (3075 in the netlist)
+
+The top takes BUFx4 and XNOR2x2 where the partition takes BUFx8 and XNOR2x1. Both stages routed with 0 violations, and their timing summaries match 1.0's to 0.4 ps. The spare check (``scripts/check_spares.py``, run by ``make targets``) on the final DEFs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - partition
+     - top
+   * - clusters, whole
+     - 17
+     - 58
+   * - spare cells
+     - 323
+     - 1,102
+   * - spare area
+     - 41.39 um\ :sup:`2`
+     - 136.15 um\ :sup:`2`
+   * - share of standard-cell area
+     - 1.52% (band 1 to 2%)
+     - 4.10% (band 2.5 to 4.5%)
+   * - largest distance to a whole cluster
+     - 23.73 um
+     - 24.03 um
+   * - spare inputs not on a tie cell
+     - 0
+     - 0
+
+The counts are those that the planner derived, band by band and channel by channel (Plan, section Spare clusters). They are higher than the first estimates (a dozen and about 40) for two reasons. The 1.0 rows are full in places, so three partition centres had to move to find room for a cluster. Each of the top's nine channels beside the capture RAM pairs also needs two or three clusters of its own, besides the 37 clusters that cover its three bands. The first attempt placed the spares with the legalizer, which scattered a cluster over 2 to 5 um and left one cell 25.002 um from its nearest whole cluster. The stage now places each spare on the free site nearest to its cluster's centre. An earlier planner read only the last segment of each row, so it saw the partition's channels as full and failed to find sites there.
+
+Sign-off of 1.1 (``rx11-s1``, ``top11-s1``)
+-------------------------------------------
+
+``signoff run signoff/rx_module_spares.toml --record`` and then ``signoff/rxdk_top_spares.toml --record``, on the layouts of ``spare-1``. Both gave SIGNOFF PASS (30 and 31 checks), and their records are the ``rx_module_spares`` and ``rxdk_top_spares`` rows of ``signoff.csv``. The ``frozen`` check compared each level with its 1.0 DEF:
+
+.. code-block:: text
+
+   PASS  frozen       8 of 8 items passed, 224 s
+           note: clock_tree: frozen.except allows 34 changes
+           note: logic: frozen.except allows 34 changes
+
+The 34 changes in the partition are its spare flip-flops, with their clock pins tied low (116 at the top). Ports, pins, pin order, outline, placement, clock tree and logic show 0 changes, and no exception is left unused.
+
+1.1 beside 1.0
+--------------
+
+1.0 figures are from ``rx-r1`` and ``top-r1`` (``rel-2``), repeated in ``rel-3``. 1.1 figures are from ``rx11-s1`` and ``top11-s1``. Flat timing is ``flat-4`` for 1.0 and ``flat-6`` for 1.1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 1.0 partition
+     - 1.1 partition
+     - 1.0 top
+     - 1.1 top
+   * - setup slack at SS (sign-off)
+     - 0 (end lockup latch)
+     - 0 (end lockup latch)
+     - +82.8 ps
+     - +82.6 ps
+   * - hold slack at FF
+     - +8.1 ps
+     - +8.1 ps
+     - +6.5 ps
+     - +6.5 ps
+   * - power at TT, workload window
+     - 58.44 mW
+     - 58.44 mW
+     - 285.80 mW
+     - 285.80 mW
+   * - static drop VDD, VSS (limit, share kept)
+     - 0.310%, 0.342% (0.6%, 43%)
+     - 0.310%, 0.342% (0.6%, 43%)
+     - 1.385%, 1.106% (1.8%, 23%)
+     - 1.385%, 1.106% (1.8%, 23%)
+   * - utilization, floorplan check
+     - 55.70%
+     - 56.17% (band 54 to 58%)
+     - 
+     - 
+   * - placed standard cells
+     - 18,934
+     - 19,257
+     - 24,174
+     - 25,276
+   * - standard-cell area
+     - 2,674.3 um\ :sup:`2`
+     - 2,715.6 um\ :sup:`2`
+     - 3,198.9 um\ :sup:`2`
+     - 3,335.1 um\ :sup:`2`
+   * - wire length
+     - 97,929 um
+     - 98,182 um
+     - 451,944 um
+     - 452,712 um
+   * - cells added, removed, resized, moved (``frozen``)
+     - 
+     - 323, 0, 0, 0
+     - 
+     - 1,102, 0, 0, 0
+   * - nets rerouted (``frozen``)
+     - 
+     - 46
+     - 
+     - 239
+   * - DRC, router violations
+     - 0, 0
+     - 0, 0
+     - 0, 0
+     - 0, 0
+
+The whole block has 102,304 placed standard cells in 1.1 (4 x 19,257 and 25,276), against 99,910 in 1.0. The sum of the static drops stays 1.727% against 2.4%.
+
+Project steps of 1.1 (``flat-6``, ``steps11-1``)
+------------------------------------------------
+
+The project steps ran on the layouts of ``spare-1`` and the runs ``rx11-s1`` and ``top11-s1``, with the inputs that ``make signoff`` gives them (``RELEASE_1.1`` in the Makefile). Every step passed:
+
+.. code-block:: text
+
+   mode     corner   setup_ps setup_tns_ps    hold_ps  hold_tns_ps across_setup  across_hold
+   func     slow          0.0          0.0       13.1          0.0        165.1         77.8
+   func     fast            -            -        6.5          0.0            -         33.6
+   shift    slow          0.0          0.0       13.1          0.0         89.6         66.6
+   shift    fast            -            -        6.5          0.0            -         26.6
+   capture  slow          0.0          0.0       13.1          0.0         89.6         77.8
+   capture  fast            -            -        6.5          0.0            -         33.6
+   mbist    slow          0.0          0.0       13.1          0.0        165.1         77.8
+   mbist    fast            -            -        6.5          0.0            -         33.6
+
+- Flat timing: every mode met at SS and FF. Setup is 0 only at the partitions' end lockup latches, as in 1.0 (``flat-4``), and across the partition pins setup has +89.6 ps and hold +26.6 ps against +90.0 ps and +26.4 ps in 1.0.
+- Scan shift: every chain of both levels and of the whole shifts its length, with the spare flip-flops on no chain.
+- Four-state power-up: both levels pass (11 signals judged in the partition, 82 at the top).
+- BIST on the whole netlist: all 40 macros pass, done 1,341 core cycles after the start. The planted-fault twin sets exactly its two fail bits.
+- Target scripts: SLVT 0.33% and 1.59%, channels 5.112 um, every chain within 1.001 times its mean, IR sum 1.727% against 2.4%, the floorplan checks with 56.17% partition utilization, and the spare check of both levels.
+- Hand-off: the five partition copies match the 1.0 floorplan record (LEF only) and the inputs of ``top11-s1``, and the 1.1 pins equal the 1.0 pin order.
+
+Metal-only ECO rehearsal (``eco-1``)
+------------------------------------
+
+``make eco-realign_guard views-realign_guard gds-realign_guard`` at commit 69ea314, from the 1.1 partition of ``spare-1``. The patched RTL copy synthesizes to 15,506 cells, 47 more than the released 15,459, and synthesis builds the guard as one OR2 of the two QN nets. The stage took the OR2 of cluster c15, 10.1 um from the synchronizer's last stage:
+
+.. code-block:: text
+
+   realign guard: spare spare_c15_or2_0, 10.12 um from u_realign_sync\/stage_2$_DFF_P_
+   realign guard: scan input u_write_control\/wr_ptr_gray\[7\]$_DFF_P_/SI stays on _03594_
+   realign guard: _20801_/A moves to eco_realign_guarded_n
+   ...
+   realign guard: 4 nets to route, 20151 held as special wiring
+   splice: 4 nets routed anew, 0 vias added from the scratch session
+
+The scratch session routed the four nets with 0 violations, and the chains traced from the ECO's netlist equal those of 1.1. No spare flip-flop is used, so the clock tree has no exception.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rerouted net
+     - pins
+     - wire length
+   * - ``_03594_`` (synchronizer's QN, the next scan input and the OR2)
+     - 3
+     - 10.98 um
+   * - ``_00037_`` (``reset_delay[4]``'s QN, its loads and the OR2)
+     - 6
+     - 16.09 um
+   * - ``eco_realign_guarded_n`` (the OR2's output and the eight moved loads)
+     - 9
+     - 13.02 um
+   * - ``spare_c15_low`` (tie-low of cluster c15, two inputs fewer)
+     - 24
+     - 6.51 um
+
+The ``frozen`` check against the 1.1 DEF passed all 27 items (``--only lock,design,equiv,frozen``): 0 cells added, removed, resized or moved, 4 nets rerouted, and every layer equal apart from the ECO's nets. The layers that they change, and so the masks of a respin, are M1 to M4 and V1 to V3:
+
+.. code-block:: text
+
+   PASS  frozen       27 of 27 items passed, 86 s
+           note: layer/M1: frozen.except allows 4 changes
+           note: layer/V1: frozen.except allows 4 changes
+           note: layer/M2: frozen.except allows 4 changes
+           note: layer/V2: frozen.except allows 4 changes
+           note: layer/M3: frozen.except allows 4 changes
+           note: layer/V3: frozen.except allows 4 changes
+           note: layer/M4: frozen.except allows 4 changes
+
+The flow's timing summary of the ECO layout equals 1.1's in every scene (hold +8.5 ps at FF by the flow's extraction). The partition's Liberty models beside 1.1's (``eco/realign_guard/compare_liberty.py``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - tables
+     - changed
+     - by more than 0.1 ps
+     - largest change
+   * - slow
+     - 6,810
+     - 2,764
+     - 12
+     - 0.45 ps (``wr_ptr_gray[4]`` from ``rx_clk``)
+   * - fast
+     - 6,810
+     - 2,745
+     - 12
+     - 0.29 ps (``rd_data[333]`` from ``core_clk``)
+
+The small changes come from the coupling of the four new wires on their neighbours, which the fresh extraction sees. For scale, 1.1 against 1.0 changed the slow model by up to 0.74 ps.
+
+The first try of the rehearsal's faults failed both: the planted faults patch the released RTL, while the rehearsal's design reads the patched copy under ``build/``, so no fault reached the bench. Each fault of the rehearsal configurations now remakes that copy, and both partition faults are caught.

@@ -4,6 +4,8 @@ Guillemot-RXDK is the receive deskew and flit-alignment unit of one four-module 
 
 ![The finished top: four partitions on the south edge, the capture RAM pairs above them](doc/images/rxdk_top_layout.png)
 
+**Release 1.1** adds spare cells to both levels of Release 1.0, as an ECO on the routed 1.0 databases that moves no 1.0 cell: 17 clusters in the partition and 58 at the top, each within 25 um of every standard cell. `make signoff` now builds the 1.0 databases by their own rules, adds the spares and signs off 1.1. Both 1.1 levels gave SIGNOFF PASS with `--record` (runs `rx11-s1`, `top11-s1` at commit 69ea314), with every timing, power and IR-drop figure of 1.0 kept to 0.3 ps (section Release 1.1 below, record in `runs/release_1_1.rst`). A metal-only ECO on the 1.1 partition is rehearsed, and not released.
+
 **Release 1.0** is the design of commit c887bc9, signed off by one run of `make signoff SIGNOFF_FLAGS=--release` from a fresh clone with an empty `build/` (run `rel-2`, 49 min 53 s, record in `runs/release_runs.rst`). `signoff run` gave SIGNOFF PASS with its release bars for `rx_module` (run `rx-r1`, 30 checks) and for `rxdk_top` (run `top-r1`, 31 checks, with `rx-r1` as the partition's run), and every project check of the run passed. The commits after c887bc9 change the testbench, the protocol model, the sign-off faults, records and documents, and no file that builds the design. Release 1.0 was signed off again on commit 892b921, with the reset sweep that closes R27 in the testbench, by the same command from a fresh clone (run `rel-3`, record in `runs/release_runs.rst`). Both levels gave SIGNOFF PASS with every figure of `rel-2`, and every project step passed. Figures name their runs, which `runs/runs.csv` lists with their commits; the sign-off records are in `runs/signoff.csv`, written by the `--record` run `rel-1` of the same layouts (`rx-s7`, `top-s5`).
 
 ## Targets and results
@@ -31,6 +33,29 @@ All figures are from `rel-2` at commit c887bc9 unless the run column says otherw
 | mutants | 85% of 30, 70% of 20 in control | partition 96.7% and 95%; top 90% and 90% | `rx-r1`, `top-r1` |
 | outline | partition at most 8,960 um2, top at most 69,110 um2 | 8,956.9 um2 (115.992 x 77.22 um); 69,106 um2 (490.32 x 140.94 um) | `rx-r1`, `top-r1` |
 
+## Release 1.1
+
+The spare set of each level comes from the function counts of its own netlist. A cluster holds two inverters, a strong buffer, two NAND2, two NOR2, AND2, OR2, AOI22, OAI22, XOR2, XNOR2, AO32, AO21, two scan flip-flops and its own tie cells, 19 cells in all (`doc/integration.rst`, section Spare cells). The stage is `eco/spares`, and the cluster count is derived band by band (`doc/plan.rst`, section Spare clusters).
+
+![Spare clusters of the partition, drawn with its register files and nothing else](doc/images/rx_module_spares.png)
+
+| figure | limit | partition 1.0 | partition 1.1 | top 1.0 | top 1.1 |
+|---|---|---|---|---|---|
+| spare clusters, whole | derived count | none | 17 | none | 58 |
+| largest distance from a cell to a whole cluster | 25 um | | 23.73 um | | 24.03 um |
+| spare share of standard-cell area | about 1% and 3% | | 1.52% | | 4.10% |
+| setup at SS | 0 | 0 (end lockup latch) | 0 (end lockup latch) | +82.8 ps | +82.6 ps |
+| hold at FF | 0 | +8.1 ps | +8.1 ps | +6.5 ps | +6.5 ps |
+| power, workload window | none | 58.44 mW | 58.44 mW | 285.80 mW | 285.80 mW |
+| static drop VDD, VSS | 0.6%, 1.8% | 0.310%, 0.342% | 0.310%, 0.342% | 1.385%, 1.106% | 1.385%, 1.106% |
+| utilization (floorplan check) | 54 to 58% | 55.70% | 56.17% | | |
+| placed standard cells | | 18,934 | 19,257 | 24,174 | 25,276 |
+| cells added, removed, resized, moved | | | 323, 0, 0, 0 | | 1,102, 0, 0, 0 |
+
+1.1 figures are from `rx11-s1` and `top11-s1`, and 1.0 figures from `rx-r1` and `top-r1`. The top's count and share are above the first estimates (about 40 clusters and 3%), because each of its nine channels beside the capture RAMs needs clusters of its own. Its figures are held to the derived count (`runs/release_1_1.rst`).
+
+The metal-only ECO rehearsal (`eco/realign_guard`, `make rehearsal`) puts the realign guard of the R27 review on the spare OR2 nearest to the partition's realign synchronizer. It routes its four nets in a session that holds every other net as special wiring, and the 1.1 top is kept unchanged around it.
+
 ## RTL freeze
 
 The RTL is frozen as it stands at commit 54056b2. Since Release 1.0 the locked files hold `rtl/` and `macros/` as released, and the lock check of both sign-offs compares them (`rx-r2`, `top-r2`). After the freeze one RTL change landed, for a review finding: commit c479394 restored four invariant assertions, each judged once its domain's reset has been applied and released, and left both synthesized netlists byte-identical. An RTL change needs a reason from a report, a review or a failing test, and CI runs coverage at both levels. The frozen design measures, at Release 1.0:
@@ -52,8 +77,12 @@ Closed:
 - R27 of the design review is closed as unreachable under the reset rule of the Interface specification (section Resets): every clock runs at least 8 cycles while its reset is low, and the reset synchronizer releases two edges later, so a module's `ctrl_realign` synchronizer has sampled the dropped request before the reset ends. The reset sweep of `test=resets` puts resets of 8 and 13 cycles in every core cycle from four before to four after the top's capture of the acknowledgements, on an outer and an inner module at four receive phases, and all 144 following realigns are accepted at the first attempt (run `sweep-1`). The protocol model finds no late acknowledgement with a legal reset, with or without holding the synchronizer, and finds it with the four-edge reset that first showed it (run `model-2`). The record is `runs/r27_reachability.rst`, and the design stays as released (`rel-3`).
 - Both levels are signed off at Release 1.0 with the release bars: nothing is pending (`rx-r1`, `top-r1`, and again with the reset sweep `rx-r2`, `top-r2`), in the four modes at SS, TT and FF, with DRC, LVS, IR drop at the bumps on the steady window, crossings and gate-level runs from every start.
 - Memory BIST of all 40 macros on the whole final netlist through the TAP, flat timing, scan shift through every chain, the four-state power-up, the target scripts and the hand-off views, all from the release run.
+- Release 1.1: spare clusters on both levels by an ECO that moves no 1.0 cell, both levels signed off (`rx11-s1`, `top11-s1`) with `frozen` against the 1.0 databases, and every project step on the 1.1 layouts (`flat-6`, `steps11-1`), the spare check and the hand-off with the spare lists included.
+- The metal-only ECO stage and its rehearsal (`eco-1`): one spare OR2, four nets routed with every other wire held, changed masks M1 to M4 and V1 to V3.
 
 Open:
+
+- The top's spare count (58 clusters, 4.1%) and the partition's (17, 1.5%) are above the first estimates of about 40 and a dozen. They are the counts that the 25 um rule needs on these layouts (`doc/plan.rst`, section Spare clusters), and the spare check holds both levels to them.
 
 - The capture RAMs and register files have typical-only views and no layout, so paths, power and IR drop through them are estimates, as the sign-off runs note, and their GDS cells are empty until the memories' own layouts are merged (`doc/integration.rst`, section GDS).
 - A receive clock that loses an edge while aligned can drop a whole flit unseen (R25). The specification makes a receive clock that keeps every edge while aligned an obligation of the link.
@@ -71,7 +100,7 @@ The command that signs the design off is
 
     make signoff
 
-From a clean checkout, with `build/` empty or a link to an empty folder, it builds the partition to GDS and views (ECO stage included) and runs `signoff run signoff/rx_module.toml`, then builds the top and runs `signoff run signoff/rxdk_top.toml`, and then runs flat timing, the scan shift and four-state simulations, memory BIST on the whole final netlist (`make bist-netlist` and its planted-fault twin `make bist-netlist-fault`), the target scripts (`make targets`: Vt, channels, scan, IR sum, floorplan) and the hand-off (`make handoff`, listed in `doc/integration.rst`). It stops at the first step that fails, and at a sign-off verdict other than SIGNOFF PASS. `SIGNOFF_FLAGS` passes options to both sign-offs: `--release` for the release bars, or `--record` to renew `runs/signoff.csv` (the two cannot share a run). It took 50 minutes on 15 cores (`rel-2`), and 49 minutes with the reset sweep (`rel-3`).
+From a clean checkout, with `build/` empty or a link to an empty folder, it signs off Release 1.1. It builds both levels' 1.0 databases by their own rules, adds the spare clusters to the partition (`make spares-rx_module views-rx_module_spares gds-rx_module_spares`) and runs `signoff run signoff/rx_module_spares.toml`, then adds them to the top around the 1.1 partition and runs `signoff run signoff/rxdk_top_spares.toml`. It then runs flat timing, the scan shift and four-state simulations, memory BIST on the whole final netlist (`make bist-netlist` and its planted-fault twin `make bist-netlist-fault`), the target scripts (`make targets`: Vt, channels, scan, IR sum, floorplan and the spare check of both levels) and the hand-off (`make handoff`, listed in `doc/integration.rst`), all on the 1.1 layouts. It stops at the first step that fails, and at a sign-off verdict other than SIGNOFF PASS. `SIGNOFF_FLAGS` passes options to both sign-offs: `--release` for the release bars, or `--record` to renew `runs/signoff.csv` (the two cannot share a run). `make signoff-1.0` signs off Release 1.0 in the same way, with `signoff/rx_module.toml`, `signoff/rxdk_top.toml`, `make targets-1.0` and `make handoff-1.0`; it took 50 minutes on 15 cores (`rel-2`), and 49 minutes with the reset sweep (`rel-3`). `make rehearsal`, after 1.1, builds the metal-only ECO rehearsal, signs off `signoff/rx_module_guard.toml` and `signoff/rxdk_top_guard.toml` and runs the project steps on it.
 
 The layout targets are also there alone: `make finish-rx_module views-rx_module gds-rx_module` and `make finish-rxdk_top views-rxdk_top gds-rxdk_top`, and the stages `floorplan-`, `place-`, `cts-`, `route-` and `eco-` of each level. `make scan-doc` writes the scan chain description, and `make model` runs the protocol models.
 
@@ -86,7 +115,8 @@ The project needs the installed `signoff` command, which is the sign-off of ever
 | `tb/`, `model/` | testbench `rxdk_tb`, its reference model, and the four-state power-up benches in `tb/fourstate` |
 | `sdc/` | constraints per level and mode (`func`, `shift`, `capture`, `mbist`) |
 | `flow/` | layout flow: per-level setup, floorplan, clock and ECO scripts, shared stage scripts, make rules |
-| `signoff/` | sign-off configuration and locked limits of both levels |
+| `eco/` | ECO stages on the released databases: the spare clusters of Release 1.1 (`eco/spares`) and the metal-only ECO rehearsal (`eco/realign_guard`) |
+| `signoff/` | sign-off configurations of both levels, for Release 1.0, Release 1.1 (`*_spares`) and the rehearsal (`*_guard`), and the locked limits |
 | `designs/` | design descriptions read by the sign-off command |
 | `doc/` | plan, interface specification, constraints, design review, scan and BIST, integration notes |
 | `runs/` | table of runs, sign-off records and records of the runs that decided something |
