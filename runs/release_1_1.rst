@@ -153,6 +153,41 @@ The project steps ran on the layouts of ``spare-1`` and the runs ``rx11-s1`` and
 - Target scripts: SLVT 0.33% and 1.59%, channels 5.112 um, every chain within 1.001 times its mean, IR sum 1.727% against 2.4%, the floorplan checks with 56.17% partition utilization, and the spare check of both levels.
 - Hand-off: the five partition copies match the 1.0 floorplan record (LEF only) and the inputs of ``top11-s1``, and the 1.1 pins equal the 1.0 pin order.
 
+The release run (``rel11-1``)
+-----------------------------
+
+``make signoff SIGNOFF_FLAGS=--release`` ran from a fresh clone of commit 2207d15, with ``build/`` a link to an empty folder, from 14:41 to 16:15 UTC: 93 min 50 s of wall time, with the layout sessions at 8 threads. For part of that time the machine also ran the project steps of ``steps11-1`` and CI, so the time is longer than the run alone would take. The run built both levels' 1.0 databases by their own rules, the spares of both levels, and then:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - verdict
+     - main figures
+   * - ``signoff run signoff/rx_module_spares.toml --release`` (``rx11-r1``)
+     - SIGNOFF PASS, 31 checks (N/A: antenna, rebuilt, levels)
+     - every figure of ``rx11-s1``, the record compared
+   * - ``signoff run signoff/rxdk_top_spares.toml --release`` (``top11-r1``)
+     - SIGNOFF PASS, 32 checks (N/A: antenna, rebuilt)
+     - every figure of ``top11-s1``, the record compared, faults 5 of 5
+   * - ``make flat-timing``
+     - pass
+     - the table of ``flat-6``
+   * - ``make scan-shift``, ``make fourstate``
+     - pass
+     - every chain at both levels and through the whole; 11 and 82 signals judged
+   * - ``make bist-netlist``, ``make bist-netlist-fault``
+     - pass
+     - done 1,341 core cycles after the start; the two planted stuck bits set exactly their fail bits
+   * - ``make targets``
+     - pass
+     - spare check of both levels as ``spare-1``, IR sum 1.727%, partition utilization 56.17%
+   * - ``make handoff``
+     - pass
+     - 5 partition copies match the 1.0 record (LEF) and the inputs of ``top11-r1``; pins equal 1.0's
+
+CI (``bash .ci/run`` with an empty home folder, from a fresh clone of commit a21b9f0) passed in 13 min 38 s with 70 own checks, while ``rel11-1`` was running (``ci-11``).
+
 Metal-only ECO rehearsal (``eco-1``)
 ------------------------------------
 

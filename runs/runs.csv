@@ -75,3 +75,7 @@ rx11-s1,rx_module_spares,signoff,0.0,0.0,8.1,0,0,8957,69ea314,signoff --record o
 top11-s1,rxdk_top_spares,signoff,82.6,0.0,6.5,0,0,69106,69ea314,signoff --record on spare-1 with rx11-s1 as the partition's run: SIGNOFF PASS rxdk_top_spares 31 checks; frozen: 1102 cells added and 0 removed or resized or moved; 239 nets rerouted; 285.80 mW; drop 1.385% VDD and 1.106% VSS
 flat-6,rxdk_top,flat_timing,0.0,0.0,6.5,,,,69ea314,flat timing on rx11-s1 and top11-s1: every mode met at SS and FF; across the partition pins setup +89.6 ps and hold +26.6 ps
 steps11-1,both,project_steps,,,,,,,69ea314,project steps on the 1.1 layouts: scan shift through every chain at both levels; four-state both levels; BIST on the whole netlist (done 1341 core cycles after the start) and its planted-fault twin; targets including the spare check; hand-off with the S6 check
+rx11-r1,rx_module_spares,signoff,0.0,0.0,8.1,0,0,8957,2207d15,rel11-1 make signoff from a fresh clone with --release: SIGNOFF PASS rx_module_spares 31 checks (record compared); every figure equal to rx11-s1 except RTL simulation time 9.9 s
+top11-r1,rxdk_top_spares,signoff,82.6,0.0,6.5,0,0,69106,2207d15,rel11-1 make signoff from a fresh clone with --release: SIGNOFF PASS rxdk_top_spares 32 checks; every figure equal to top11-s1 except RTL simulation time 10.2 s; faults 5 of 5
+rel11-1,both,release,,,,,,,2207d15,make signoff SIGNOFF_FLAGS=--release for Release 1.1 from a fresh clone with an empty build folder: 1.0 databases; spares; both 1.1 sign-offs; flat timing (as flat-6); scan shift; four-state; BIST and its fault twin; targets with the spare check; hand-off: every step passed in 93 min 50 s
+ci-11,both,ci,,,,,,,a21b9f0,bash .ci/run from a fresh clone with an empty home folder: passed in 13 min 38 s (70 own checks) while rel11-1 ran beside it

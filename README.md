@@ -4,7 +4,7 @@ Guillemot-RXDK is the receive deskew and flit-alignment unit of one four-module 
 
 ![The finished top: four partitions on the south edge, the capture RAM pairs above them](doc/images/rxdk_top_layout.png)
 
-**Release 1.1** adds spare cells to both levels of Release 1.0, as an ECO on the routed 1.0 databases that moves no 1.0 cell: 17 clusters in the partition and 58 at the top, each within 25 um of every standard cell. `make signoff` now builds the 1.0 databases by their own rules, adds the spares and signs off 1.1. Both 1.1 levels gave SIGNOFF PASS with `--record` (runs `rx11-s1`, `top11-s1` at commit 69ea314), with every timing, power and IR-drop figure of 1.0 kept to 0.3 ps (section Release 1.1 below, record in `runs/release_1_1.rst`). A metal-only ECO on the 1.1 partition is rehearsed, and not released.
+**Release 1.1** adds spare cells to both levels of Release 1.0, as an ECO on the routed 1.0 databases that moves no 1.0 cell: 17 clusters in the partition and 58 at the top, each within 25 um of every standard cell. `make signoff` now builds the 1.0 databases by their own rules, adds the spares and signs off 1.1. **Release 1.1** is the design of commit 2207d15, signed off by one run of `make signoff SIGNOFF_FLAGS=--release` from a fresh clone with an empty `build/` (run `rel11-1`, 93 min 50 s). `signoff run` gave SIGNOFF PASS with its release bars for `rx_module_spares` (run `rx11-r1`, 31 checks) and `rxdk_top_spares` (run `top11-r1`, 32 checks), with the figures of the record runs `rx11-s1` and `top11-s1`, and every project step passed. Every timing, power and IR-drop figure of 1.0 is kept to 0.3 ps (section Release 1.1 below, record in `runs/release_1_1.rst`). The commits after 2207d15 change the rehearsal's configurations, records and documents, and no file that builds 1.1. A metal-only ECO on the 1.1 partition is rehearsed, and not released.
 
 **Release 1.0** is the design of commit c887bc9, signed off by one run of `make signoff SIGNOFF_FLAGS=--release` from a fresh clone with an empty `build/` (run `rel-2`, 49 min 53 s, record in `runs/release_runs.rst`). `signoff run` gave SIGNOFF PASS with its release bars for `rx_module` (run `rx-r1`, 30 checks) and for `rxdk_top` (run `top-r1`, 31 checks, with `rx-r1` as the partition's run), and every project check of the run passed. The commits after c887bc9 change the testbench, the protocol model, the sign-off faults, records and documents, and no file that builds the design. Release 1.0 was signed off again on commit 892b921, with the reset sweep that closes R27 in the testbench, by the same command from a fresh clone (run `rel-3`, record in `runs/release_runs.rst`). Both levels gave SIGNOFF PASS with every figure of `rel-2`, and every project step passed. Figures name their runs, which `runs/runs.csv` lists with their commits; the sign-off records are in `runs/signoff.csv`, written by the `--record` run `rel-1` of the same layouts (`rx-s7`, `top-s5`).
 
@@ -52,7 +52,7 @@ The spare set of each level comes from the function counts of its own netlist. A
 | placed standard cells | | 18,934 | 19,257 | 24,174 | 25,276 |
 | cells added, removed, resized, moved | | | 323, 0, 0, 0 | | 1,102, 0, 0, 0 |
 
-1.1 figures are from `rx11-s1` and `top11-s1`, and 1.0 figures from `rx-r1` and `top-r1`. The top's count and share are above the first estimates (about 40 clusters and 3%), because each of its nine channels beside the capture RAMs needs clusters of its own. Its figures are held to the derived count (`runs/release_1_1.rst`).
+1.1 figures are from `rx11-r1` and `top11-r1` (`rel11-1`), equal to those of `rx11-s1` and `top11-s1`, and 1.0 figures from `rx-r1` and `top-r1`. The top's count and share are above the first estimates (about 40 clusters and 3%), because each of its nine channels beside the capture RAMs needs clusters of its own. Its figures are held to the derived count (`runs/release_1_1.rst`).
 
 The metal-only ECO rehearsal (`eco/realign_guard`, `make rehearsal`) puts the realign guard of the R27 review on the spare OR2 nearest to the partition's realign synchronizer. It routes its four nets in a session that holds every other net as special wiring, and the 1.1 top is kept unchanged around it.
 
@@ -77,7 +77,7 @@ Closed:
 - R27 of the design review is closed as unreachable under the reset rule of the Interface specification (section Resets): every clock runs at least 8 cycles while its reset is low, and the reset synchronizer releases two edges later, so a module's `ctrl_realign` synchronizer has sampled the dropped request before the reset ends. The reset sweep of `test=resets` puts resets of 8 and 13 cycles in every core cycle from four before to four after the top's capture of the acknowledgements, on an outer and an inner module at four receive phases, and all 144 following realigns are accepted at the first attempt (run `sweep-1`). The protocol model finds no late acknowledgement with a legal reset, with or without holding the synchronizer, and finds it with the four-edge reset that first showed it (run `model-2`). The record is `runs/r27_reachability.rst`, and the design stays as released (`rel-3`).
 - Both levels are signed off at Release 1.0 with the release bars: nothing is pending (`rx-r1`, `top-r1`, and again with the reset sweep `rx-r2`, `top-r2`), in the four modes at SS, TT and FF, with DRC, LVS, IR drop at the bumps on the steady window, crossings and gate-level runs from every start.
 - Memory BIST of all 40 macros on the whole final netlist through the TAP, flat timing, scan shift through every chain, the four-state power-up, the target scripts and the hand-off views, all from the release run.
-- Release 1.1: spare clusters on both levels by an ECO that moves no 1.0 cell, both levels signed off (`rx11-s1`, `top11-s1`) with `frozen` against the 1.0 databases, and every project step on the 1.1 layouts (`flat-6`, `steps11-1`), the spare check and the hand-off with the spare lists included.
+- Release 1.1: spare clusters on both levels by an ECO that moves no 1.0 cell, both levels signed off with the release bars from a fresh clone (`rel11-1`: `rx11-r1`, `top11-r1`) with `frozen` against the 1.0 databases, and every project step on the 1.1 layouts, the spare check and the hand-off with the spare lists included.
 - The metal-only ECO stage and its rehearsal (`eco-1`): one spare OR2, four nets routed with every other wire held, changed masks M1 to M4 and V1 to V3.
 
 Open:
