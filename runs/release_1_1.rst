@@ -191,7 +191,7 @@ CI (``bash .ci/run`` with an empty home folder, from a fresh clone of commit a21
 Metal-only ECO rehearsal (``eco-1``)
 ------------------------------------
 
-``make eco-realign_guard views-realign_guard gds-realign_guard`` at commit 69ea314, from the 1.1 partition of ``spare-1``. The patched RTL copy synthesizes to 15,506 cells, 47 more than the released 15,459, and synthesis builds the guard as one OR2 of the two QN nets. The stage took the OR2 of cluster c15, 10.1 um from the synchronizer's last stage:
+``make eco-realign_guard views-realign_guard gds-realign_guard`` at commit 69ea314, from the 1.1 partition of ``spare-1``. The patched RTL copy synthesizes to 15,498 cells by the sign-off's count, 39 more than the released 15,459, and synthesis builds the guard as one OR2 of the two QN nets. The stage took the OR2 of cluster c15, 10.1 um from the synchronizer's last stage:
 
 .. code-block:: text
 

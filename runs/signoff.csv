@@ -73,3 +73,21 @@ rxdk_top_spares,setup_slack_ns,0.08255
 rxdk_top_spares,synth_cells,15212
 rxdk_top_spares,timed_endpoints,54508
 rxdk_top_spares,wire_length_um,452712
+rx_module_guard,bench_flits_per_cycle,1
+rx_module_guard,bench_latency_cycles,10.95
+rx_module_guard,bench_mbist_cycles,3531
+rx_module_guard,bench_stream_end_ns,2170.5
+rx_module_guard,bench_stream_start_ns,250.5
+rx_module_guard,cell_area_um2,2715.64
+rx_module_guard,core_area_um2,8894.27
+rx_module_guard,die_area_um2,8956.9
+rx_module_guard,excepted_endpoints,5080
+rx_module_guard,exceptions,28
+rx_module_guard,hold_slack_ns,0.008097
+rx_module_guard,max_delays_ns,1.6
+rx_module_guard,period_ns,1
+rx_module_guard,power_mw,58.4401
+rx_module_guard,setup_slack_ns,0
+rx_module_guard,synth_cells,15498
+rx_module_guard,timed_endpoints,33780
+rx_module_guard,wire_length_um,98200
