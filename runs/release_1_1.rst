@@ -260,3 +260,16 @@ The flow's timing summary of the ECO layout equals 1.1's in every scene (hold +8
 The small changes come from the coupling of the four new wires on their neighbours, which the fresh extraction sees. For scale, 1.1 against 1.0 changed the slow model by up to 0.74 ps.
 
 The first try of the rehearsal's faults failed both: the planted faults patch the released RTL, while the rehearsal's design reads the patched copy under ``build/``, so no fault reached the bench. Each fault of the rehearsal configurations now remakes that copy, and both partition faults are caught.
+
+Rehearsal sign-off (``rxg-s1``)
+-------------------------------
+
+``make rehearsal`` ran in the clone of ``rel11-1`` after the release run, at commit a21b9f0, and rebuilt the rehearsal from that clean build: the patched copy, its synthesis, the ECO stage, the views and both GDS streams. Its first run (``eco-2``) failed only the ``record`` check of ``signoff/rx_module_guard.toml``, because a run without ``--record`` needs a row in ``signoff.csv``:
+
+.. code-block:: text
+
+   ERROR record       0 of 1 items passed, 0 s
+           error run: runs/signoff.csv has no row for rx_module_guard: run once with --record, and commit it
+   SIGNOFF FAIL rx_module_guard (not signed off): 30 passed; failed: record; not applicable: antenna, rebuilt, levels
+
+``make rehearsal SIGNOFF_FLAGS=--record`` then ran in the same clone, beside the 1.0 run ``rel-4``, and the partition gave SIGNOFF PASS with 30 checks (``rxg-s1``). Its rows are the ``rx_module_guard`` rows of ``signoff.csv``. Equivalence was proved against the patched synthesis, the bench and the gate-level runs passed on the patched copy and on the ECO netlist, both planted faults were caught, and ``frozen`` passed 27 of 27 items as in ``eco-1``. Its slacks equal those of ``rx11-r1``: setup 0 at the end lockup latch of chain 7 and +81.1 ps at ``status_enabled``'s port at SS, hold +26.0 ps at SS and +8.1 ps at FF. Power is 58.44 mW, the drop 0.310% on VDD and 0.342% on VSS, and the wire length grows by 17.6 um to 98,200 um.
