@@ -91,3 +91,22 @@ rx_module_guard,setup_slack_ns,0
 rx_module_guard,synth_cells,15498
 rx_module_guard,timed_endpoints,33780
 rx_module_guard,wire_length_um,98200
+rxdk_top_guard,bench_flits_per_cycle,1
+rxdk_top_guard,bench_latency_cycles,10.95
+rxdk_top_guard,bench_mbist_cycles,3531
+rxdk_top_guard,bench_stream_end_ns,2170.5
+rxdk_top_guard,bench_stream_start_ns,250.5
+rxdk_top_guard,cell_area_um2,3335.09
+rxdk_top_guard,core_area_um2,69105.7
+rxdk_top_guard,die_area_um2,69105.7
+rxdk_top_guard,excepted_endpoints,9028
+rxdk_top_guard,exceptions,34
+rxdk_top_guard,hold_slack_ns,0.006504
+rxdk_top_guard,max_delays_ns,13
+rxdk_top_guard,multicycles,3
+rxdk_top_guard,period_ns,1
+rxdk_top_guard,power_mw,285.803
+rxdk_top_guard,setup_slack_ns,0.08255
+rxdk_top_guard,synth_cells,15212
+rxdk_top_guard,timed_endpoints,54508
+rxdk_top_guard,wire_length_um,452712

@@ -179,5 +179,12 @@ expect fail "spare name spare_c2_inv_0" scripts/check_spares.py $spares/bad_name
 expect fail "cannot run" scripts/check_spares.py $spares/bad_unparsed.def $spare_targets --share 2 4
 expect fail "cannot run" scripts/check_spares.py $spares/bad_truncated.def $spare_targets --share 2 4
 
+# REHEARSAL TOP
+# The stand-in for the frozen check of the rehearsal top
+expect pass "" make -s frozen-rxdk_top_guard FROZEN_START=$spares/good.def FROZEN_FINAL=$spares/good.def
+expect fail "bad_removed_cluster.def differs from tests/cases/spares/good.def" \
+    make -s frozen-rxdk_top_guard FROZEN_START=$spares/good.def FROZEN_FINAL=$spares/bad_removed_cluster.def
+expect fail "cannot run" make -s frozen-rxdk_top_guard FROZEN_START=$spares/good.def FROZEN_FINAL=$spares/missing.def
+
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]
