@@ -273,3 +273,13 @@ Rehearsal sign-off (``rxg-s1``)
    SIGNOFF FAIL rx_module_guard (not signed off): 30 passed; failed: record; not applicable: antenna, rebuilt, levels
 
 ``make rehearsal SIGNOFF_FLAGS=--record`` then ran in the same clone, beside the 1.0 run ``rel-4``, and the partition gave SIGNOFF PASS with 30 checks (``rxg-s1``). Its rows are the ``rx_module_guard`` rows of ``signoff.csv``. Equivalence was proved against the patched synthesis, the bench and the gate-level runs passed on the patched copy and on the ECO netlist, both planted faults were caught, and ``frozen`` passed 27 of 27 items as in ``eco-1``. Its slacks equal those of ``rx11-r1``: setup 0 at the end lockup latch of chain 7 and +81.1 ps at ``status_enabled``'s port at SS, hold +26.0 ps at SS and +8.1 ps at FF. Power is 58.44 mW, the drop 0.310% on VDD and 0.342% on VSS, and the wire length grows by 17.6 um to 98,200 um.
+
+The rehearsal's top (``topg-s1``) ran next in the same ``--record`` run, with the 1.1 top DEF copied to ``build/rxdk_top_guard/`` and streamed with the rehearsal partition's GDS. Every check passed except ``frozen``, which stopped before comparing:
+
+.. code-block:: text
+
+   ERROR frozen       0 of 1 items passed, 31 s
+           error run: frozen.start is the final layout itself
+   SIGNOFF FAIL rxdk_top_guard (not signed off): 30 passed; failed: frozen; not applicable: antenna, rebuilt, record
+
+The plan asks for exactly that: the rehearsal's top is the 1.1 top database unchanged, so the DEF that the sign-off reads is the 1.1 top DEF. The check treats a start equal to the final layout as an error, so it cannot serve this case. It stands in ``signoff/pending`` with a reason that starts with ``tool:``, and ``make frozen-rxdk_top_guard`` stands in for it. That target finds the rehearsal top's DEF equal to the 1.1 top's byte for byte, which keeps its netlist, placement, base layers, pins and outline, and it fails on a changed and on a missing file (``tests/run_checks.sh``). The other figures of ``topg-s1`` equal those of ``top11-r1``: setup +82.6 ps at SS, hold +6.5 ps at FF, 285.80 mW, and a drop of 1.385% on VDD and 1.106% on VSS. The ``levels`` check found ``rxg-s1`` passed on the same GDS and RTL.

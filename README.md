@@ -54,7 +54,7 @@ The spare set of each level comes from the function counts of its own netlist. A
 
 1.1 figures are from `rx11-r1` and `top11-r1` (`rel11-1`), equal to those of `rx11-s1` and `top11-s1`, and 1.0 figures from `rx-r1` and `top-r1`. The top's count and share are above the first estimates (about 40 clusters and 3%), because each of its nine channels beside the capture RAMs needs clusters of its own. Its figures are held to the derived count (`runs/release_1_1.rst`).
 
-The metal-only ECO rehearsal (`eco/realign_guard`, `make rehearsal`) puts the realign guard of the R27 review on the spare OR2 nearest to the partition's realign synchronizer. It routes its four nets in a session that holds every other net as special wiring, and the 1.1 top is kept unchanged around it. The rehearsal partition gave SIGNOFF PASS with `--record` from the clean build of `rel11-1` (run `rxg-s1`, 30 checks): equivalence with the patched synthesis, the bench and gate-level runs on the ECO netlist, and `frozen` against 1.1 with 0 cells added or moved, 4 nets rerouted and the masks M1 to M4 and V1 to V3 changed, with every slack equal to 1.1's. The rehearsal is not released.
+The metal-only ECO rehearsal (`eco/realign_guard`, `make rehearsal`) puts the realign guard of the R27 review on the spare OR2 nearest to the partition's realign synchronizer. It routes its four nets in a session that holds every other net as special wiring, and the 1.1 top is kept unchanged around it. The rehearsal partition gave SIGNOFF PASS with `--record` from the clean build of `rel11-1` (run `rxg-s1`, 30 checks): equivalence with the patched synthesis, the bench and gate-level runs on the ECO netlist, and `frozen` against 1.1 with 0 cells added or moved, 4 nets rerouted and the masks M1 to M4 and V1 to V3 changed, with every slack equal to 1.1's. The rehearsal's top passed every check but `frozen` (run `topg-s1`). That check stops with "frozen.start is the final layout itself", because the rehearsal top is the 1.1 top unchanged, as planned. It stands open on a `tool:` row in `signoff/pending`, and `make frozen-rxdk_top_guard`, which finds the two DEF files byte-identical, stands in for it. The rehearsal is not released.
 
 ## RTL freeze
 
@@ -82,7 +82,7 @@ Closed:
 
 Open:
 
-- At this commit the rehearsal's top sign-off (`signoff/rxdk_top_guard.toml`) and its project steps, and the run of `make signoff-1.0` from a fresh clone of 2207d15 (`rel-4`), are still running, and have no record yet.
+- The rehearsal's top cannot give SIGNOFF PASS: the sign-off's `frozen` check refuses a start equal to the final layout, which the plan's unchanged top is (`tool:` row in `signoff/pending`, own byte comparison standing in). At this commit its verdict run with that row, the rehearsal's project steps, and the run of `make signoff-1.0` from a fresh clone of 2207d15 (`rel-4`) are still running, and have no record yet.
 - The top's spare count (58 clusters, 4.1%) and the partition's (17, 1.5%) are above the first estimates of about 40 and a dozen. They are the counts that the 25 um rule needs on these layouts (`doc/plan.rst`, section Spare clusters), and the spare check holds both levels to them.
 
 - The capture RAMs and register files have typical-only views and no layout, so paths, power and IR drop through them are estimates, as the sign-off runs note, and their GDS cells are empty until the memories' own layouts are merged (`doc/integration.rst`, section GDS).
