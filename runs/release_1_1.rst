@@ -283,3 +283,25 @@ The rehearsal's top (``topg-s1``) ran next in the same ``--record`` run, with th
    SIGNOFF FAIL rxdk_top_guard (not signed off): 30 passed; failed: frozen; not applicable: antenna, rebuilt, record
 
 The plan asks for exactly that: the rehearsal's top is the 1.1 top database unchanged, so the DEF that the sign-off reads is the 1.1 top DEF. The check treats a start equal to the final layout as an error, so it cannot serve this case. It stands in ``signoff/pending`` with a reason that starts with ``tool:``, and ``make frozen-rxdk_top_guard`` stands in for it. That target finds the rehearsal top's DEF equal to the 1.1 top's byte for byte, which keeps its netlist, placement, base layers, pins and outline, and it fails on a changed and on a missing file (``tests/run_checks.sh``). The other figures of ``topg-s1`` equal those of ``top11-r1``: setup +82.6 ps at SS, hold +6.5 ps at FF, 285.80 mW, and a drop of 1.385% on VDD and 1.106% on VSS. The ``levels`` check found ``rxg-s1`` passed on the same GDS and RTL.
+
+Rehearsal project steps (``steps-g1``)
+--------------------------------------
+
+The project steps of ``make rehearsal`` ran in the same clone on the rehearsal partition and the 1.1 top, with the parasitics and netlists of ``rxg-s1`` and ``topg-s1`` (``REHEARSAL`` in the Makefile), commit 075a416. Every step passed:
+
+.. code-block:: text
+
+   mode     corner   setup_ps setup_tns_ps    hold_ps  hold_tns_ps across_setup  across_hold
+   func     slow          0.0          0.0       13.1          0.0        165.1         77.8
+   func     fast            -            -        6.5          0.0            -         33.6
+   shift    slow          0.0          0.0       13.1          0.0         90.5         66.6
+   shift    fast            -            -        6.5          0.0            -         26.6
+   capture  slow          0.0          0.0       13.1          0.0         90.5         77.8
+   capture  fast            -            -        6.5          0.0            -         33.6
+   mbist    slow          0.0          0.0       13.1          0.0        165.1         77.8
+   mbist    fast            -            -        6.5          0.0            -         33.6
+
+- Flat timing: every mode met at SS and FF, the same as ``flat-6`` apart from setup across the partition pins in shift and capture, +90.5 ps against +89.6 ps.
+- Scan shift: every chain of both levels and of the whole shifts its length, so the ECO left the chains as they were.
+- Four-state power-up, and BIST on the whole netlist (done 1,341 core cycles after the start): pass.
+- Target scripts (``make targets-rehearsal``): pass, with the IR sum at 1.727% and the partition's utilization at 56.17%.

@@ -81,3 +81,4 @@ rel11-1,both,release,,,,,,,2207d15,make signoff SIGNOFF_FLAGS=--release for Rele
 ci-11,both,ci,,,,,,,a21b9f0,bash .ci/run from a fresh clone with an empty home folder: passed in 13 min 38 s (70 own checks) while rel11-1 ran beside it
 rxg-s1,rx_module_guard,signoff,0.0,0.0,8.1,0,0,8957,a21b9f0,make rehearsal SIGNOFF_FLAGS=--record in the clone of rel11-1: SIGNOFF PASS rx_module_guard 30 checks; equiv against the patched synthesis; gatesim and bench on the patched copy and the ECO netlist; frozen against the 1.1 DEF 27 of 27: 0 cells added or moved; 4 nets rerouted; layers M1 to M4 and V1 to V3 changed by the ECO nets only; the plain run before it (eco-2) failed only record for want of a row
 topg-s1,rxdk_top_guard,signoff,82.6,0.0,6.5,0,0,69106,a21b9f0,make rehearsal SIGNOFF_FLAGS=--record after rxg-s1: SIGNOFF FAIL rxdk_top_guard on frozen alone ('frozen.start is the final layout itself': the rehearsal top is the 1.1 top DEF unchanged); 30 checks passed with the figures of top11-r1; frozen now a tool: pending row with make frozen-rxdk_top_guard standing in
+steps-g1,both,project_steps,0.0,0.0,6.5,,,,075a416,rehearsal project steps on rxg-s1 and topg-s1: flat timing every mode at SS and FF (across the pins setup +90.5 ps and hold +26.6 ps); scan shift every chain at both levels; four-state; BIST on the whole netlist; targets-rehearsal

@@ -82,7 +82,7 @@ Closed:
 
 Open:
 
-- The rehearsal's top cannot give SIGNOFF PASS: the sign-off's `frozen` check refuses a start equal to the final layout, which the plan's unchanged top is (`tool:` row in `signoff/pending`, own byte comparison standing in). At this commit its verdict run with that row, the rehearsal's project steps, and the run of `make signoff-1.0` from a fresh clone of 2207d15 (`rel-4`) are still running, and have no record yet.
+- The rehearsal's top cannot give SIGNOFF PASS: the sign-off's `frozen` check refuses a start equal to the final layout, which the plan's unchanged top is (`tool:` row in `signoff/pending`, own byte comparison standing in). The rehearsal's project steps all passed (`steps-g1`). At this commit the top's verdict run with that row, and the run of `make signoff-1.0` from a fresh clone of 2207d15 (`rel-4`) are still running, and have no record yet.
 - The top's spare count (58 clusters, 4.1%) and the partition's (17, 1.5%) are above the first estimates of about 40 and a dozen. They are the counts that the 25 um rule needs on these layouts (`doc/plan.rst`, section Spare clusters), and the spare check holds both levels to them.
 
 - The capture RAMs and register files have typical-only views and no layout, so paths, power and IR drop through them are estimates, as the sign-off runs note, and their GDS cells are empty until the memories' own layouts are merged (`doc/integration.rst`, section GDS).
