@@ -305,3 +305,8 @@ The project steps of ``make rehearsal`` ran in the same clone on the rehearsal p
 - Scan shift: every chain of both levels and of the whole shifts its length, so the ECO left the chains as they were.
 - Four-state power-up, and BIST on the whole netlist (done 1,341 core cycles after the start): pass.
 - Target scripts (``make targets-rehearsal``): pass, with the IR sum at 1.727% and the partition's utilization at 56.17%.
+
+Release 1.0 on the same commit (``rel-4``)
+------------------------------------------
+
+``make signoff-1.0 SIGNOFF_FLAGS=--release`` ran from a fresh clone of commit 2207d15, the commit of ``rel11-1``, with ``build/`` a link to an empty folder, from 16:29 to 18:23 UTC (114 min 3 s, beside the rehearsal's sign-off runs, which slowed both). It signs off Release 1.0 by the same steps as before under the new target names. Both levels gave SIGNOFF PASS with the release bars, ``rx_module`` with 30 checks (``rx-r3``) and ``rxdk_top`` with 31 (``top-r3``), with every figure of ``rx-r1`` and ``top-r1``. Flat timing gave the table of ``flat-4``, and the scan shift, four-state runs, BIST on the whole netlist with its planted-fault twin, ``make targets-1.0`` and ``make handoff-1.0`` (five copies, nine comparisons) all passed.

@@ -82,3 +82,6 @@ ci-11,both,ci,,,,,,,a21b9f0,bash .ci/run from a fresh clone with an empty home f
 rxg-s1,rx_module_guard,signoff,0.0,0.0,8.1,0,0,8957,a21b9f0,make rehearsal SIGNOFF_FLAGS=--record in the clone of rel11-1: SIGNOFF PASS rx_module_guard 30 checks; equiv against the patched synthesis; gatesim and bench on the patched copy and the ECO netlist; frozen against the 1.1 DEF 27 of 27: 0 cells added or moved; 4 nets rerouted; layers M1 to M4 and V1 to V3 changed by the ECO nets only; the plain run before it (eco-2) failed only record for want of a row
 topg-s1,rxdk_top_guard,signoff,82.6,0.0,6.5,0,0,69106,a21b9f0,make rehearsal SIGNOFF_FLAGS=--record after rxg-s1: SIGNOFF FAIL rxdk_top_guard on frozen alone ('frozen.start is the final layout itself': the rehearsal top is the 1.1 top DEF unchanged); 30 checks passed with the figures of top11-r1; frozen now a tool: pending row with make frozen-rxdk_top_guard standing in
 steps-g1,both,project_steps,0.0,0.0,6.5,,,,075a416,rehearsal project steps on rxg-s1 and topg-s1: flat timing every mode at SS and FF (across the pins setup +90.5 ps and hold +26.6 ps); scan shift every chain at both levels; four-state; BIST on the whole netlist; targets-rehearsal
+rx-r3,rx_module,signoff,0.0,0.0,8.1,0,0,8957,2207d15,rel-4 make signoff-1.0 from a fresh clone with --release: SIGNOFF PASS rx_module 30 checks; every figure equal to rx-r1
+top-r3,rxdk_top,signoff,82.8,0.0,6.5,0,0,69106,2207d15,rel-4 make signoff-1.0 from a fresh clone with --release: SIGNOFF PASS rxdk_top 31 checks; every figure equal to top-r1
+rel-4,rxdk_top,release,,,,,,,2207d15,make signoff-1.0 SIGNOFF_FLAGS=--release from a fresh clone of the 1.1 release commit with an empty build folder: both 1.0 sign-offs; flat timing as flat-4; scan shift; four-state; BIST and its fault twin; targets-1.0; handoff-1.0 with 9 comparisons: every step passed in 114 min 3 s beside the rehearsal runs

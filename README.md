@@ -6,7 +6,7 @@ Guillemot-RXDK is the receive deskew and flit-alignment unit of one four-module 
 
 **Release 1.1** adds spare cells to both levels of Release 1.0, as an ECO on the routed 1.0 databases that moves no 1.0 cell: 17 clusters in the partition and 58 at the top, each within 25 um of every standard cell. `make signoff` now builds the 1.0 databases by their own rules, adds the spares and signs off 1.1. **Release 1.1** is the design of commit 2207d15, signed off by one run of `make signoff SIGNOFF_FLAGS=--release` from a fresh clone with an empty `build/` (run `rel11-1`, 93 min 50 s). `signoff run` gave SIGNOFF PASS with its release bars for `rx_module_spares` (run `rx11-r1`, 31 checks) and `rxdk_top_spares` (run `top11-r1`, 32 checks), with the figures of the record runs `rx11-s1` and `top11-s1`, and every project step passed. Every timing, power and IR-drop figure of 1.0 is kept to 0.3 ps (section Release 1.1 below, record in `runs/release_1_1.rst`). The commits after 2207d15 change the rehearsal's configurations, records and documents, and no file that builds 1.1. A metal-only ECO on the 1.1 partition is rehearsed, and not released.
 
-**Release 1.0** is the design of commit c887bc9, signed off by one run of `make signoff SIGNOFF_FLAGS=--release` from a fresh clone with an empty `build/` (run `rel-2`, 49 min 53 s, record in `runs/release_runs.rst`). `signoff run` gave SIGNOFF PASS with its release bars for `rx_module` (run `rx-r1`, 30 checks) and for `rxdk_top` (run `top-r1`, 31 checks, with `rx-r1` as the partition's run), and every project check of the run passed. The commits after c887bc9 change the testbench, the protocol model, the sign-off faults, records and documents, and no file that builds the design. Release 1.0 was signed off again on commit 892b921, with the reset sweep that closes R27 in the testbench, by the same command from a fresh clone (run `rel-3`, record in `runs/release_runs.rst`). Both levels gave SIGNOFF PASS with every figure of `rel-2`, and every project step passed. Figures name their runs, which `runs/runs.csv` lists with their commits; the sign-off records are in `runs/signoff.csv`, written by the `--record` run `rel-1` of the same layouts (`rx-s7`, `top-s5`).
+**Release 1.0** is the design of commit c887bc9, signed off by one run of `make signoff SIGNOFF_FLAGS=--release` from a fresh clone with an empty `build/` (run `rel-2`, 49 min 53 s, record in `runs/release_runs.rst`). `signoff run` gave SIGNOFF PASS with its release bars for `rx_module` (run `rx-r1`, 30 checks) and for `rxdk_top` (run `top-r1`, 31 checks, with `rx-r1` as the partition's run), and every project check of the run passed. The commits after c887bc9 change the testbench, the protocol model, the sign-off faults, records and documents, and no file that builds the design. Release 1.0 was signed off again on commit 892b921, with the reset sweep that closes R27 in the testbench, by the same command from a fresh clone (run `rel-3`, record in `runs/release_runs.rst`). Both levels gave SIGNOFF PASS with every figure of `rel-2`, and every project step passed. On the 1.1 release commit 2207d15, `make signoff-1.0 SIGNOFF_FLAGS=--release` from a fresh clone signed off 1.0 once more with the same figures (run `rel-4`: `rx-r3`, `top-r3`). Figures name their runs, which `runs/runs.csv` lists with their commits; the sign-off records are in `runs/signoff.csv`, written by the `--record` run `rel-1` of the same layouts (`rx-s7`, `top-s5`).
 
 ## Targets and results
 
@@ -82,7 +82,7 @@ Closed:
 
 Open:
 
-- The rehearsal's top cannot give SIGNOFF PASS: the sign-off's `frozen` check refuses a start equal to the final layout, which the plan's unchanged top is (`tool:` row in `signoff/pending`, own byte comparison standing in). The rehearsal's project steps all passed (`steps-g1`). At this commit the top's verdict run with that row, and the run of `make signoff-1.0` from a fresh clone of 2207d15 (`rel-4`) are still running, and have no record yet.
+- The rehearsal's top cannot give SIGNOFF PASS: the sign-off's `frozen` check refuses a start equal to the final layout, which the plan's unchanged top is (`tool:` row in `signoff/pending`, own byte comparison standing in). The rehearsal's project steps all passed (`steps-g1`). At this commit the top's verdict run with that row, is still running, and has no record yet.
 - The top's spare count (58 clusters, 4.1%) and the partition's (17, 1.5%) are above the first estimates of about 40 and a dozen. They are the counts that the 25 um rule needs on these layouts (`doc/plan.rst`, section Spare clusters), and the spare check holds both levels to them.
 
 - The capture RAMs and register files have typical-only views and no layout, so paths, power and IR drop through them are estimates, as the sign-off runs note, and their GDS cells are empty until the memories' own layouts are merged (`doc/integration.rst`, section GDS).
