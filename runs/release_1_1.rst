@@ -310,3 +310,12 @@ Release 1.0 on the same commit (``rel-4``)
 ------------------------------------------
 
 ``make signoff-1.0 SIGNOFF_FLAGS=--release`` ran from a fresh clone of commit 2207d15, the commit of ``rel11-1``, with ``build/`` a link to an empty folder, from 16:29 to 18:23 UTC (114 min 3 s, beside the rehearsal's sign-off runs, which slowed both). It signs off Release 1.0 by the same steps as before under the new target names. Both levels gave SIGNOFF PASS with the release bars, ``rx_module`` with 30 checks (``rx-r3``) and ``rxdk_top`` with 31 (``top-r3``), with every figure of ``rx-r1`` and ``top-r1``. Flat timing gave the table of ``flat-4``, and the scan shift, four-state runs, BIST on the whole netlist with its planted-fault twin, ``make targets-1.0`` and ``make handoff-1.0`` (five copies, nine comparisons) all passed.
+
+With the pending row in place, ``signoff run signoff/rxdk_top_guard.toml`` ran again in the same clone at commit 075a416 (``topg-1``). It compared the record rows of ``topg-s1`` and passed every other check:
+
+.. code-block:: text
+
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF OPEN rxdk_top_guard (not signed off): 31 passed; open: frozen; not applicable: antenna, rebuilt
+
+``make frozen-rxdk_top_guard`` in the same build printed ``PASS build/rxdk_top_guard/finish.def equals build/rxdk_top_spares/finish.def``. The rehearsal therefore has SIGNOFF PASS for its partition and SIGNOFF OPEN for its top, on the ``tool:`` row alone.

@@ -82,9 +82,8 @@ Closed:
 
 Open:
 
-- The rehearsal's top cannot give SIGNOFF PASS: the sign-off's `frozen` check refuses a start equal to the final layout, which the plan's unchanged top is (`tool:` row in `signoff/pending`, own byte comparison standing in). The rehearsal's project steps all passed (`steps-g1`). At this commit the top's verdict run with that row, is still running, and has no record yet.
+- The rehearsal's top cannot give SIGNOFF PASS. The sign-off's `frozen` check refuses a start that equals the final layout, and the plan's rehearsal top is exactly that, since it is unchanged. The item is a `tool:` row in `signoff/pending`, and an own byte comparison stands in for it. With that row the top gives SIGNOFF OPEN, with its 31 other checks passed (run `topg-1`). The rehearsal's project steps all passed (`steps-g1`).
 - The top's spare count (58 clusters, 4.1%) and the partition's (17, 1.5%) are above the first estimates of about 40 and a dozen. They are the counts that the 25 um rule needs on these layouts (`doc/plan.rst`, section Spare clusters), and the spare check holds both levels to them.
-
 - The capture RAMs and register files have typical-only views and no layout, so paths, power and IR drop through them are estimates, as the sign-off runs note, and their GDS cells are empty until the memories' own layouts are merged (`doc/integration.rst`, section GDS).
 - A receive clock that loses an edge while aligned can drop a whole flit unseen (R25). The specification makes a receive clock that keeps every edge while aligned an obligation of the link.
 - The BIST run on the whole netlist has no cell delays and behavioural macro models (`doc/scan_and_bist.rst`, section Memory BIST).
