@@ -186,7 +186,7 @@ The release run (``rel11-1``)
      - pass
      - 5 partition copies match the 1.0 record (LEF) and the inputs of ``top11-r1``; pins equal 1.0's
 
-CI (``bash .ci/run`` with an empty home folder, from a fresh clone of commit a21b9f0) passed in 13 min 38 s with 70 own checks, while ``rel11-1`` was running (``ci-11``).
+CI (``bash .ci/run`` with an empty home folder, from a fresh clone of commit a21b9f0) passed in 13 min 38 s with 70 own checks, while ``rel11-1`` was running (``ci-11``). It passed again on commit e563600, which holds the records of every run here, in 12 min 2 s with 73 own checks (``ci-12``).
 
 Metal-only ECO rehearsal (``eco-1``)
 ------------------------------------

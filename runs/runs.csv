@@ -86,3 +86,4 @@ rx-r3,rx_module,signoff,0.0,0.0,8.1,0,0,8957,2207d15,rel-4 make signoff-1.0 from
 top-r3,rxdk_top,signoff,82.8,0.0,6.5,0,0,69106,2207d15,rel-4 make signoff-1.0 from a fresh clone with --release: SIGNOFF PASS rxdk_top 31 checks; every figure equal to top-r1
 rel-4,rxdk_top,release,,,,,,,2207d15,make signoff-1.0 SIGNOFF_FLAGS=--release from a fresh clone of the 1.1 release commit with an empty build folder: both 1.0 sign-offs; flat timing as flat-4; scan shift; four-state; BIST and its fault twin; targets-1.0; handoff-1.0 with 9 comparisons: every step passed in 114 min 3 s beside the rehearsal runs
 topg-1,rxdk_top_guard,signoff,82.6,0.0,6.5,0,0,69106,075a416,signoff run signoff/rxdk_top_guard.toml with the tool: pending row: SIGNOFF OPEN 31 passed (record compared); open: frozen; make frozen-rxdk_top_guard passes (DEF equal to the 1.1 top's)
+ci-12,both,ci,,,,,,,e563600,bash .ci/run from a fresh clone with an empty home folder on the commit with every 1.1 and rehearsal record: passed in 12 min 2 s (73 own checks)
