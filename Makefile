@@ -134,14 +134,6 @@ define signoff_run
 		|| { echo "FAIL signoff/$(1).toml is not signed off"; exit 1; }
 endef
 
-# As signoff_run, but a verdict that leaves only pending rows open also goes on
-define signoff_run_open
-	@mkdir -p $(BUILD_ROOT)/logs
-	set -o pipefail; signoff run signoff/$(1).toml $(SIGNOFF_FLAGS) 2>&1 | tee $(BUILD_ROOT)/logs/signoff_$(1).log
-	@tail -1 $(BUILD_ROOT)/logs/signoff_$(1).log | grep -q -E '^SIGNOFF (PASS|OPEN)' \
-		|| { echo "FAIL signoff/$(1).toml is neither signed off nor open on its pending rows"; exit 1; }
-endef
-
 signoff-rx_module signoff-rxdk_top: signoff-%:
 	$(MAKE) finish-$* views-$* gds-$*
 	$(call signoff_run,$*)
@@ -170,7 +162,7 @@ rehearsal:
 	$(MAKE) designs-realign_guard synth-rx_module_guard eco-realign_guard views-realign_guard gds-realign_guard
 	$(call signoff_run,rx_module_guard)
 	$(MAKE) views-rxdk_top_spares
-	$(call signoff_run_open,rxdk_top_guard)
+	$(call signoff_run,rxdk_top_guard)
 	$(MAKE) frozen-rxdk_top_guard
 	$(MAKE) flat-timing $(REHEARSAL)
 	$(MAKE) scan-shift $(REHEARSAL)
@@ -178,9 +170,9 @@ rehearsal:
 	$(MAKE) bist-netlist $(REHEARSAL)
 	$(MAKE) targets-rehearsal
 
-# The sign-off's frozen check will not compare the rehearsal top with the 1.1
-# top, since the two DEF files are the same, so that run stays open on a
-# pending row. Byte equality of the two stands in for it.
+# The rehearsal top is the 1.1 top unchanged. Its sign-off's frozen check
+# compares it with the 1.0 top, as the 1.1 top's does, and this step finds its
+# DEF equal to the 1.1 top DEF byte for byte.
 FROZEN_START ?= build/rxdk_top_spares/finish.def
 FROZEN_FINAL ?= build/rxdk_top_guard/finish.def
 

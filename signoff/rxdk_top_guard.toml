@@ -12,9 +12,14 @@ synth = "build/rxdk_top/synth.v"
 def = "build/rxdk_top_guard/finish.def"
 gds = "build/rxdk_top_guard/finish.gds"
 
+# Against the 1.0 top, as the 1.1 top's own configuration: a start equal to
+# the final layout would prove nothing, and make frozen-rxdk_top_guard finds
+# this DEF equal to the 1.1 top DEF byte for byte.
 [frozen]
-start = "build/rxdk_top_spares/finish.def"
-keep = ["netlist", "placement", "base_layers", "pins", "outline"]
+start = "build/rxdk_top/finish.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree", "logic"]
+except = ["spare_*"]
+reason = "the spare clusters and their tie nets of Release 1.1 are the only cells and nets added to the 1.0 top: inputs on the cluster's own tie cells, outputs open, flip-flops unclocked and outside the scan chains; filler that their sites displaced is not a logic or placement cell; the rehearsal changes nothing at the top"
 
 # MODES
 [[mode]]
@@ -288,5 +293,21 @@ fails = "bench"
 # A top that waits for restarts while a module is down, which only the reset sweep of test=resets catches
 [[fault]]
 patch = "tests/faults/restart_ignores_module_down.patch"
+build = "make rtl-realign_guard designs-realign_guard"
+fails = "bench"
+
+# A top that takes the realign acknowledgements five cycles late, so that the
+# reset sweep's span of test=resets no longer holds the capture, which only
+# the sweep's capture probes catch
+[[fault]]
+patch = "tests/faults/acknowledgements_taken_late.patch"
+build = "make rtl-realign_guard designs-realign_guard"
+fails = "bench"
+
+# A top that rejects the first alignment after a module went down while
+# aligned, which only the ALIGN_COUNT check of the older receive resets of
+# test=resets catches
+[[fault]]
+patch = "tests/faults/rejected_after_receive_reset.patch"
 build = "make rtl-realign_guard designs-realign_guard"
 fails = "bench"
