@@ -286,3 +286,17 @@ fails = "bench"
 [[fault]]
 patch = "tests/faults/restart_ignores_module_down.patch"
 fails = "bench"
+
+# A top that takes the realign acknowledgements five cycles late, so that the
+# reset sweep's span of test=resets no longer holds the capture, which only
+# the sweep's capture probes catch
+[[fault]]
+patch = "tests/faults/acknowledgements_taken_late.patch"
+fails = "bench"
+
+# A top that rejects the first alignment after a module went down while
+# aligned, which only the ALIGN_COUNT check of the older receive resets of
+# test=resets catches
+[[fault]]
+patch = "tests/faults/rejected_after_receive_reset.patch"
+fails = "bench"

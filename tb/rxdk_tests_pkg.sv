@@ -296,13 +296,29 @@ package rxdk_tests_pkg;
       wait_released(board.released + 50, 1000, "traffic after the core reset");
     endtask
 
+    // The realign gap after a receive reset comes this many core cycles after
+    // the reset ends, once the module has locked again and the top has taken
+    // the acknowledgements of the realign that follows, as in the reset sweep
+    localparam int RESET_GAP_DELAY = 16;
+
     task receive_reset_in_traffic(input int k);
       logic [31:0] value;
+      logic [31:0] counts_before;
+      logic [31:0] counts_after;
       int restarts_before;
       int tries;
+      int realign_every;
+      longint first_group;
+      string where;
 
+      where = $sformatf("traffic after the receive reset of module %0d", k);
       restarts_before = board.restarts;
       clear_error();
+      cfg_read(ADDR_ALIGN_COUNT, counts_before);
+      // No realign gap until the one sent after the reset, so that the
+      // realign that follows has one place to restart and is accepted at once
+      realign_every = link.realign_every;
+      link.realign_every = 0;
       cycles(random_range(0, 20));
       wait_rx_fall(k);
       #(period_ns / 4.0);
@@ -327,10 +343,28 @@ package rxdk_tests_pkg;
       wait_rx_fall(k);
       #(period_ns / 4.0);
       set_rx_reset(k, 1'b1);
-      clear_error();
-      restart_capture();
-      wait_restart(restarts_before, 2000, $sformatf("traffic after the receive reset of module %0d", k));
-      wait_released(board.released + 50, 1000, $sformatf("traffic after the receive reset of module %0d", k));
+      fork
+        begin
+          clear_error();
+          restart_capture();
+        end
+        begin
+          cycles(RESET_GAP_DELAY);
+          void'(link.append_idle(REALIGN_GAP + 4));
+          first_group = link.frontier;
+          link.since_gap = 0;
+          link.realign_every = realign_every;
+        end
+      join
+      wait_restart(restarts_before, 2000, where);
+      if (board.restarts > restarts_before && board.stream_first_link_ui != 8 * first_group)
+        fail("align", $sformatf("%s: restart on the flit at link UI %0d, expected %0d after the gap",
+                                where, board.stream_first_link_ui, 8 * first_group));
+      wait_released(board.released + 50, 1000, where);
+      // exactly the one alignment that followed the reset, accepted
+      cfg_read(ADDR_ALIGN_COUNT, counts_after);
+      if (counts_after != counts_before + 32'd1)
+        fail("align", $sformatf("%s: ALIGN_COUNT went from %h to %h", where, counts_before, counts_after));
     endtask
 
     task tap_reset_in_traffic();
@@ -372,12 +406,164 @@ package rxdk_tests_pkg;
     // ctrl_realign. The bench cannot see that edge. On the RTL it comes
     // CAPTURE_OFFSET edges after the edge that takes the response to the
     // realign write, at every receive phase, and the sweep covers
-    // SWEEP_MARGIN cycles on either side of it.
+    // SWEEP_MARGIN cycles on either side of it. The capture probes below
+    // check at every module and phase of the sweep that the edge is still
+    // there.
     localparam int CAPTURE_OFFSET = 5;
     localparam int SWEEP_MARGIN = 4;
     localparam int SWEEP_SHORT_CYCLES = 8;
     localparam int SWEEP_LONG_CYCLES = 13;
     localparam int SWEEP_GAP_DELAY = 16;
+
+    // CAPTURE PROBES
+    // ctrl_realign falls on the capture edge, and a module restarts only on a
+    // frame start that it takes after it has seen the drop. So a frame start
+    // after a realign gap that reaches every module late enough after the
+    // realign write's response must be the restart, and one that reaches
+    // every module early enough must not be. The two probes of a setting put
+    // the frame start PROBE_BAND core cycles after and before PROBE_ARRIVAL:
+    // in the late probe the earliest module takes it at least
+    // PROBE_ARRIVAL + PROBE_BAND cycles after the edge that takes the
+    // response, and in the early probe the latest module takes it at most
+    // PROBE_ARRIVAL - PROBE_BAND cycles after that edge. An arrival is the
+    // receive edge of the module's word that holds the frame start's last UI.
+    // PROBE_ARRIVAL is where the RTL's restart moves from the gap after the
+    // probe to the probe itself. With +probe_scan, over every setting of the
+    // sweep, every module passed over frame starts that reached it up to 4.77
+    // cycles after the response and took those from 5.13 cycles on: the
+    // frame start counts once it arrives after the capture edge, which comes
+    // CAPTURE_OFFSET edges after the response. A capture that moves by more
+    // than about PROBE_BAND cycles therefore fails one of the probes, and one
+    // that passes both lies within the sweep's span.
+    localparam real PROBE_ARRIVAL = 5.0;
+    localparam int PROBE_BAND = 4;
+    localparam int PROBE_LEAD_FLITS = 6;
+    localparam int PROBE_FLITS = 8;
+    localparam int PROBE_SCAN_LOW = -2;
+    localparam int PROBE_SCAN_HIGH = 14;
+
+    // Core cycles from the given time to the receive edge of module k's word
+    // that holds the last UI of the link group
+    function real group_arrival(int k, longint group, longint from_ps);
+      longint word_index;
+      word_index = (8 * group + 7 + longint'(link.offset[k])) >>> 5;
+      return real'(word_index * period_ps + rx_phase_ps[k] - from_ps) / real'(period_ps);
+    endfunction
+
+    // Earliest and latest arrival of the link group over the modules
+    function void arrivals(longint group, longint from_ps, output real first, output real last);
+      first = group_arrival(0, group, from_ps);
+      last = first;
+      for (int k = 1; k < MODULES; k++) begin
+        if (group_arrival(k, group, from_ps) < first) first = group_arrival(k, group, from_ps);
+        if (group_arrival(k, group, from_ps) > last) last = group_arrival(k, group, from_ps);
+      end
+    endfunction
+
+    // One probe: late puts the earliest arrival at least target cycles after
+    // the response, else the latest at most target cycles after it. Outcome 1
+    // is a restart on the probe's frame start, 0 on the one after the next
+    // realign gap, -1 anything else. With check set, the outcome must be the
+    // late or early one, with one accepted and no rejected alignment.
+    task capture_probe(input bit late, input real target, input bit check, input string where,
+                       output real first, output real last, output int outcome, output int rejected);
+      logic [31:0] counts_before;
+      logic [31:0] counts_after;
+      int          restarts_before;
+      longint      probe_group;
+      longint      next_group;
+      longint      start_ps;
+      longint      write_ps;
+      int          write_cycles;
+      int          lead;
+      real         reference;
+      string       seen;
+      string       expected;
+
+      outcome = -1;
+      rejected = 0;
+      first = 0.0;
+      last = 0.0;
+      wait_released(board.released + 8, 400, where);
+      clear_error();
+      cfg_read(ADDR_ALIGN_COUNT, counts_before);
+      restarts_before = board.restarts;
+
+      // A write that changes nothing gives the time that a write takes to its
+      // response, from a rising edge
+      start_ps = now_ps();
+      cfg_write(ADDR_CONTROL, 32'h0000000F);
+      write_cycles = int'((now_ps() - start_ps) / period_ps);
+
+      // Flits, a realign gap, the probe's frame start, flits and the next gap
+      void'(link.append_flits(PROBE_LEAD_FLITS));
+      void'(link.append_idle(REALIGN_GAP + 4));
+      probe_group = link.append_flits(PROBE_FLITS);
+      void'(link.append_idle(REALIGN_GAP + 4));
+      next_group = link.frontier;
+
+      arrivals(probe_group, now_ps(), first, last);
+      reference = late ? first : last;
+      lead = late ? int'($floor(reference - target)) : int'($ceil(reference - target));
+      if (lead - write_cycles < 0) begin
+        fail("bench", $sformatf("%s: the probe's frame start comes %0.2f cycles ahead, too soon for a write of %0d cycles",
+                                where, reference, write_cycles));
+        return;
+      end
+      cycles(lead - write_cycles);
+      write_ps = now_ps();
+      cfg_write(ADDR_CONTROL, 32'h0000010F);
+      board.declare_realign(now_ns());
+      arrivals(probe_group, now_ps(), first, last);
+      if (int'((now_ps() - write_ps) / period_ps) != write_cycles)
+        fail("cfg", $sformatf("%s: the realign write took %0d cycles to its response, the write before it %0d",
+                              where, (now_ps() - write_ps) / period_ps, write_cycles));
+
+      wait_restart(restarts_before, 400, where);
+      if (board.restarts > restarts_before) begin
+        if (board.stream_first_link_ui == 8 * probe_group) outcome = 1;
+        else if (board.stream_first_link_ui == 8 * next_group) outcome = 0;
+      end
+      wait_released(board.released + 4, 200, where);
+      cfg_read(ADDR_ALIGN_COUNT, counts_after);
+      rejected = int'(counts_after[31:16]) - int'(counts_before[31:16]);
+      if (!check) return;
+      if (outcome != (late ? 1 : 0)) begin
+        seen = "no restart";
+        if (outcome == 1) seen = "a restart on it";
+        else if (outcome == 0) seen = "a restart after the next gap";
+        else if (board.restarts > restarts_before) seen = "a restart elsewhere";
+        expected = late ? "on it" : "after the next gap";
+        fail("align", $sformatf("%s: frame start %0.2f to %0.2f cycles after the realign write's response, %s, expected a restart %s",
+                                where, first, last, seen, expected));
+      end
+      if (counts_after != counts_before + 32'd1)
+        fail("align", $sformatf("%s: ALIGN_COUNT went from %h to %h", where, counts_before, counts_after));
+    endtask
+
+    // Both probes at the module and phase of the sweep that stand now, or with
+    // +probe_scan every arrival from PROBE_SCAN_LOW to PROBE_SCAN_HIGH cycles
+    task capture_probes(input string setting, inout int probes);
+      real first;
+      real last;
+      int  outcome;
+      int  rejected;
+      if ($test$plusargs("probe_scan")) begin
+        for (int target = PROBE_SCAN_LOW; target <= PROBE_SCAN_HIGH; target++) begin
+          for (int late = 0; late < 2; late++) begin
+            capture_probe(late[0], real'(target), 0, setting, first, last, outcome, rejected);
+            note($sformatf("probe scan: %s, %s %0d: arrivals %0.3f to %0.3f cycles after the response, outcome %0d, rejected %0d",
+                           setting, late ? "earliest at least" : "latest at most", target, first, last, outcome, rejected));
+          end
+        end
+        return;
+      end
+      capture_probe(1, PROBE_ARRIVAL + real'(PROBE_BAND), 1,
+                    $sformatf("late capture probe at %s", setting), first, last, outcome, rejected);
+      capture_probe(0, PROBE_ARRIVAL - real'(PROBE_BAND), 1,
+                    $sformatf("early capture probe at %s", setting), first, last, outcome, rejected);
+      probes += 2;
+    endtask
 
     // Receive rising edge (2 * index + 1) / 8 of a period after the core rising edge
     function longint sweep_phase(int index);
@@ -453,6 +639,7 @@ package rxdk_tests_pkg;
       int first;
       int index;
       int points;
+      int probes;
       int accepted;
       int rejected;
       int errors_before;
@@ -463,6 +650,7 @@ package rxdk_tests_pkg;
       lengths = '{SWEEP_SHORT_CYCLES, SWEEP_LONG_CYCLES};
       void'($value$plusargs("sweep_reset_cycles=%d", lengths[0]));
       points = 0;
+      probes = 0;
       accepted = 0;
       rejected = 0;
       errors_before = errors;
@@ -482,6 +670,8 @@ package rxdk_tests_pkg;
           index = (first + step) % 4;
           move_phase(modules[m], sweep_phase(index));
           if (module_skew() > real'(SKEW_LIMIT)) fail("bench", "the sweep moved the module skew beyond the tolerated limit");
+          capture_probes($sformatf("module %0d, phase %0d/8", modules[m], 2 * index + 1), probes);
+          if ($test$plusargs("probe_scan")) continue;
           for (int j = 0; j < 2 && errors == errors_before; j++) begin
             for (int offset = CAPTURE_OFFSET - SWEEP_MARGIN;
                  offset <= CAPTURE_OFFSET + SWEEP_MARGIN && errors == errors_before; offset++) begin
@@ -497,6 +687,8 @@ package rxdk_tests_pkg;
       if (errors != errors_before) ending = ", stopped at the first failing point";
       note($sformatf("reset sweep: %0d points, %0d alignments accepted, %0d rejected, resets %0d to %0d cycles after the realign write%s",
                      points, accepted, rejected, CAPTURE_OFFSET - SWEEP_MARGIN, CAPTURE_OFFSET + SWEEP_MARGIN, ending));
+      note($sformatf("capture probes: %0d run, frame starts from %0.1f cycles after the response taken and to %0.1f cycles after it not taken",
+                     probes, PROBE_ARRIVAL + real'(PROBE_BAND), PROBE_ARRIVAL - real'(PROBE_BAND)));
     endtask
 
     task test_resets();
