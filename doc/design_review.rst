@@ -163,7 +163,7 @@ The RTL frozen at commit 54056b2 held no assertion of the release control's inva
 Review of the plan after Release 1.0
 ------------------------------------
 
-The plan for R27 after Release 1.0 was checked against the released RTL, the Interface specification and both sign-off configurations. It first settled whether R27 can occur, and held a functional ECO in reserve for the case that it can. Rows E1 to E5 are the faults found in that plan. Since R27 cannot occur, the ECO was not built, and E3 to E5, which concern only the ECO, do not apply.
+The plan for R27 after Release 1.0 was checked against the released RTL, the Interface specification and both sign-off configurations. It first settled whether R27 can occur, and held a functional ECO in reserve for the case that it can. Rows E1 to E5 are the faults found in that plan. Since R27 cannot occur, the ECO was not built, and E3 to E5, which concern only the ECO, do not apply. Rows E6 and E7 are the two gaps that the record of the reset sweep left in the bench (``runs/r27_reachability.rst``), closed after Release 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -199,11 +199,21 @@ The plan for R27 after Release 1.0 was checked against the released RTL, the Int
      - serious
      - The mask would have used the pointer's delayed reset flip-flop alone.
      - not applicable: no mask, since R27 cannot occur
+   * - E6
+     - The sweep's span rested on ``CAPTURE_OFFSET``, the capture edge measured once in a scratch copy of the bench. A change of more than about four cycles in the latency of the configuration port or of the handshake would move the capture out of the span, and no run would report it: a top that takes the acknowledgements five cycles late passed the bench.
+     - serious
+     - Two capture probes at every module and phase of the sweep, through the ports alone: a frame start after a realign gap that reaches every module at least nine cycles after the realign write's response must be the restart, and one at most one cycle after it must not be.
+     - ``test=resets`` at both 1.1 levels and the rehearsal partition (``fn-2``); the planted fault ``acknowledgements_taken_late``, missed by the earlier bench and caught by the late probe (``probe-1``), a sign-off fault of the 1.1 and rehearsal tops
+   * - E7
+     - The older receive resets of ``test=resets`` did not read ``ALIGN_COUNT``, so a rejected alignment after a receive reset in traffic passed unseen: a top that rejects the first alignment after a module went down while aligned passed the bench.
+     - serious
+     - Each of those resets sends one realign gap 16 cycles after the reset ends, and requires the restart on the flit after it and exactly one accepted and no rejected alignment.
+     - ``test=resets`` at both 1.1 levels and the rehearsal partition (``fn-2``); the planted fault ``rejected_after_receive_reset``, missed by the earlier bench and by the sweep and caught at the first receive reset (``probe-1``), a sign-off fault of the 1.1 and rehearsal tops
 
 Review of the plan for Release 1.1
 ----------------------------------
 
-The plan for spare cells and a metal-only ECO was checked against the released flow, scan and sign-off configurations, the integration notes and the sign-off command's notes on ECOs and ``[frozen]``. Rows S1 to S6 are the faults found, and the plan carries each fix.
+The plan for spare cells and a metal-only ECO was checked against the released flow, scan and sign-off configurations, the integration notes and the sign-off command's notes on ECOs and ``[frozen]``. Rows S1 to S6 are the faults found, and the plan carries each fix. Row S7 was found by the rehearsal's first top sign-off.
 
 .. list-table::
    :header-rows: 1
@@ -244,3 +254,8 @@ The plan for spare cells and a metal-only ECO was checked against the released f
      - serious
      - The 1.1 top starts from the 1.0 top database and runs none of the top's synthesis or floorplan rules. The 1.1 hand-off check holds the partition's LEF and pins to the 1.0 record and its Liberty and GDS to the inputs of the 1.1 top's sign-off.
      - ``make handoff`` of 1.1 and the cases in ``tests/cases/handoff``
+   * - S7
+     - The plan's rehearsal top compared the top with the 1.1 top, whose DEF is the very file that it signs off. The sign-off's ``frozen`` check refuses a start equal to the final layout, because such a comparison proves nothing, so the top stood at SIGNOFF OPEN (``topg-s1``, ``topg-1``) on a pending row that put the refusal down to the tool.
+     - serious
+     - The rehearsal top takes the 1.1 top's own ``[frozen]`` table, against the 1.0 top DEF with ``spare_*`` as the only exception, and the pending row is gone. ``make frozen-rxdk_top_guard`` still finds its DEF equal to the 1.1 top DEF, byte for byte.
+     - the rehearsal top's sign-offs ``topg-s2`` (``--record``) and those of ``make rehearsal`` in the release run ``rel12-1``

@@ -707,4 +707,4 @@ Metal-only ECO
 
 A metal-only ECO starts from a level's 1.1 database and connects spare cells in place of their ties. It adds, moves and resizes no cell. The router moves neighbouring wires and clock trunks when it is allowed to, so the ECO's nets are routed in a session whose DEF holds every other net as special wiring, and that wiring is spliced back into the layout's DEF. The ECO's sign-off compares every metal and via layer with the 1.1 database, with the ECO's nets as the only exceptions, and keeps the base layers, placement, clock tree, pins and outline.
 
-The rehearsal (``eco/realign_guard``) gates the realign request of the partition with the write control's reset delay, as the review of R27 shaped it. Its RTL patch is applied to a copy under ``build/``, whose synthesis is the reference of the equivalence proof. The two signals exist in the netlist only as QN nets of scan flip-flops, so the gate is the spare OR2 of the inverted nets, which gives the inverted guarded request. It takes the synchronizer's eight functional loads, and the next scan input stays on the flip-flop, so the scan chains are unchanged. The rehearsal is not released, because R27 cannot occur under the reset rule, and the product stays 1.1 without it.
+The rehearsal (``eco/realign_guard``) gates the realign request of the partition with the write control's reset delay, as the review of R27 shaped it. Its RTL patch is applied to a copy under ``build/``, whose synthesis is the reference of the equivalence proof. The two signals exist in the netlist only as QN nets of scan flip-flops, so the gate is the spare OR2 of the inverted nets, which gives the inverted guarded request. It takes the synchronizer's eight functional loads, and the next scan input stays on the flip-flop, so the scan chains are unchanged. The top of the rehearsal is the 1.1 top database unchanged, signed off with the rehearsal partition's views and GDS. The sign-off's ``frozen`` check refuses a start equal to the final layout, since such a comparison proves nothing, so the rehearsal top's ``[frozen]`` table is the 1.1 top's own: it starts from the 1.0 top database and keeps ports, pins, pin order, outline, placement, clock tree and logic, with ``spare_*`` as the only exception. A project step (``make frozen-rxdk_top_guard``) finds its DEF equal to the 1.1 top DEF, byte for byte. Both rehearsal sign-offs must give SIGNOFF PASS, and the project steps of 1.1 must pass with the rehearsal partition: flat timing in every mode, scan shift through every chain at both levels, the four-state run, BIST on the whole netlist and the target scripts. The sign-off judges no scan path, so only the scan shift would see a chain broken by the ECO. The rehearsal is not released, because R27 cannot occur under the reset rule, and the product stays 1.1 without it.

@@ -101,6 +101,46 @@ Three more faults were tried in scratch copies and no run of the bench fails wit
 What this leaves
 ----------------
 
-- The capture edge is a measured constant of the bench, ``CAPTURE_OFFSET``. If the latency of the configuration port or of the handshake changes by more than about four cycles, the sweep's span no longer holds the capture, and no run would report it.
-- A receive reset during a realign shows in ``STATUS`` only while it lasts. ``ERROR`` records module down only while aligned, as the Interface specification states.
-- The older receive resets of ``test=resets`` do not read ``ALIGN_COUNT``, so a rejected alignment there passes unseen. The sweep reads it at every point.
+This list was written with the sweep. The first and third items are closed after Release 1.1 (next section, rows E6 and E7 of the design review).
+
+- The capture edge was a measured constant of the bench, ``CAPTURE_OFFSET``. If the latency of the configuration port or of the handshake changed by more than about four cycles, the sweep's span would no longer hold the capture, and no run would report it. Closed by the capture probes.
+- A receive reset during a realign shows in ``STATUS`` only while it lasts. ``ERROR`` records module down only while aligned, as the Interface specification states. This stays as specified.
+- The older receive resets of ``test=resets`` did not read ``ALIGN_COUNT``, so a rejected alignment there passed unseen. The sweep reads it at every point. Closed: every receive reset now reads it.
+
+Reset bench after Release 1.1 (``probe-1``, ``fn-2``)
+-----------------------------------------------------
+
+Both gaps are closed in ``tb/rxdk_tests_pkg.sv`` at commit 8a7e41d, through the ports alone, as the bench may not look inside the design.
+
+Capture probes. A module restarts only on a frame start that it takes after it has seen ``ctrl_realign`` fall, and the top drops ``ctrl_realign`` on the edge on which it takes the acknowledgements. So the arrival of a frame start after a realign gap, against the edge that takes the realign write's response, tells on which side of the capture it lies. Before the resets of each module and phase of the sweep, the bench runs two probes. It first times a write that changes nothing, then sends flits, a realign gap, the probe's frame start, eight flits and a second gap, and issues the realign write so that the frame start reaches the modules at a chosen time after the response:
+
+- late probe: the earliest module takes the frame start at least ``PROBE_ARRIVAL + PROBE_BAND`` = 9 cycles after the response, and the restart must be on it;
+- early probe: the latest module takes it at most ``PROBE_ARRIVAL - PROBE_BAND`` = 1 cycle after the response, and the restart must be on the frame start after the second gap;
+- both must add one accepted and no rejected alignment to ``ALIGN_COUNT``, and the realign write must take as many cycles to its response as the write before it.
+
+An arrival is the receive edge of the module's word that holds the frame start's last UI. ``+probe_scan`` runs the probes at every arrival from 2 cycles before the response to 14 after it, at every setting of the sweep, and prints the outcomes. On the RTL at commit 8a7e41d, with seeds 1 to 6 (1,632 probes), every probe whose latest arrival was 4.875 cycles or less restarted after the second gap, every probe whose earliest arrival was 5.089 cycles or more restarted on the frame start, and the 52 probes with arrivals on both sides were rejected once and then accepted. With the default seed the two bounds are 4.77 and 5.13 cycles. The frame start therefore counts once it arrives after the capture edge, five cycles after the response, and ``PROBE_ARRIVAL`` is 5. With the default seed the late probe's earliest arrival comes 9.77 cycles after the response and the early probe's latest at most 0.88 cycles after it, so a capture that moves by five cycles either way fails one of them. One that moves by three passes both and still lies inside the sweep's span of four cycles on either side; four is the edge of what the probes resolve.
+
+Older receive resets. Each receive reset of ``test=resets`` before the sweep now stops the link's realign gaps when the reset starts, sends one gap 16 core cycles after the reset ends, as the sweep does, and restores the gaps after it. It requires the restart on the flit after that gap, and reads ``ALIGN_COUNT`` before the reset and after the realign: exactly one accepted and no rejected alignment. The gap's fixed time is what makes that requirement fair: with gaps at random times, a frame start that some modules take just before they see the drop and others just after would be rejected by a correct design.
+
+Planted cases, run on the RTL with the bench before the change (commit 0d39b14) and after it (8a7e41d), all twelve runs each:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 22 52
+
+   * - planted case
+     - earlier bench
+     - new bench
+   * - ``acknowledgements_taken_late``: the top takes the acknowledgements five cycles late (``tests/faults``)
+     - all 12 runs pass
+     - ``resets`` fails at the first late probe: ``late capture probe at module 3, phase 3/8: frame start 9.77 to 10.39 cycles after the realign write's response, no restart, expected a restart on it``, after ``no alignment completed in 400 cycles``, and ``ALIGN_COUNT went from 00000006 to 00010006``
+   * - ``write_answered_late``: the configuration port answers a write five cycles late, so the capture comes five cycles earlier against the response (``tests/cases/bench``)
+     - all 12 runs pass
+     - ``resets`` fails at the first early probe: ``early capture probe at module 3, phase 3/8: ALIGN_COUNT went from 00000007 to 00010008``; the modules split over the probe's frame start and the next, and the alignment is rejected once
+   * - ``rejected_after_receive_reset``: the top rejects the first alignment after a module went down while aligned (``tests/faults``)
+     - all 12 runs pass; the sweep's resets fall during a realign and do not trigger it
+     - ``resets`` fails at the first receive reset: ``traffic after the receive reset of module 0: restart on the flit at link UI 19832, expected 18920 after the gap`` and ``ALIGN_COUNT went from 00000001 to 00010002``, and the same at the other three modules
+
+``acknowledgements_taken_late`` and ``rejected_after_receive_reset`` are sign-off faults of ``signoff/rxdk_top_spares.toml`` and ``signoff/rxdk_top_guard.toml``, so every sign-off of the 1.1 and rehearsal tops shows that the bench still catches them. They patch the top's RTL, as the top's other faults do. ``write_answered_late`` shows the early probe once and stays a case of the record: it delays every write answer, a change that the probes see only through the sweep's timing. The 1.0 configurations keep their faults as released. The partition's configurations run the same bench, and their faults are unchanged.
+
+The new bench passed all twelve runs on the clean RTL (11.7 s together, 2.9 s in ``resets``, beside other jobs). Its cost in ``resets`` is 16 probes of about 100 cycles each and the four gaps of the older resets: the run ends at 18.6 us of simulated time, against 17.0 us before.

@@ -87,3 +87,5 @@ top-r3,rxdk_top,signoff,82.8,0.0,6.5,0,0,69106,2207d15,rel-4 make signoff-1.0 fr
 rel-4,rxdk_top,release,,,,,,,2207d15,make signoff-1.0 SIGNOFF_FLAGS=--release from a fresh clone of the 1.1 release commit with an empty build folder: both 1.0 sign-offs; flat timing as flat-4; scan shift; four-state; BIST and its fault twin; targets-1.0; handoff-1.0 with 9 comparisons: every step passed in 114 min 3 s beside the rehearsal runs
 topg-1,rxdk_top_guard,signoff,82.6,0.0,6.5,0,0,69106,075a416,signoff run signoff/rxdk_top_guard.toml with the tool: pending row: SIGNOFF OPEN 31 passed (record compared); open: frozen; make frozen-rxdk_top_guard passes (DEF equal to the 1.1 top's)
 ci-12,both,ci,,,,,,,e563600,bash .ci/run from a fresh clone with an empty home folder on the commit with every 1.1 and rehearsal record: passed in 12 min 2 s (73 own checks)
+probe-1,rxdk_top,bench,,,,,,,8a7e41d,new reset bench on the RTL (scratch Verilator build; all twelve runs pass in 11.7 s beside other jobs; resets 2.9 s): +probe_scan seeds 1 to 6 (1632 probes): all modules skip frame starts arriving up to 4.875 cycles after the realign write's response and take those from 5.089; planted acknowledgements_taken_late and write_answered_late and rejected_after_receive_reset each pass all 12 runs of the bench of 0d39b14 and fail test=resets of the new bench (late probe / early probe / first receive reset ALIGN_COUNT); see r27_reachability.rst
+fn-2,both,function,,,,,,,8a7e41d,signoff --only lock design bench coverage mutants gatesim faults with the new reset bench: rxdk_top_spares 7 of 7 (bench 20/20; coverage 99.7/99.4; mutants 90/90; gatesim 24/24; faults 7 of 7 with acknowledgements_taken_late and rejected_after_receive_reset caught by test=resets; RTL simulation 9.8 s against 10.2 s in top11-r1); rx_module_spares 7 of 7 (coverage 100/99.1; mutants 96.7/95; faults 2/2; 7.6 s against 9.9 s in rx11-r1); rx_module_guard 7 of 7 (coverage 100/99.1; mutants 96.7/95; gatesim on the patched copy and the ECO netlist; faults 2/2; 9.7 s); all three beside other jobs
