@@ -143,4 +143,6 @@ Planted cases, run on the RTL with the bench before the change (commit 0d39b14) 
 
 ``acknowledgements_taken_late`` and ``rejected_after_receive_reset`` are sign-off faults of ``signoff/rxdk_top_spares.toml`` and ``signoff/rxdk_top_guard.toml``, so every sign-off of the 1.1 and rehearsal tops shows that the bench still catches them. They patch the top's RTL, as the top's other faults do. ``write_answered_late`` shows the early probe once and stays a case of the record: it delays every write answer, a change that the probes see only through the sweep's timing. The 1.0 configurations keep their faults as released. The partition's configurations run the same bench, and their faults are unchanged.
 
+What the probes leave: they read the capture through the modules' restart, so they rest on the module's latency from the drop of ``ctrl_realign`` to the last frame start that it still takes. A change that moved that latency and the capture by opposite amounts would pass them, and the sweep's span would then be judged against a capture edge that is not where the probes put it.
+
 The new bench passed all twelve runs on the clean RTL (11.7 s together, 2.9 s in ``resets``, beside other jobs). Its cost in ``resets`` is 16 probes of about 100 cycles each and the four gaps of the older resets: the run ends at 18.6 us of simulated time, against 17.0 us before.

@@ -282,7 +282,7 @@ The rehearsal's top (``topg-s1``) ran next in the same ``--record`` run, with th
            error run: frozen.start is the final layout itself
    SIGNOFF FAIL rxdk_top_guard (not signed off): 30 passed; failed: frozen; not applicable: antenna, rebuilt, record
 
-The plan asks for exactly that: the rehearsal's top is the 1.1 top database unchanged, so the DEF that the sign-off reads is the 1.1 top DEF. The check treats a start equal to the final layout as an error, so it cannot serve this case. It stands in ``signoff/pending`` with a reason that starts with ``tool:``, and ``make frozen-rxdk_top_guard`` stands in for it. That target finds the rehearsal top's DEF equal to the 1.1 top's byte for byte, which keeps its netlist, placement, base layers, pins and outline, and it fails on a changed and on a missing file (``tests/run_checks.sh``). The other figures of ``topg-s1`` equal those of ``top11-r1``: setup +82.6 ps at SS, hold +6.5 ps at FF, 285.80 mW, and a drop of 1.385% on VDD and 1.106% on VSS. The ``levels`` check found ``rxg-s1`` passed on the same GDS and RTL.
+The plan asks for exactly that: the rehearsal's top is the 1.1 top database unchanged, so the DEF that the sign-off reads is the 1.1 top DEF. The check treats a start equal to the final layout as an error, so it cannot serve this case. It stood in ``signoff/pending`` with a reason that started with ``tool:``, and ``make frozen-rxdk_top_guard`` stood in for it. That reason was not true of the command: a comparison of a layout with itself proves nothing, and the rehearsal top now compares with the 1.0 top as the 1.1 top does (section Rehearsal top against the 1.0 top, below; review row S7). That target finds the rehearsal top's DEF equal to the 1.1 top's byte for byte, which keeps its netlist, placement, base layers, pins and outline, and it fails on a changed and on a missing file (``tests/run_checks.sh``). The other figures of ``topg-s1`` equal those of ``top11-r1``: setup +82.6 ps at SS, hold +6.5 ps at FF, 285.80 mW, and a drop of 1.385% on VDD and 1.106% on VSS. The ``levels`` check found ``rxg-s1`` passed on the same GDS and RTL.
 
 Rehearsal project steps (``steps-g1``)
 --------------------------------------
@@ -319,3 +319,32 @@ With the pending row in place, ``signoff run signoff/rxdk_top_guard.toml`` ran a
    SIGNOFF OPEN rxdk_top_guard (not signed off): 31 passed; open: frozen; not applicable: antenna, rebuilt
 
 ``make frozen-rxdk_top_guard`` in the same build printed ``PASS build/rxdk_top_guard/finish.def equals build/rxdk_top_spares/finish.def``. The rehearsal therefore has SIGNOFF PASS for its partition and SIGNOFF OPEN for its top, on the ``tool:`` row alone.
+
+Rehearsal top against the 1.0 top (``topg-s2``)
+-----------------------------------------------
+
+At commit 138df27, ``signoff/rxdk_top_guard.toml`` took the 1.1 top's own ``[frozen]`` table: start at the 1.0 top DEF, keep ports, pins, pin order, outline, placement, clock tree and logic, with ``spare_*`` as the only exception, and the row of ``signoff/pending`` was removed (the file is gone, as nothing else was pending). ``make rehearsal`` now requires SIGNOFF PASS of both rehearsal levels, and still runs ``make frozen-rxdk_top_guard``, which finds the rehearsal top's DEF equal to the 1.1 top DEF byte for byte.
+
+``signoff run signoff/rxdk_top_guard.toml --record`` ran at commit 8a7e41d, in a clone whose ``build/`` was the rehearsal build of ``rel11-1`` (the partition's run there is ``rxg-s1``), 8 threads, 68 min beside the release run ``rel12-1``. It gave SIGNOFF PASS with 31 checks:
+
+.. code-block:: text
+
+   PASS  frozen       8 of 8 items passed, 271 s
+   PASS  faults       7 of 7 items passed, 235 s
+   figures: ... power_mw=285.8 period_ns=1 setup_slack_ns=0.08255 hold_slack_ns=0.006504 ...
+   SIGNOFF PASS rxdk_top_guard: 31 passed; not applicable: antenna, rebuilt, record
+
+``frozen`` gave the figures of ``top11-r1``: 1,102 cells added and 0 removed, resized or moved, 239 nets rerouted, with 0 changes in each kept item and no exception unused. The rows it wrote for ``rxdk_top_guard`` equal those already in ``signoff.csv``, so the file kept them. Its other figures equal those of ``top11-r2`` (below) to 0.003 ps in slack and 0.001 mW in power, which come from the rehearsal partition's own views and run. The cell count of all levels is 156 higher, since each of the four partitions' synthesis holds the guard (15,498 cells against 15,459), and ``rtl_simulation_s`` is 8.3 s. The faults check caught the two new planted faults of the reset bench (``runs/r27_reachability.rst``) with the five older ones.
+
+Release run on commit 8a7e41d (``rel12-1``)
+-------------------------------------------
+
+Commit 8a7e41d holds the new reset bench (``runs/r27_reachability.rst``, section Reset bench after Release 1.1) and the rehearsal top's new ``[frozen]`` table, and changes no file that builds 1.1. From a fresh clone of it, with ``build/`` a link to an empty folder, ``make signoff SIGNOFF_FLAGS=--release`` ran from 19:39 to 21:23 UTC (103 min 7 s, beside ``topg-s2``, ``fn-2`` and CI), and then ``make rehearsal`` in the same clone.
+
+- ``rx11-r2``: SIGNOFF PASS ``rx_module_spares``, 31 checks with the release bars. Every figure of its report equals that of ``rx11-r1`` except ``rtl_simulation_s``, 9.4 s against 9.9 s.
+- ``top11-r2``: SIGNOFF PASS ``rxdk_top_spares``, 32 checks with the release bars, the faults check 7 of 7 with the two new planted faults. Every figure equals that of ``top11-r1`` except ``rtl_simulation_s``, 10.4 s against 10.2 s.
+- Flat timing gave the table of ``flat-6`` (setup 0 only at the end lockup latches, hold +6.5 ps at FF, across the partition pins +89.6 ps setup and +26.6 ps hold), and the scan shift, four-state runs, BIST on the whole netlist with its planted-fault twin, ``make targets`` and ``make handoff`` all passed.
+- ``rxg-2``: SIGNOFF PASS ``rx_module_guard``, 31 checks, the record of ``rxg-s1`` compared (20 of 20 rows). Every figure equals that of ``rxg-s1`` except ``rtl_simulation_s`` (10.4 s).
+- ``topg-2``: SIGNOFF PASS ``rxdk_top_guard``, 32 checks, the record compared (21 of 21 rows) and ``frozen`` 8 of 8 against the 1.0 top (1,102 cells added, 0 removed, resized or moved). Every figure equals that of ``topg-s2`` except ``rtl_simulation_s`` (9.7 s). ``make frozen-rxdk_top_guard`` printed ``PASS build/rxdk_top_guard/finish.def equals build/rxdk_top_spares/finish.def``.
+- ``steps-g2``: the rehearsal's project steps passed, with the table of ``steps-g1`` (across the partition pins +90.5 ps setup and +26.6 ps hold in shift), the scan shift of every chain at both levels, the four-state runs, BIST on the whole netlist and ``make targets-rehearsal``. ``make rehearsal`` took 57 min 46 s and ended at 22:20 UTC.
+

@@ -89,3 +89,11 @@ topg-1,rxdk_top_guard,signoff,82.6,0.0,6.5,0,0,69106,075a416,signoff run signoff
 ci-12,both,ci,,,,,,,e563600,bash .ci/run from a fresh clone with an empty home folder on the commit with every 1.1 and rehearsal record: passed in 12 min 2 s (73 own checks)
 probe-1,rxdk_top,bench,,,,,,,8a7e41d,new reset bench on the RTL (scratch Verilator build; all twelve runs pass in 11.7 s beside other jobs; resets 2.9 s): +probe_scan seeds 1 to 6 (1632 probes): all modules skip frame starts arriving up to 4.875 cycles after the realign write's response and take those from 5.089; planted acknowledgements_taken_late and write_answered_late and rejected_after_receive_reset each pass all 12 runs of the bench of 0d39b14 and fail test=resets of the new bench (late probe / early probe / first receive reset ALIGN_COUNT); see r27_reachability.rst
 fn-2,both,function,,,,,,,8a7e41d,signoff --only lock design bench coverage mutants gatesim faults with the new reset bench: rxdk_top_spares 7 of 7 (bench 20/20; coverage 99.7/99.4; mutants 90/90; gatesim 24/24; faults 7 of 7 with acknowledgements_taken_late and rejected_after_receive_reset caught by test=resets; RTL simulation 9.8 s against 10.2 s in top11-r1); rx_module_spares 7 of 7 (coverage 100/99.1; mutants 96.7/95; faults 2/2; 7.6 s against 9.9 s in rx11-r1); rx_module_guard 7 of 7 (coverage 100/99.1; mutants 96.7/95; gatesim on the patched copy and the ECO netlist; faults 2/2; 9.7 s); all three beside other jobs
+topg-s2,rxdk_top_guard,signoff,82.6,0.0,6.5,0,0,69106,8a7e41d,signoff run signoff/rxdk_top_guard.toml --record in a clone of 8a7e41d on the rehearsal build of rel11-1 (partition run rxg-s1): SIGNOFF PASS rxdk_top_guard 31 checks; frozen against the 1.0 top DEF 8 of 8: 1102 cells added and 0 removed or resized or moved; 239 nets rerouted; faults 7 of 7; rows equal to those in signoff.csv; 68 min beside rel12-1
+rx11-r2,rx_module_spares,signoff,0.0,0.0,8.1,0,0,8957,8a7e41d,rel12-1 make signoff from a fresh clone with --release and the new reset bench: SIGNOFF PASS rx_module_spares 31 checks (record compared); every figure equal to rx11-r1 except RTL simulation time 9.4 s (9.9 s)
+top11-r2,rxdk_top_spares,signoff,82.6,0.0,6.5,0,0,69106,8a7e41d,rel12-1 make signoff from a fresh clone with --release and the new reset bench: SIGNOFF PASS rxdk_top_spares 32 checks; every figure equal to top11-r1 except RTL simulation time 10.4 s (10.2 s); faults 7 of 7
+ci-13,both,ci,,,,,,,7c7c7f3,bash .ci/run from a fresh clone with an empty home folder with the new reset bench: passed in 14 min 16 s (73 own checks) beside rel12-1
+rxg-2,rx_module_guard,signoff,0.0,0.0,8.1,0,0,8957,8a7e41d,make rehearsal in the clone of rel12-1 after the release run: SIGNOFF PASS rx_module_guard 31 checks with the record of rxg-s1 compared; every figure equal to rxg-s1 except RTL simulation time 10.4 s
+topg-2,rxdk_top_guard,signoff,82.6,0.0,6.5,0,0,69106,8a7e41d,make rehearsal in the clone of rel12-1 after rxg-2: SIGNOFF PASS rxdk_top_guard 32 checks with the record compared; frozen against the 1.0 top 8 of 8 (1102 cells added; 0 removed or resized or moved); faults 7 of 7; every figure equal to topg-s2 except RTL simulation time 9.7 s; make frozen-rxdk_top_guard passes
+steps-g2,both,project_steps,0.0,0.0,6.5,,,,8a7e41d,rehearsal project steps in rel12-1 on rxg-2 and topg-2: flat timing every mode at SS and FF as steps-g1 (across the pins setup +90.5 ps and hold +26.6 ps); scan shift every chain at both levels; four-state; BIST on the whole netlist; targets-rehearsal
+rel12-1,both,release,,,,,,,8a7e41d,make signoff SIGNOFF_FLAGS=--release for Release 1.1 from a fresh clone with an empty build folder and the new reset bench (rx11-r2 and top11-r2 SIGNOFF PASS; flat timing as flat-6; scan shift; four-state; BIST and its fault twin; targets; hand-off: 103 min 7 s) then make rehearsal in the same clone (rxg-2 and topg-2 SIGNOFF PASS; frozen-rxdk_top_guard; steps-g2: 57 min 46 s); every step passed

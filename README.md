@@ -4,7 +4,7 @@ Guillemot-RXDK is the receive deskew and flit-alignment unit of one four-module 
 
 ![The finished top: four partitions on the south edge, the capture RAM pairs above them](doc/images/rxdk_top_layout.png)
 
-**Release 1.1** adds spare cells to both levels of Release 1.0, as an ECO on the routed 1.0 databases that moves no 1.0 cell: 17 clusters in the partition and 58 at the top, each within 25 um of every standard cell. `make signoff` now builds the 1.0 databases by their own rules, adds the spares and signs off 1.1. **Release 1.1** is the design of commit 2207d15, signed off by one run of `make signoff SIGNOFF_FLAGS=--release` from a fresh clone with an empty `build/` (run `rel11-1`, 93 min 50 s). `signoff run` gave SIGNOFF PASS with its release bars for `rx_module_spares` (run `rx11-r1`, 31 checks) and `rxdk_top_spares` (run `top11-r1`, 32 checks), with the figures of the record runs `rx11-s1` and `top11-s1`, and every project step passed. Every timing, power and IR-drop figure of 1.0 is kept to 0.3 ps (section Release 1.1 below, record in `runs/release_1_1.rst`). The commits after 2207d15 change the rehearsal's configurations, records and documents, and no file that builds 1.1. A metal-only ECO on the 1.1 partition is rehearsed, and not released.
+**Release 1.1** adds spare cells to both levels of Release 1.0, as an ECO on the routed 1.0 databases that moves no 1.0 cell: 17 clusters in the partition and 58 at the top, each within 25 um of every standard cell. `make signoff` now builds the 1.0 databases by their own rules, adds the spares and signs off 1.1. **Release 1.1** is the design of commit 2207d15, signed off by one run of `make signoff SIGNOFF_FLAGS=--release` from a fresh clone with an empty `build/` (run `rel11-1`, 93 min 50 s). `signoff run` gave SIGNOFF PASS with its release bars for `rx_module_spares` (run `rx11-r1`, 31 checks) and `rxdk_top_spares` (run `top11-r1`, 32 checks), with the figures of the record runs `rx11-s1` and `top11-s1`, and every project step passed. Every timing, power and IR-drop figure of 1.0 is kept to 0.3 ps (section Release 1.1 below, record in `runs/release_1_1.rst`). The commits after 2207d15 change the reset bench, the rehearsal's configurations, the 1.1 and rehearsal tops' planted faults, records and documents, and no file that builds 1.1. Release 1.1 was signed off again with the new reset bench on commit 8a7e41d, by the same command from a fresh clone (run `rel12-1`, 103 min 7 s): SIGNOFF PASS for `rx_module_spares` (`rx11-r2`, 31 checks) and `rxdk_top_spares` (`top11-r2`, 32 checks) with every figure of `rx11-r1` and `top11-r1` but the RTL simulation time, and every project step passed. A metal-only ECO on the 1.1 partition is rehearsed and signed off at both levels, and not released. The commits after 8a7e41d change records, documents and one recorded test case (`tests/cases/bench`) only.
 
 **Release 1.0** is the design of commit c887bc9, signed off by one run of `make signoff SIGNOFF_FLAGS=--release` from a fresh clone with an empty `build/` (run `rel-2`, 49 min 53 s, record in `runs/release_runs.rst`). `signoff run` gave SIGNOFF PASS with its release bars for `rx_module` (run `rx-r1`, 30 checks) and for `rxdk_top` (run `top-r1`, 31 checks, with `rx-r1` as the partition's run), and every project check of the run passed. The commits after c887bc9 change the testbench, the protocol model, the sign-off faults, records and documents, and no file that builds the design. Release 1.0 was signed off again on commit 892b921, with the reset sweep that closes R27 in the testbench, by the same command from a fresh clone (run `rel-3`, record in `runs/release_runs.rst`). Both levels gave SIGNOFF PASS with every figure of `rel-2`, and every project step passed. On the 1.1 release commit 2207d15, `make signoff-1.0 SIGNOFF_FLAGS=--release` from a fresh clone signed off 1.0 once more with the same figures (run `rel-4`: `rx-r3`, `top-r3`). Figures name their runs, which `runs/runs.csv` lists with their commits; the sign-off records are in `runs/signoff.csv`, written by the `--record` run `rel-1` of the same layouts (`rx-s7`, `top-s5`).
 
@@ -52,9 +52,9 @@ The spare set of each level comes from the function counts of its own netlist. A
 | placed standard cells | | 18,934 | 19,257 | 24,174 | 25,276 |
 | cells added, removed, resized, moved | | | 323, 0, 0, 0 | | 1,102, 0, 0, 0 |
 
-1.1 figures are from `rx11-r1` and `top11-r1` (`rel11-1`), equal to those of `rx11-s1` and `top11-s1`, and 1.0 figures from `rx-r1` and `top-r1`. The top's count and share are above the first estimates (about 40 clusters and 3%), because each of its nine channels beside the capture RAMs needs clusters of its own. Its figures are held to the derived count (`runs/release_1_1.rst`).
+1.1 figures are from `rx11-r1` and `top11-r1` (`rel11-1`), equal to those of `rx11-s1` and `top11-s1` and of `rx11-r2` and `top11-r2` (`rel12-1`, commit 8a7e41d), and 1.0 figures from `rx-r1` and `top-r1`. The top's count and share are above the first estimates (about 40 clusters and 3%), because each of its nine channels beside the capture RAMs needs clusters of its own. Its figures are held to the derived count (`runs/release_1_1.rst`).
 
-The metal-only ECO rehearsal (`eco/realign_guard`, `make rehearsal`) puts the realign guard of the R27 review on the spare OR2 nearest to the partition's realign synchronizer. It routes its four nets in a session that holds every other net as special wiring, and the 1.1 top is kept unchanged around it. The rehearsal partition gave SIGNOFF PASS with `--record` from the clean build of `rel11-1` (run `rxg-s1`, 30 checks): equivalence with the patched synthesis, the bench and gate-level runs on the ECO netlist, and `frozen` against 1.1 with 0 cells added or moved, 4 nets rerouted and the masks M1 to M4 and V1 to V3 changed, with every slack equal to 1.1's. The rehearsal's top passed every check but `frozen` (run `topg-s1`). That check stops with "frozen.start is the final layout itself", because the rehearsal top is the 1.1 top unchanged, as planned. It stands open on a `tool:` row in `signoff/pending`, and `make frozen-rxdk_top_guard`, which finds the two DEF files byte-identical, stands in for it. The rehearsal is not released.
+The metal-only ECO rehearsal (`eco/realign_guard`, `make rehearsal`) puts the realign guard of the R27 review on the spare OR2 nearest to the partition's realign synchronizer. It routes its four nets in a session that holds every other net as special wiring, and the 1.1 top is kept unchanged around it. The rehearsal partition gave SIGNOFF PASS with `--record` from the clean build of `rel11-1` (run `rxg-s1`, 30 checks): equivalence with the patched synthesis, the bench and gate-level runs on the ECO netlist, and `frozen` against 1.1 with 0 cells added or moved, 4 nets rerouted and the masks M1 to M4 and V1 to V3 changed, with every slack equal to 1.1's. The rehearsal's top is the 1.1 top unchanged around the rehearsal partition, and its `frozen` check compares it with the 1.0 top, as the 1.1 top's does, since the check refuses to compare a layout with itself. It gave SIGNOFF PASS with `--record` (run `topg-s2`, 31 checks: 1,102 cells added and 0 removed, resized or moved), and `make frozen-rxdk_top_guard` finds its DEF byte-identical to the 1.1 top's. In the release run `rel12-1`, `make rehearsal` then gave SIGNOFF PASS for both rehearsal levels with the record compared (`rxg-2`, `topg-2`), and every rehearsal project step passed (`steps-g2`). The rehearsal is not released.
 
 ## RTL freeze
 
@@ -73,16 +73,17 @@ The RTL is frozen as it stands at commit 54056b2. Since Release 1.0 the locked f
 Closed:
 
 - Specification, interface, plan with derived sizes, constraints and the design review (R1 to R29, and E1 to E5 after Release 1.0) are in `doc/`, with the scan chain and BIST description in `doc/scan_and_bist.rst` and the hand-off in `doc/integration.rst`. The alignment and release protocol was model-checked before the RTL (`model/murphi`, run by `make model`, which needs Debian's `rumur`).
-- RTL of both levels at full size, `DESKEW_UI` = 48 (`runs/deskew_sizing.rst`). The testbench passes all twelve runs on the RTL and on both levels' netlists from every start state, with the release control's and the BIST engine's invariant assertions in place; each assertion fires on a planted fault (`tests/faults`), which both sign-offs run, beside two planted faults of the receive reset's handling that `test=resets` catches.
+- RTL of both levels at full size, `DESKEW_UI` = 48 (`runs/deskew_sizing.rst`). The testbench passes all twelve runs on the RTL and on both levels' netlists from every start state, with the release control's and the BIST engine's invariant assertions in place; each assertion fires on a planted fault (`tests/faults`), which both sign-offs run, beside two planted faults of the receive reset's handling that `test=resets` catches. Since Release 1.1 the sign-offs of the 1.1 and rehearsal tops also plant a late capture of the realign acknowledgements and a rejected alignment after a receive reset, which only the new checks of `test=resets` catch.
 - R27 of the design review is closed as unreachable under the reset rule of the Interface specification (section Resets): every clock runs at least 8 cycles while its reset is low, and the reset synchronizer releases two edges later, so a module's `ctrl_realign` synchronizer has sampled the dropped request before the reset ends. The reset sweep of `test=resets` puts resets of 8 and 13 cycles in every core cycle from four before to four after the top's capture of the acknowledgements, on an outer and an inner module at four receive phases, and all 144 following realigns are accepted at the first attempt (run `sweep-1`). The protocol model finds no late acknowledgement with a legal reset, with or without holding the synchronizer, and finds it with the four-edge reset that first showed it (run `model-2`). The record is `runs/r27_reachability.rst`, and the design stays as released (`rel-3`).
 - Both levels are signed off at Release 1.0 with the release bars: nothing is pending (`rx-r1`, `top-r1`, and again with the reset sweep `rx-r2`, `top-r2`), in the four modes at SS, TT and FF, with DRC, LVS, IR drop at the bumps on the steady window, crossings and gate-level runs from every start.
 - Memory BIST of all 40 macros on the whole final netlist through the TAP, flat timing, scan shift through every chain, the four-state power-up, the target scripts and the hand-off views, all from the release run.
 - Release 1.1: spare clusters on both levels by an ECO that moves no 1.0 cell, both levels signed off with the release bars from a fresh clone (`rel11-1`: `rx11-r1`, `top11-r1`) with `frozen` against the 1.0 databases, and every project step on the 1.1 layouts, the spare check and the hand-off with the spare lists included.
-- The metal-only ECO stage and its rehearsal (`eco-1`, `rxg-s1`): one spare OR2, four nets routed with every other wire held, changed masks M1 to M4 and V1 to V3, and SIGNOFF PASS of the rehearsal partition.
+- The metal-only ECO stage and its rehearsal (`eco-1`, `rxg-s1`): one spare OR2, four nets routed with every other wire held, changed masks M1 to M4 and V1 to V3, and SIGNOFF PASS of both rehearsal levels (`rxg-s1`, `topg-s2` with `--record`; `rxg-2`, `topg-2` in `rel12-1` with the record compared). No row is pending at any level.
+- The reset bench's two gaps are closed (review rows E6 and E7, record in `runs/r27_reachability.rst`). Capture probes at every module and phase of the reset sweep check, through the ports, that the top's capture of the acknowledgements lies in the sweep's span; a top that takes them five cycles late and a configuration port that answers writes five cycles late each passed the earlier bench and fail the new one (run `probe-1`). Every receive reset of `test=resets` now requires exactly one accepted and no rejected alignment, which catches a top that rejects the alignment after a receive reset. The two top faults are sign-off faults of the 1.1 and rehearsal tops, and the function checks of both 1.1 levels and the rehearsal partition pass with the new bench (`fn-2`). The sign-off's `rtl_simulation_s` is 9.4 s for the partition and 10.4 s for the top in `rel12-1`, against 9.9 and 10.2 s in `rel11-1`, each beside other jobs.
 
 Open:
 
-- The rehearsal's top cannot give SIGNOFF PASS. The sign-off's `frozen` check refuses a start that equals the final layout, and the plan's rehearsal top is exactly that, since it is unchanged. The item is a `tool:` row in `signoff/pending`, and an own byte comparison stands in for it. With that row the top gives SIGNOFF OPEN, with its 31 other checks passed (run `topg-1`). The rehearsal's project steps all passed (`steps-g1`).
+- The capture probes read the capture through the modules' restart, so they rest on the module's latency from the drop of `ctrl_realign` to the frame start that it still takes. A change that moved that latency and the capture by opposite amounts would pass them. The configuration-port case (`tests/cases/bench/write_answered_late.patch`) is a recorded case, not a sign-off fault, and the 1.0 configurations keep their faults as released. `make signoff-1.0` was not run again with the new bench; CI runs the 1.0 configurations' lock, design, bench, mutant and coverage checks with it (`ci-13`).
 - The top's spare count (58 clusters, 4.1%) and the partition's (17, 1.5%) are above the first estimates of about 40 and a dozen. They are the counts that the 25 um rule needs on these layouts (`doc/plan.rst`, section Spare clusters), and the spare check holds both levels to them.
 - The capture RAMs and register files have typical-only views and no layout, so paths, power and IR drop through them are estimates, as the sign-off runs note, and their GDS cells are empty until the memories' own layouts are merged (`doc/integration.rst`, section GDS).
 - A receive clock that loses an edge while aligned can drop a whole flit unseen (R25). The specification makes a receive clock that keeps every edge while aligned an obligation of the link.
