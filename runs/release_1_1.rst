@@ -348,3 +348,4 @@ Commit 8a7e41d holds the new reset bench (``runs/r27_reachability.rst``, section
 - ``topg-2``: SIGNOFF PASS ``rxdk_top_guard``, 32 checks, the record compared (21 of 21 rows) and ``frozen`` 8 of 8 against the 1.0 top (1,102 cells added, 0 removed, resized or moved). Every figure equals that of ``topg-s2`` except ``rtl_simulation_s`` (9.7 s). ``make frozen-rxdk_top_guard`` printed ``PASS build/rxdk_top_guard/finish.def equals build/rxdk_top_spares/finish.def``.
 - ``steps-g2``: the rehearsal's project steps passed, with the table of ``steps-g1`` (across the partition pins +90.5 ps setup and +26.6 ps hold in shift), the scan shift of every chain at both levels, the four-state runs, BIST on the whole netlist and ``make targets-rehearsal``. ``make rehearsal`` took 57 min 46 s and ended at 22:20 UTC.
 
+CI (``bash .ci/run`` with an empty home folder, from a fresh clone) passed on commit 7c7c7f3 in 14 min 16 s beside ``rel12-1`` (``ci-13``), and on commit d56cb48, which holds the records of ``rel12-1``, in 9 min 57 s (``ci-14``), each with 73 own checks.

@@ -97,3 +97,4 @@ rxg-2,rx_module_guard,signoff,0.0,0.0,8.1,0,0,8957,8a7e41d,make rehearsal in the
 topg-2,rxdk_top_guard,signoff,82.6,0.0,6.5,0,0,69106,8a7e41d,make rehearsal in the clone of rel12-1 after rxg-2: SIGNOFF PASS rxdk_top_guard 32 checks with the record compared; frozen against the 1.0 top 8 of 8 (1102 cells added; 0 removed or resized or moved); faults 7 of 7; every figure equal to topg-s2 except RTL simulation time 9.7 s; make frozen-rxdk_top_guard passes
 steps-g2,both,project_steps,0.0,0.0,6.5,,,,8a7e41d,rehearsal project steps in rel12-1 on rxg-2 and topg-2: flat timing every mode at SS and FF as steps-g1 (across the pins setup +90.5 ps and hold +26.6 ps); scan shift every chain at both levels; four-state; BIST on the whole netlist; targets-rehearsal
 rel12-1,both,release,,,,,,,8a7e41d,make signoff SIGNOFF_FLAGS=--release for Release 1.1 from a fresh clone with an empty build folder and the new reset bench (rx11-r2 and top11-r2 SIGNOFF PASS; flat timing as flat-6; scan shift; four-state; BIST and its fault twin; targets; hand-off: 103 min 7 s) then make rehearsal in the same clone (rxg-2 and topg-2 SIGNOFF PASS; frozen-rxdk_top_guard; steps-g2: 57 min 46 s); every step passed
+ci-14,both,ci,,,,,,,d56cb48,bash .ci/run from a fresh clone with an empty home folder on the commit with every record of rel12-1: passed in 9 min 57 s (73 own checks)
