@@ -245,7 +245,7 @@ Lock
 
 The detector searches all eight group phases. It declares lock at phase *p* after ``ctrl_lock_threshold`` consecutive valid groups at that phase, and raises ``status_lock``. While locked it classifies every group at phase *p*. It loses lock after ``ctrl_loss_threshold`` consecutive malformed groups, lowers ``status_lock`` and searches again. A valid or idle group clears the malformed count. A threshold of 0 acts as 1. Idle groups alone neither lock nor unlock. Reset values are 4 for lock and 2 for loss.
 
-The lock decision is taken once per receive word. Any idle or malformed group at a phase ends that phase's run of valid groups, so a lock threshold above 4 needs bursts longer than one flit. Runs are counted at all eight phases at all times, and when two phases reach the threshold in one word the lower phase wins. Lock is declared at the end of the word in which a run reaches the threshold, and framing starts with the following word. The malformed count runs only while locked and clears at each lock.
+The lock decision is taken once per receive word. Any idle or malformed group at a phase ends that phase's run of valid groups, so a lock threshold above 4 needs bursts longer than one flit. Runs are counted at all eight phases at all times, and when two phases reach the threshold in one word the lower phase wins. Lock is declared at the end of the word in which a run reaches the threshold, and framing starts with the following word. The malformed count runs only while locked and clears at each lock. No lock is declared in the word in which lock is lost. From the next word on, lock is declared at the end of any word that begins with a run at or above the threshold or in which a run reaches it.
 
 Frames
 ~~~~~~
@@ -284,7 +284,7 @@ Realign handshake
 
 The window opens at the first restart that the top sees. The alignment is accepted in the cycle in which the fourth restart is seen, if that is at most *W* cycles after the first, and rejected in the cycle in which the count reaches *W* with a restart still missing. There is no time-out before the first restart or while the top waits for acknowledgements, so a module whose receive clock has stopped holds the handshake until its clock returns or it is disabled. The top raises ``ctrl_realign`` again only after every acknowledgement of the previous request is low, and drops it only when it sees every acknowledgement high and every ``status_restarted`` low. A module clears ``status_restarted`` no later than it raises ``status_realign_ack``.
 
-Modules that restart on different frame starts are at least 1 + *G*/4 = 9 core cycles apart at their ports. At the top that is at least 9 - *S* - 2 = 5 cycles, more than *W*, so such an alignment is always rejected. The link must send an idle gap of at least *G* groups at least once every 4,000 UI after a realign request, as it does while it retrains. A module skew up to *S* is always accepted. A skew of 6 core cycles or more is always rejected. Between the two the outcome depends on the clock phases.
+Modules that restart on different frame starts are at least 1 + *G*/4 = 9 core cycles apart at their ports. With a module skew up to *S*, that is at least 9 - *S* - 2 = 5 cycles at the top, more than *W*, so such an alignment is always rejected. The link must send an idle gap of at least *G* groups at least once every 4,000 UI after a realign request, as it does while it retrains. A module skew up to *S* is accepted, except that an attempt is rejected when the drop of ``ctrl_realign`` reaches the modules on both sides of a qualifying frame start, and the realign starts again. A larger skew is not allowed, because restarts on different flits can then fall within *W* and be accepted.
 
 Heartbeat
 ~~~~~~~~~
@@ -309,12 +309,12 @@ Release stops, the matching ``ERROR`` bit is set, capture stops and a realign st
 - no heartbeat change for 16 core cycles (clock stopped);
 - more than 8 unreleased entries in any module (occupancy).
 
-A realign also starts when the core reset ends, when ``CONTROL.realign`` is written with 1, when a module's enable bit changes from 0 to 1, and when memory BIST mode ends. While any module is disabled, no realign is attempted and nothing is released. Release stops in the cycle after a ``CONTROL`` write that disables a module. The stop conditions above are judged only while aligned. The heartbeat condition is 16 consecutive core cycles without a change of the synchronized heartbeat. Occupancy is the binary write pointer minus the read pointer, and it is judged from registered values, so it is reported one or two cycles late. When an abort (memory BIST, a disable or a ``CONTROL.realign`` write) comes in the same cycle as the outcome of an alignment, the abort wins and neither count changes.
+A realign also starts when the core reset ends, when ``CONTROL.realign`` is written with 1, when a module's enable bit changes from 0 to 1, and when memory BIST mode ends. While any module is disabled, no realign is attempted and nothing is released. Release stops in the cycle after a ``CONTROL`` write that disables a module. No flit leaves later than the third core edge after the one on which the write takes effect. The stop conditions above are judged only while aligned. An event that reaches the top as several conditions in different cycles, such as a malformed group that also ends lock, or one fault on every module, sets only the bits seen in the first of them. The heartbeat condition is 16 consecutive core cycles without a change of the synchronized heartbeat, that is, the synchronized heartbeat keeps one value for 17 consecutive core cycles. Occupancy is the binary write pointer minus the read pointer, and it is judged from registered values, so it is reported one or two cycles late. When an abort (memory BIST, a disable or a ``CONTROL.realign`` write) comes in the same cycle as the outcome of an alignment, the abort wins and neither count changes.
 
 Configuration packets
 ~~~~~~~~~~~~~~~~~~~~~
 
-A request is taken on a ``core_clk`` edge with ``cfg_in_valid`` and ``cfg_in_ready`` both high. After taking a request the block lowers ``cfg_in_ready`` until the response to it has been taken (``cfg_out_valid`` and ``cfg_out_ready`` high on one edge). So one request is outstanding at a time, and responses come in request order. ``cfg_out_valid`` stays high, with ``cfg_out_data`` stable, until the response is taken. The response comes at least one cycle after its request.
+A request is taken on a ``core_clk`` edge with ``cfg_in_valid`` and ``cfg_in_ready`` both high. After taking a request the block lowers ``cfg_in_ready`` until the response to it has been taken (``cfg_out_valid`` and ``cfg_out_ready`` high on one edge). So one request is outstanding at a time, and responses come in request order. ``cfg_out_valid`` stays high, with ``cfg_out_data`` stable, until the response is taken. The response comes at least one cycle after its request. A write takes effect on the core edge that first offers its response.
 
 .. list-table:: Request
    :header-rows: 1
@@ -437,7 +437,7 @@ Capture runs after reset. While it runs, every released flit is written to the n
 - when release stops on an error (any of the conditions under alignment and release);
 - when memory BIST mode starts.
 
-Once stopped, the buffer holds the last flits released before the stop, the matching flit included. A stop on an error waits for the flits already released (at most three), so the newest entry is the last flit delivered on ``flit_data``. Trigger, match and memory BIST stop at once. The cause bits of ``CAPTURE_STATUS`` show every cause present in the stop cycle. A write with both start and trigger applies the start first, which leaves capture stopped by trigger at entry 0. A start while memory BIST mode is on stops again at once with bit 3 set. The flit released in the cycle of a start write is not part of the new capture. Every write to ``CAPTURE_CONTROL`` also writes match enable. The oldest is at ``CAPTURE_STATUS`` next entry when all 64 have been written, else at entry 0. Writing ``CAPTURE_CONTROL.start`` clears the status and starts again at entry 0.
+Once stopped, the buffer holds the last flits released before the stop, the matching flit included. A stop on an error waits for the flits already released (at most three), so the newest entry is the last flit delivered on ``flit_data``. Trigger, match and memory BIST stop at once. The cause bits of ``CAPTURE_STATUS`` show every cause present in the stop cycle. A write with both start and trigger applies the start first, which leaves capture stopped by trigger at entry 0. A start while memory BIST mode is on stops again at once with bit 3 set. So does the capture that a core reset starts while the mode is on. The flit released in the cycle of a start write is not part of the new capture. Every write to ``CAPTURE_CONTROL`` also writes match enable. The oldest is at ``CAPTURE_STATUS`` next entry when all 64 have been written, else at entry 0. Writing ``CAPTURE_CONTROL.start`` clears the status and starts again at entry 0.
 
 Test access port
 ~~~~~~~~~~~~~~~~
@@ -475,7 +475,7 @@ Memory BIST runs March C- (w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; r0) o
 1. Write ``MBIST_CTRL`` with mode 1, start 0. Release and capture stop once the top has seen the mode.
 2. Write ``MBIST_CTRL`` with mode 1, start 1. The controller raises ``bist_run`` to the five engines at least 8 core cycles after it has seen the mode. In each partition the macros' write port and write clock belong to the BIST engine while ``bist_mode`` is high and ``test_mode`` is low, so they change hands in step 1, and the receive side's writes are dropped from then until the mode ends. Every pin of the capture macros moves to the top's engine with ``bist_run``, and the partitions' read ports move one core cycle later, when release has long stopped. The write-clock mux switches without regard to the clocks, and a write that the switch corrupts is overwritten by the march.
 3. Read ``MBIST_STATUS`` until done is 1. A macro's fail bit is set on any mismatch.
-4. Write ``MBIST_CTRL`` with 0. A realign follows. The buffers' contents are lost.
+4. Write ``MBIST_CTRL`` with 0. A realign follows. A memory BIST run overwrites the elastic and the capture buffers.
 
 The whole sequence takes under 20,000 core cycles with ``tck`` at 50 MHz.
 
@@ -492,7 +492,7 @@ Every reset input is asynchronous. Each level synchronizes ``core_rst_n`` to ``c
    * - ``core_rst_n``
      - Clears the top's core logic and the partitions' read ports and BIST engines. Registers return to their reset values. ``cfg_in_ready``, ``cfg_out_valid`` and ``flit_valid`` are low from the first core edge of the reset until it ends. ``flit_data`` holds its value. When the reset ends, ``cfg_in_ready`` is high within 3 core cycles and a realign starts. The receive domains run on. Settings that return to their reset values while a module is enabled do no harm, because the realign that follows discards everything written before it.
    * - ``rx_rst_n_k``
-     - Module *k* clears every status output (heartbeat, lock lost and fault included) on its first receive edge in reset and stops writing from that edge. ``wr_ptr_gray`` holds its value for four more receive edges and is 0 after the sixth, so the top stops release before the pointer jumps. The top sets ``ERROR`` module down, stops release and capture, and realigns once the module is out of reset. The other modules and the configuration port are unaffected.
+     - Module *k* clears every status output (heartbeat, lock lost and fault included) on its first receive edge in reset and stops writing from that edge. ``wr_ptr_gray`` holds its value for four more receive edges and is 0 after the sixth, so the top stops release before the pointer jumps. While aligned, the top sets ``ERROR`` module down and stops release and capture. It realigns once the module is out of reset. After ``rx_rst_n_k`` rises, the words of the first two receive edges may be ignored, and every later word is used. The other modules and the configuration port are unaffected.
    * - ``trst_n``
      - Puts the TAP in Test-Logic-Reset and clears ``MBIST_CTRL``. If memory BIST mode was on, it ends and a realign follows. Traffic is otherwise unaffected.
 
@@ -513,7 +513,7 @@ Where requests meet
    * - Deskew write right after a disable
      - *Not permitted* while the acknowledgement is still on its way. Release stops as soon as the disable is written, so no flit is built with a half-changed setting.
    * - Memory BIST against traffic
-     - BIST wins. Release and capture stop when the mode is seen, the buffers' contents are lost, and a realign follows the end of the mode.
+     - BIST wins. Release and capture stop when the mode is seen, and a realign follows the end of the mode.
    * - Read of an entry that is being written
      - Cannot happen. An entry is read only after its pointer has crossed the synchronizer, at least two core cycles after the write.
    * - ``CONTROL.realign`` during a realign

@@ -407,7 +407,7 @@ A module restarts only at a frame start that follows at least *G* idle groups. T
 
    1 + *G*/4 - *S* - 2 > *W*, that is *G* > 4 (*W* + *S* + 1) = 28 groups.
 
-We take *G* = 32 groups (256 UI). Restarts on different frame starts then appear at least 9 - 2 - 2 = 5 core cycles apart, one cycle more than *W*, and such an alignment is always rejected. Because the idle groups are counted whether or not the module has seen ``ctrl_realign`` fall, modules that see the fall at different times during one gap still restart on the same flit. The link sends such a gap when it retrains, and the Interface specification (section Realign handshake) states how often it must.
+We take *G* = 32 groups (256 UI). With a module skew up to *S*, restarts on different frame starts then appear at least 9 - 2 - 2 = 5 core cycles apart, one cycle more than *W*, and such an alignment is rejected. The Interface specification (section Realign handshake) gives the outcome for every skew. Because the idle groups are counted whether or not the module has seen ``ctrl_realign`` fall, modules that see the fall at different times during one gap still restart on the same flit. The link sends such a gap when it retrains, and the Interface specification (section Realign handshake) states how often it must.
 
 The heartbeat time-out follows the same reasoning. The heartbeat toggles every four receive cycles and its synchronizer adds up to two cycles of spread, so a running clock shows a change at least every 6 core cycles. A time-out of 16 core cycles leaves more than twice that, and a stopped clock is reported within about 19 cycles.
 

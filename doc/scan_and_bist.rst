@@ -517,7 +517,7 @@ Running the test
 1. Write ``MBIST_CTRL`` with mode 1 and start 0. Release and capture stop once the top has seen the mode, and the register files' write ports change hands.
 2. Write ``MBIST_CTRL`` with mode 1 and start 1. The controller raises ``bist_run`` to the five engines.
 3. Read ``MBIST_STATUS`` until done is 1. Bit 1 shows whether any macro failed, and bits [41:2] which ones.
-4. Write ``MBIST_CTRL`` with 0. A realign follows, and the contents of the elastic buffers are lost.
+4. Write ``MBIST_CTRL`` with 0. A realign follows.
 
 The march of the register files takes 1,280 core cycles, and about 1,284 with the start and the read pipeline. With ``tck`` at 50 MHz one TCK cycle is 20 core cycles, so the TAP traffic takes most of the time. The specification allows 20,000 core cycles for the whole sequence. The testbench run ``test=mbist`` on the RTL measured 3,531 core cycles with every macro passing, and ``test=mbist_stuck`` showed that a stuck bit planted in one macro sets exactly that macro's fail bit.
 
