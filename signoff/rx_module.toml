@@ -87,9 +87,24 @@ from = ["ctrl_enable", "ctrl_realign"]
 reason = "levels from core_clk registers at the top, each taken by a two-stage synchronizer on rx_clk"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["ctrl_lock_threshold", "ctrl_loss_threshold"]
+reason = "thresholds from core_clk registers at the top, which a write or a core reset can change while the module runs; each bit is taken by a two-stage synchronizer on rx_clk, and the detector uses a value only after three equal samples"
+
+[[crossing]]
 scheme = "static"
-from = ["ctrl_deskew", "ctrl_lock_threshold", "ctrl_loss_threshold"]
-reason = "written only while the module shows itself disabled, and read only after the enable that follows has passed its synchronizer"
+from = ["ctrl_deskew"]
+reason = "feeds only the gearboxes' data registers; a write changes it only while the module shows itself disabled and writes nothing, and a core reset that returns it to its reset value is followed by a realign that discards every word written before it"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["bist_mode"]
+reason = "memory BIST mode from the TAP, taken by a two-stage synchronizer on core_clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["hold_request", "u_hold_sync/stage_2"]
+reason = "memory BIST handover: the request to hold the receive writes, taken by a two-stage synchronizer on rx_clk, and the hold itself, taken back by one on core_clk before the write port changes hands"
 
 [[crossing]]
 scheme = "reset"
@@ -138,3 +153,11 @@ fails = "bench"
 [[fault]]
 patch = "tests/faults/enabled_through_receive_reset.patch"
 fails = "bench"
+
+# The write enable of the register files and the pointer's count gated by the
+# receive reset through logic, as released, which only the reset-hold check sees
+[[fault]]
+name = "write_counted_through_reset"
+patch = "tests/faults/write_counted_through_reset.patch"
+command = "make reset-holds"
+says = "FAIL register u_write_control.write_count"

@@ -87,13 +87,13 @@ reason = "status levels of each partition, each taken by a two-stage synchronize
 
 [[crossing]]
 scheme = "other"
-from = ["u_config/module_enable*", "u_align_control/ctrl_realign*"]
-reason = "enable and realign levels, synchronized inside each partition, whose own run checks the synchronizers"
+from = ["u_config/module_enable*", "u_align_control/ctrl_realign*", "u_config/lock_threshold*", "u_config/loss_threshold*"]
+reason = "enable, realign and threshold levels, synchronized inside each partition, whose own run checks the synchronizers"
 
 [[crossing]]
 scheme = "static"
-from = ["u_config/deskew*", "u_config/lock_threshold*", "u_config/loss_threshold*"]
-reason = "written only while the module shows itself disabled, and read only after the enable that follows has passed the partition's synchronizer"
+from = ["u_config/deskew*"]
+reason = "feeds only the partitions' gearbox data registers; a write changes it only while the module shows itself disabled and writes nothing, and a core reset that returns it to its reset value is followed by a realign that discards every word written before it"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -102,9 +102,10 @@ to = ["u_mbist_control/u_tap_sync/stage_1*"]
 reason = "memory BIST mode and start from the TAP, taken by a two-stage synchronizer on core_clk"
 
 [[crossing]]
-scheme = "static"
+scheme = "other"
 from = ["u_tap/mbist_mode_q*"]
-reason = "selects the BIST ports of the partitions and the capture RAMs; changed only while BIST is stopped, and the engines start at least 8 core cycles after the synchronized mode"
+to = ["u_module_*.bist_mode"]
+reason = "memory BIST mode into the partitions, each of which takes it by a two-stage synchronizer on core_clk that its own run checks"
 
 [[crossing]]
 scheme = "synchroniser"

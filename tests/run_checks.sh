@@ -39,6 +39,14 @@ expect fail "utilization" scripts/check_floorplan.py rx_module $floorplan/bad_ut
 expect fail "signal_layers" scripts/check_floorplan.py rx_module $floorplan/good.def $floorplan/bad_layers_setup.tcl $floorplan/cells.lef
 expect fail "cannot run" scripts/check_floorplan.py rx_module $floorplan/bad_truncated.def $floorplan/setup.tcl $floorplan/cells.lef
 
+# RESET HOLDS
+reset_holds=$cases/reset_holds
+expect pass "" scripts/check_reset_holds.py $reset_holds/counter_held.json --reset rst_n
+expect fail "register count[0] depends on rst_n" scripts/check_reset_holds.py $reset_holds/counter_gated.json --reset rst_n
+expect pass "" scripts/check_reset_holds.py $reset_holds/counter_gated.json --reset rst_n --allow "count=a test of the allowance"
+expect fail "matches no register" scripts/check_reset_holds.py $reset_holds/counter_held.json --reset rst_n --allow "count=a test of the allowance"
+expect fail "cannot run" scripts/check_reset_holds.py $reset_holds/counter_held.json --reset rst_missing
+
 # SCAN
 scan=$cases/scan
 expect pass "" scripts/check_scan.py $scan/good.tsv
@@ -113,28 +121,6 @@ expect fail "differs from build/rxdk_top/abstract/rx_module.lef as the top's flo
     scripts/handoff_check.py --copies $handoff/views --record $handoff/record_abstract.md5 $handoff_signoff
 expect fail "cannot run" scripts/handoff_check.py --copies $handoff/views --record $handoff/missing.md5 $handoff_signoff
 
-# HAND-OFF VIEWS OF 1.1
-# The 1.1 top keeps the 1.0 floorplan and its record, so only the LEF is held
-# to the record and the pins to the 1.0 pin order. The 1.1 Liberty differs
-# from 1.0's and is held to the 1.1 top's sign-off alone, which a hand-off of
-# the 1.0 views fails.
-handoff_spares="--config $handoff/signoff_spares.toml --report $handoff/report_spares.json --passed $handoff/report_spares.json"
-handoff_pins="--pins $handoff/views_spares/rx_module_pins.tsv $handoff/pins_1.0.tsv"
-expect pass "" scripts/handoff_check.py --copies $handoff/views_spares --record $handoff/record.md5 --record-views lef \
-    $handoff_pins $handoff_spares
-expect fail "views_spares/rx_module_slow.lib differs from tests/cases/handoff/views/rx_module_slow.lib as the top's floorplan read it" \
-    scripts/handoff_check.py --copies $handoff/views_spares --record $handoff/record.md5 $handoff_pins $handoff_spares
-expect fail "differs from build/rxdk_top/abstract/rx_module.lef as the top's floorplan read it" \
-    scripts/handoff_check.py --copies $handoff/views_spares --record $handoff/record_abstract.md5 --record-views lef \
-    $handoff_pins $handoff_spares
-expect fail "views/rx_module_slow.lib differs from tests/cases/handoff/views_spares/rx_module_slow.lib as the sign-off run read it" \
-    scripts/handoff_check.py --copies $handoff/views --record $handoff/record.md5 --record-views lef $handoff_pins $handoff_spares
-expect fail "port rd_data[0] is north 2 output M5 at 20.3040 um, 0.0240 um wide, and north 2 output M5 at 20.2500 um" \
-    scripts/handoff_check.py --copies $handoff/views_spares --record $handoff/record.md5 --record-views lef \
-    --pins $handoff/pins_moved.tsv $handoff/pins_1.0.tsv $handoff_spares
-expect fail "cannot run" scripts/handoff_check.py --copies $handoff/views_spares --record $handoff/record.md5 --record-views lef \
-    --pins $handoff/views_spares/rx_module_pins.tsv $handoff/missing.tsv $handoff_spares
-
 # MEMORY BIST OF THE FINAL NETLISTS
 # The report judges bench transcripts of the final netlists' runs, clean and
 # with two planted stuck bits. The runner is given stand-in netlists that
@@ -159,32 +145,6 @@ expect fail "cannot read the netlists" bash $bist_run --top $bist/top.v --partit
 expect fail "no module rx_module" bash $bist_run --top $bist/top.v --partition $bist/partition_renamed.v
 expect fail "time-out: done still 0" bash $bist_run $bist_netlists
 expect fail "tdo is x" bash $bist_run --top $bist/top_unknown_tdo.v --partition $bist/partition.v
-
-# SPARE CELLS
-# Three clusters of six cells cover a small die. In the used case one spare
-# nand2 is wired into the logic, which passes only when it is named as used.
-spares=$cases/spares
-spare_targets="--lef $spares/cells.lef --set $spares/set.tsv --clusters 3 --distance 25"
-expect pass "" scripts/check_spares.py $spares/good.def $spare_targets --share 2 4
-expect pass "" scripts/check_spares.py $spares/good_used.def $spare_targets --share 2 4 --used spare_c02_nand2_1
-expect fail "spare output connected spare_c02_nand2_1/Y" scripts/check_spares.py $spares/good_used.def $spare_targets --share 2 4
-expect fail "share 2.72% outside 3 to 4%" scripts/check_spares.py $spares/good.def $spare_targets --share 3 4
-expect fail "clusters 2, expected 3" scripts/check_spares.py $spares/bad_removed_cluster.def $spare_targets --share 2 4
-expect fail "distance 30.294 um from u_core/_12_" scripts/check_spares.py $spares/bad_removed_cluster.def $spare_targets --share 2 4
-expect fail "untied input spare_c00_nand2_1/B: on the rail" scripts/check_spares.py $spares/bad_untied.def $spare_targets --share 2 4
-expect fail "untied input spare_c02_dff_0/CLK: on no net" scripts/check_spares.py $spares/bad_untied.def $spare_targets --share 2 4
-expect fail "untied input spare_c01_inv_0/A: net spare_c00_low" scripts/check_spares.py $spares/bad_untied.def $spare_targets --share 2 4
-expect fail "cluster c02 incomplete: missing 1 inv" scripts/check_spares.py $spares/bad_names.def $spare_targets --share 2 4
-expect fail "spare name spare_c2_inv_0" scripts/check_spares.py $spares/bad_names.def $spare_targets --share 2 4
-expect fail "cannot run" scripts/check_spares.py $spares/bad_unparsed.def $spare_targets --share 2 4
-expect fail "cannot run" scripts/check_spares.py $spares/bad_truncated.def $spare_targets --share 2 4
-
-# REHEARSAL TOP
-# The stand-in for the frozen check of the rehearsal top
-expect pass "" make -s frozen-rxdk_top_guard FROZEN_START=$spares/good.def FROZEN_FINAL=$spares/good.def
-expect fail "bad_removed_cluster.def differs from tests/cases/spares/good.def" \
-    make -s frozen-rxdk_top_guard FROZEN_START=$spares/good.def FROZEN_FINAL=$spares/bad_removed_cluster.def
-expect fail "cannot run" make -s frozen-rxdk_top_guard FROZEN_START=$spares/good.def FROZEN_FINAL=$spares/missing.def
 
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]

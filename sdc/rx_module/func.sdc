@@ -5,7 +5,10 @@ source [file join $sdc_dir clocks.tcl]
 # CASE ANALYSIS
 set_case_analysis 0 [get_ports test_mode]  ;# resets through their synchronizers
 set_case_analysis 0 [get_ports scan_en]    ;# scan flops take their functional input
-set_case_analysis 0 [get_ports bist_mode]  ;# buffer ports on the receive logic and read port
+
+# Buffer ports on the receive logic and the read port. The select register
+# drives its value inverted on QN, so QN at 1 is the receive side.
+set_case_analysis 1 [get_pins bist_select*/QN]
 
 # WRITE CLOCK
 # Synthesis builds the write-clock mux with a consensus term that passes both

@@ -44,23 +44,46 @@ set_max_delay 200 -ignore_clock_latency -to $crossing_outputs
 set_false_path -hold -to $crossing_outputs
 
 # CONTROL
-set control_levels [get_ports {ctrl_enable ctrl_realign}]
-set static_settings [get_ports {ctrl_deskew[*] ctrl_lock_threshold[*] ctrl_loss_threshold[*]}]
+set control_levels [get_ports {ctrl_enable ctrl_realign ctrl_lock_threshold[*] ctrl_loss_threshold[*]}]
+set deskew_settings [get_ports {ctrl_deskew[*]}]
 
-# Levels from core_clk registers at the top into the rx_clk synchronizers. The
-# top bounds the crossing by one period, 400 ps of it from the pin.
+# Levels and thresholds from core_clk registers at the top into the rx_clk
+# synchronizers. The top bounds the crossing by one period, 400 ps of it from
+# the pin.
 set_max_delay 400 -ignore_clock_latency -from $control_levels
 
 # No hold relation exists with the launching clock
 set_false_path -hold -from $control_levels
 
-# Deskew and thresholds change only while the module shows itself disabled,
-# and at least two core cycles pass before the enable that follows. The top
-# bounds them by 2 ns, 1 ns of it from the pin to the gearbox registers.
-set_max_delay 1000 -ignore_clock_latency -from $static_settings
+# Deskew feeds only the gearboxes' data path. It changes by a write only while
+# the module shows itself disabled and writes nothing, and at least two core
+# cycles pass before the enable that follows. A core reset that returns it to
+# its reset value is followed by a realign that discards every word written
+# before it. The top bounds it by 2 ns, 1 ns of it from the pin to the gearbox
+# registers.
+set_max_delay 1000 -ignore_clock_latency -from $deskew_settings
 
-# Static while they are read, so no hold relation applies
-set_false_path -hold -from $static_settings
+# Static while it is read, so no hold relation applies
+set_false_path -hold -from $deskew_settings
+
+# MEMORY BIST HANDOVER
+# The TAP's mode into the core_clk synchronizer, bounded like the levels above
+set_max_delay 400 -ignore_clock_latency -from [get_ports bist_mode]
+
+# No hold relation exists with tck
+set_false_path -hold -from [get_ports bist_mode]
+
+# The hold request into the rx_clk synchronizer and the hold back into the
+# core_clk one. One period keeps each level well ahead of the two edges that
+# the other side waits.
+set hold_request_path [list -from [get_cells hold_request*] -to [get_pins u_hold_sync/stage_1*/D]]
+set write_hold_path [list -from [get_cells u_hold_sync/stage_2*] -to [get_pins u_hold_acknowledge_sync/stage_1*/D]]
+set_max_delay 1000 -ignore_clock_latency {*}$hold_request_path
+set_max_delay 1000 -ignore_clock_latency {*}$write_hold_path
+
+# No hold relation exists between the two clocks
+set_false_path -hold {*}$hold_request_path
+set_false_path -hold {*}$write_hold_path
 
 # RESETS
 set reset_inputs [get_ports {rx_rst_n core_rst_n}]

@@ -5,10 +5,12 @@ source [file join $sdc_dir clocks.tcl]
 # CASE ANALYSIS
 set_case_analysis 0 [get_ports test_mode]  ;# resets through their synchronizers
 set_case_analysis 0 [get_ports scan_en]    ;# scan flops take their functional input
-set_case_analysis 1 [get_ports bist_mode]  ;# both buffer ports on the BIST engine and core_clk
 
-# The register files follow bist_mode alone, so bist_run is free here: it
-# only starts the engine, and the start of a run is timed with the rest.
+# Both buffer ports on the BIST engine and core_clk. The select register
+# drives its value inverted on QN, so QN at 0 is the engine. bist_run is free
+# here: it only starts the engine, and the start of a run is timed with the
+# rest.
+set_case_analysis 0 [get_pins bist_select*/QN]
 
 # WRITE CLOCK
 # The select holds the write-clock mux on core_clk in this mode. rx_clk, which

@@ -6,10 +6,6 @@ source [file join $sdc_dir clocks.tcl]
 set_case_analysis 1 [get_ports test_mode]  ;# resets straight from their pins
 set_case_analysis 1 [get_ports scan_en]    ;# scan flops shift
 
-# Either value of bist_mode times alike here, because test_mode already
-# holds the buffer ports on the receive logic
-set_case_analysis 0 [get_ports bist_mode]
-
 # WRITE CLOCK
 # Synthesis builds the write-clock mux with a consensus term that passes both
 # clocks whatever the select, so the clock that the select leaves out is

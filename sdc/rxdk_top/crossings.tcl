@@ -18,31 +18,33 @@ set_max_delay 1000 -ignore_clock_latency -through $module_status
 set_false_path -hold -through $module_status
 
 # MODULE CONTROL
-set control_levels [get_pins {u_module_*/ctrl_enable u_module_*/ctrl_realign}]
-set static_settings [get_pins {u_module_*/ctrl_deskew[*] u_module_*/ctrl_lock_threshold[*] u_module_*/ctrl_loss_threshold[*]}]
+set control_levels [get_pins {u_module_*/ctrl_enable u_module_*/ctrl_realign u_module_*/ctrl_lock_threshold[*] u_module_*/ctrl_loss_threshold[*]}]
+set deskew_settings [get_pins {u_module_*/ctrl_deskew[*]}]
 
-# Enable and realign levels into the rx_clk synchronizers of each partition,
-# bounded by one receive period
+# Enable, realign and threshold levels into the rx_clk synchronizers of each
+# partition, bounded by one receive period
 set_max_delay 1000 -ignore_clock_latency -through $control_levels
 
 # No hold relation exists between the core and receive clocks
 set_false_path -hold -through $control_levels
 
-# Deskew and thresholds change only while the module shows itself disabled,
-# and the enable that follows comes at least two core cycles later and then
-# passes two receive edges. A bound of 2 ns has them settled before that.
-set_max_delay 2000 -ignore_clock_latency -through $static_settings
+# Deskew feeds only the partitions' gearboxes. A write changes it only while
+# the module shows itself disabled and writes nothing, and the enable that
+# follows comes at least two core cycles later and then passes two receive
+# edges. A bound of 2 ns has it settled before that. A core reset that returns
+# it to its reset value is followed by a realign that discards every word
+# written before it.
+set_max_delay 2000 -ignore_clock_latency -through $deskew_settings
 
-# Static while they are read, so no hold relation applies
-set_false_path -hold -through $static_settings
+# Static while it is read, so no hold relation applies
+set_false_path -hold -through $deskew_settings
 
 # TAP AND BIST CONTROL
 set tap_control [get_cells {u_tap/mbist_mode_q* u_tap/mbist_start_q*}]
 set bist_results [get_cells {u_mbist_control/mbist_done* u_mbist_control/mbist_fail*}]
 
-# Mode and start from the TAP into the core_clk synchronizer. The engines
-# start at least 8 core cycles after the mode is seen, so one core period is
-# ample.
+# Mode and start from the TAP into the core_clk synchronizers of this level
+# and of each partition, bounded by one core period
 set_max_delay 1000 -ignore_clock_latency -from $tap_control -to [get_clocks core_clk]
 
 # No hold relation exists between tck and core_clk
