@@ -15,9 +15,7 @@ include flow/rxdk_top.mk
 include tests/fourstate.mk
 include tests/scan_shift.mk
 include tools/bist_netlist.mk
-include eco/spares/spares.mk
 include flow/handoff.mk
-include eco/realign_guard/guard.mk
 
 # TESTS
 # The lock, the bench, its mutants and its coverage at both levels, since RTL freeze.
@@ -80,43 +78,18 @@ $(FLAT_DIR)/%.summary:
 		|| { tail -5 $(FLAT_DIR)/$*.log; exit 1; }
 
 # SIGN-OFF
-# From a clean build/: Release 1.1 builds both levels' 1.0 databases by their
-# own rules, adds the spare clusters to each, and signs off the partition and
-# then the top. Flat timing, the scan shift and four-state simulations, memory
-# BIST on the whole final netlist, the target scripts and the hand-off follow.
-# Only a sign-off verdict of SIGNOFF PASS lets the run go on. signoff-1.0
-# signs off Release 1.0 in the same way.
+# From a clean build/: both levels are laid out by their own rules, and the
+# partition and then the top are signed off. Flat timing, the scan shift and
+# four-state simulations, memory BIST on the whole final netlist, the target
+# scripts and the hand-off follow. Only a sign-off verdict of SIGNOFF PASS lets
+# the run go on.
 SIGNOFF_FLAGS ?=
 TOP_LEFS := $(LEF_DIR)/asap7_tech_1x_201209.lef $(LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef \
 	$(LEF_DIR)/asap7sc7p5t_28_SL_1x_220121a.lef $(LEF_DIR)/fakeram7_64x256.lef $(PARTITION_VIEWS)/rx_module.lef
 
-# Inputs of the project steps for Release 1.1
-RELEASE_1.1 := FLAT_PARTITION_RUN=rx_module_spares FLAT_TOP_RUN=rxdk_top_spares FLAT_DIR=build/flat_timing_1.1 \
-	SCAN_PARTITION_NETLIST=build/rx_module_spares/finish.v SCAN_TOP_NETLIST=build/rxdk_top_spares/finish.v \
-	SCAN_PARTITION_CHAINS=build/rx_module_spares/reports/scan_chains.tsv \
-	SCAN_PARTITION_REPORT=build/rx_module_spares/reports/scan_chains.rpt \
-	SCAN_TOP_CHAINS=build/rxdk_top_spares/reports/scan_chains.tsv \
-	SCAN_TOP_REPORT=build/rxdk_top_spares/reports/scan_chains.rpt SCAN_SIM_DIR=build/scan_sim_1.1 \
-	FOURSTATE_PARTITION=build/rx_module_spares/finish.v FOURSTATE_TOP=build/rxdk_top_spares/finish.v \
-	FOURSTATE_DIR=build/fourstate_1.1 \
-	BIST_NETLIST_PARTITION=build/rx_module_spares/finish.v BIST_NETLIST_TOP=build/rxdk_top_spares/finish.v \
-	BIST_NETLIST_DIR=build/bist_netlist_1.1
-
-.PHONY: signoff-1.0 signoff-rx_module signoff-rxdk_top signoff-rx_module_spares signoff-rxdk_top_spares \
-	targets targets-1.0
+.PHONY: signoff-rx_module signoff-rxdk_top targets
 
 signoff:
-	$(MAKE) signoff-rx_module_spares
-	$(MAKE) signoff-rxdk_top_spares
-	$(MAKE) flat-timing $(RELEASE_1.1)
-	$(MAKE) scan-shift $(RELEASE_1.1)
-	$(MAKE) fourstate $(RELEASE_1.1)
-	$(MAKE) bist-netlist $(RELEASE_1.1)
-	$(MAKE) bist-netlist-fault $(RELEASE_1.1)
-	$(MAKE) targets
-	$(MAKE) handoff
-
-signoff-1.0:
 	$(MAKE) signoff-rx_module
 	$(MAKE) signoff-rxdk_top
 	$(MAKE) flat-timing
@@ -124,8 +97,8 @@ signoff-1.0:
 	$(MAKE) fourstate
 	$(MAKE) bist-netlist
 	$(MAKE) bist-netlist-fault
-	$(MAKE) targets-1.0
-	$(MAKE) handoff-1.0
+	$(MAKE) targets
+	$(MAKE) handoff
 
 define signoff_run
 	@mkdir -p $(BUILD_ROOT)/logs
@@ -137,54 +110,6 @@ endef
 signoff-rx_module signoff-rxdk_top: signoff-%:
 	$(MAKE) finish-$* views-$* gds-$*
 	$(call signoff_run,$*)
-
-signoff-rx_module_spares signoff-rxdk_top_spares: signoff-%_spares:
-	$(MAKE) spares-$* views-$*_spares gds-$*_spares spare-list-$*
-	$(call signoff_run,$*_spares)
-
-# METAL-ONLY ECO REHEARSAL
-# The realign guard of eco/realign_guard on the 1.1 partition, and the 1.1 top
-# around it, with the project steps of 1.1. Not a release.
-REHEARSAL := FLAT_PARTITION_RUN=rx_module_guard FLAT_TOP_RUN=rxdk_top_guard FLAT_DIR=build/flat_timing_guard \
-	SCAN_PARTITION_NETLIST=build/rx_module_guard/finish.v SCAN_TOP_NETLIST=build/rxdk_top_spares/finish.v \
-	SCAN_PARTITION_CHAINS=build/rx_module_guard/reports/scan_chains.tsv \
-	SCAN_PARTITION_REPORT=build/rx_module_guard/reports/scan_chains.rpt \
-	SCAN_TOP_CHAINS=build/rxdk_top_spares/reports/scan_chains.tsv \
-	SCAN_TOP_REPORT=build/rxdk_top_spares/reports/scan_chains.rpt SCAN_SIM_DIR=build/scan_sim_guard \
-	FOURSTATE_PARTITION=build/rx_module_guard/finish.v FOURSTATE_TOP=build/rxdk_top_spares/finish.v \
-	FOURSTATE_DIR=build/fourstate_guard \
-	BIST_NETLIST_PARTITION=build/rx_module_guard/finish.v BIST_NETLIST_TOP=build/rxdk_top_spares/finish.v \
-	BIST_NETLIST_DIR=build/bist_netlist_guard
-
-.PHONY: rehearsal targets-rehearsal frozen-rxdk_top_guard
-
-rehearsal:
-	$(MAKE) designs-realign_guard synth-rx_module_guard eco-realign_guard views-realign_guard gds-realign_guard
-	$(call signoff_run,rx_module_guard)
-	$(MAKE) views-rxdk_top_spares
-	$(call signoff_run,rxdk_top_guard)
-	$(MAKE) frozen-rxdk_top_guard
-	$(MAKE) flat-timing $(REHEARSAL)
-	$(MAKE) scan-shift $(REHEARSAL)
-	$(MAKE) fourstate $(REHEARSAL)
-	$(MAKE) bist-netlist $(REHEARSAL)
-	$(MAKE) targets-rehearsal
-
-# The rehearsal top is the 1.1 top unchanged. Its sign-off's frozen check
-# compares it with the 1.0 top, as the 1.1 top's does, and this step finds its
-# DEF equal to the 1.1 top DEF byte for byte.
-FROZEN_START ?= build/rxdk_top_spares/finish.def
-FROZEN_FINAL ?= build/rxdk_top_guard/finish.def
-
-frozen-rxdk_top_guard:
-	@test -f $(FROZEN_START) -a -f $(FROZEN_FINAL) \
-		|| { echo "FAIL cannot run: $(FROZEN_START) or $(FROZEN_FINAL) is missing"; exit 1; }
-	@cmp -s $(FROZEN_START) $(FROZEN_FINAL) \
-		|| { echo "FAIL $(FROZEN_FINAL) differs from $(FROZEN_START): $$(cmp $(FROZEN_START) $(FROZEN_FINAL) 2>&1 | head -1)"; exit 1; }
-	@echo "PASS $(FROZEN_FINAL) equals $(FROZEN_START)"
-
-targets-rehearsal:
-	$(call target_scripts,build/rx_module_guard,build/rxdk_top_spares,rx_module_guard,rxdk_top_guard)
 
 # TARGET SCRIPTS
 # $(1) and $(2) are the partition's and the top's build folders, $(3) and $(4)
@@ -200,11 +125,21 @@ define target_scripts
 	python3 scripts/check_floorplan.py rxdk_top $(2)/finish.def flow/rxdk_top/setup.tcl $(TOP_LEFS)
 endef
 
-targets: spare-list-rx_module spare-list-rxdk_top
-	$(call target_scripts,build/rx_module_spares,build/rxdk_top_spares,rx_module_spares,rxdk_top_spares)
-
-targets-1.0:
+targets:
 	$(call target_scripts,build/rx_module,build/rxdk_top,rx_module,rxdk_top)
+
+# RESET HOLDS
+# No register that a synchronized reset leaves holding, and no macro pin, may
+# take that reset through logic, since it falls at any time against the clock.
+# The partition's engine, read port and register files are checked at its own
+# level, so the top takes it as a black box.
+.PHONY: reset-holds
+
+reset-holds:
+	python3 scripts/check_reset_holds.py designs/rx_module.json --reset rx_reset_n --reset core_reset_n \
+		--work build/reset_holds/rx_module
+	python3 scripts/check_reset_holds.py designs/rxdk_top.json --reset core_reset_n --blackbox rx_module \
+		--work build/reset_holds/rxdk_top
 
 # PROTOCOL MODELS
 # Run outside CI; see model/murphi.
@@ -213,6 +148,6 @@ model:
 
 # CI
 # Everything that runs on every landing.
-ci: lint bench ci-rx_module check-placed-rx_module early-rx_module early-rxdk_top checks
+ci: lint reset-holds bench ci-rx_module check-placed-rx_module early-rx_module early-rxdk_top checks
 
 test: ci

@@ -333,5 +333,76 @@ proc rebuild_consensus_muxes {} {
         puts "floorplan: consensus mux $name rebuilt as [$master getName]"
         incr rebuilt
     }
+    incr rebuilt [rebuild_split_consensus_muxes $master]
+    return $rebuilt
+}
+
+# The same mux also comes as an AO21 fed by an OA21, (p & ~s) | ((s | p) & q),
+# where the OA21 carries the consensus term p & q. The AO21 becomes an AO22,
+# (p & ~s) | (q & s), and the OA21 goes if the AO21 was its only load.
+proc complement_of {one other} {
+    foreach {a b} [list $one $other $other $one] {
+        foreach iterm [$a getITerms] {
+            set driver [$iterm getInst]
+            if {[$iterm isOutputSignal] && [string match INV* [[$driver getMaster] getName]] &&
+                [[$driver findITerm A] getNet] eq $b} {
+                return 1
+            }
+        }
+    }
+    return 0
+}
+
+proc rebuild_split_consensus_muxes {master} {
+    set block [ord::get_db_block]
+    set rebuilt 0
+    foreach inst [$block getInsts] {
+        if {![string match AO21x* [[$inst getMaster] getName]]} {
+            continue
+        }
+        set term [[$inst findITerm B] getNet]
+        if {$term eq "NULL" || [llength [$term getITerms]] != 2} {
+            continue
+        }
+        set feeder ""
+        foreach iterm [$term getITerms] {
+            if {[$iterm isOutputSignal] && [string match OA21x* [[[$iterm getInst] getMaster] getName]]} {
+                set feeder [$iterm getInst]
+            }
+        }
+        if {$feeder eq ""} {
+            continue
+        }
+        set outer [list [[$inst findITerm A1] getNet] [[$inst findITerm A2] getNet]]
+        set inner [list [[$feeder findITerm A1] getNet] [[$feeder findITerm A2] getNet]]
+        set q [[$feeder findITerm B] getNet]
+        set found 0
+        foreach p $outer not_s [lreverse $outer] {
+            foreach p_inner $inner s [lreverse $inner] {
+                if {!$found && $p eq $p_inner && $p ne $s && [complement_of $not_s $s]} {
+                    set found 1
+                    set data $p
+                    set select_low $not_s
+                    set select_high $s
+                }
+            }
+        }
+        if {!$found} {
+            continue
+        }
+        set name [$inst getName]
+        set output [[$inst findITerm Y] getNet]
+        odb::dbInst_destroy $inst
+        odb::dbInst_destroy $feeder
+        odb::dbNet_destroy $term
+        set new [odb::dbInst_create $block $master $name]
+        [$new findITerm A1] connect $data
+        [$new findITerm A2] connect $select_low
+        [$new findITerm B1] connect $q
+        [$new findITerm B2] connect $select_high
+        [$new findITerm Y] connect $output
+        puts "floorplan: consensus mux $name rebuilt as [$master getName]"
+        incr rebuilt
+    }
     return $rebuilt
 }
