@@ -113,8 +113,7 @@
       "+test=errors",
       "+test=config",
       "+test=mbist",
-      "+test=mbist_stuck +stuck_bit=u_module_2.u_ram_5.u_macro:17",
-      "+test=mbist_stuck +stuck_bit=u_capture_ram_6.u_macro:200",
+      "+test=mbist_stuck +stuck_bit=u_module_2.u_ram_5.u_macro:17,u_capture_ram_6.u_macro:200",
       "+test=mbist_traffic",
       "+test=tap",
       "+test=realign_race"

@@ -21,7 +21,7 @@ The plan was checked against the statement of work before design work began, by 
      - In mbist mode the register files' read pins were driven only by the idle release path. The first r0 of March C- read nothing useful, and all 32 register files reported a failure.
      - serious
      - The BIST engine reaches the read pins as well as the write pins through multiplexers, and both ports run on ``core_clk`` in mbist mode.
-     - ``test=mbist`` on the RTL and in the gate-level runs of both levels, each on one level's netlists with the other level as RTL. ``test=mbist_stuck`` plants a stuck bit in ``u_module_2.u_ram_5`` and in ``u_capture_ram_6`` in the same runs, and exactly that macro's fail bit must be set. ``make bist-netlist`` runs the march on the whole final netlist, the top's netlist with the partition's in its four places, from ``trst_n`` low and through the TAP, with zero-delay cells and behavioural macro models: all 40 fail bits stay clear, and ``make bist-netlist-fault`` sets exactly the fail bits of the two macros given a stuck bit (``u_module_3/u_ram_2`` and ``u_capture_ram_5``). Both ran on the final netlists of Release 1.0 in the release run (``rel-2``).
+     - ``test=mbist`` on the RTL and in the gate-level runs of both levels, each on one level's netlists with the other level as RTL. ``test=mbist_stuck`` plants a stuck bit in ``u_module_2.u_ram_5`` and one in ``u_capture_ram_6`` in a single run, and exactly those two macros' fail bits must be set. ``make bist-netlist`` runs the march on the whole final netlist, the top's netlist with the partition's in its four places, from ``trst_n`` low and through the TAP, with zero-delay cells and behavioural macro models: all 40 fail bits stay clear, and ``make bist-netlist-fault`` sets exactly the fail bits of the two macros given a stuck bit (``u_module_3/u_ram_2`` and ``u_capture_ram_5``). Both ran on the final netlists of Release 1.0 in the release run (``rel-2``).
    * - R3
      - The realign request reaches the four receive domains up to about 2 ns apart. A burst starting in that window is a frame start for some modules and not for others, and flits made of slices of flit *j* and flit *j* + 4 were released without an error.
      - serious
@@ -96,7 +96,7 @@ The plan was checked against the statement of work before design work began, by 
      - The top's BIST engine needs multiplexers onto the capture macros' pins, which capture writes and readback also use.
      - minor
      - BIST multiplexers sit on every capture macro pin, and capture stops in mbist mode.
-     - ``test=mbist``, in which all eight capture RAMs pass with fail bits 32 to 39 clear, and ``test=mbist_stuck`` with a stuck bit in ``u_capture_ram_6``, which must set fail bit 38 alone. ``test=mbist_traffic`` checks capture again after the march.
+     - ``test=mbist``, in which all eight capture RAMs pass with fail bits 32 to 39 clear, and ``test=mbist_stuck`` with a stuck bit in ``u_capture_ram_6`` beside one in ``u_module_2.u_ram_5``, which must set fail bits 38 and 21 and no other. ``test=mbist_traffic`` checks capture again after the march.
    * - R18
      - Sign-off adds ``[power] macro_mw`` to the macros' own Liberty power, which the placeholder views already set. Adding 3 mW or 4 mW per macro would count the macros twice.
      - minor

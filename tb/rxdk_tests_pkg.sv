@@ -1286,20 +1286,18 @@ package rxdk_tests_pkg;
     endtask
 
     // MEMORY BIST
-    function logic [39:0] stuck_fail_mask();
-      string request;
+    // Fail bit of the buffer or capture macro whose path ends a +stuck_bit
+    // entry, or -1
+    function int stuck_fail_bit(string request);
       int module_index;
       int macro_index;
-      int explicit_bit;
       module_index = -1;
       macro_index = -1;
-      if ($value$plusargs("stuck_fail=%d", explicit_bit)) return 40'h1 << explicit_bit;
-      if (!$value$plusargs("stuck_bit=%s", request)) return '0;
       for (int i = 0; i + 14 < request.len(); i++) begin
         if (request.substr(i, i + 13) == "u_capture_ram_") begin
           macro_index = int'(request[i + 14]) - 48;
-          if (macro_index >= 0 && macro_index < 8) return 40'h1 << (32 + macro_index);
-          return '0;
+          if (macro_index >= 0 && macro_index < 8) return 32 + macro_index;
+          return -1;
         end
       end
       for (int i = 0; i + 9 < request.len(); i++) begin
@@ -1308,8 +1306,29 @@ package rxdk_tests_pkg;
       for (int i = 0; i + 6 < request.len(); i++) begin
         if (request.substr(i, i + 5) == "u_ram_") macro_index = int'(request[i + 6]) - 48;
       end
-      if (module_index < 0 || module_index > 3 || macro_index < 0 || macro_index > 7) return '0;
-      return 40'h1 << (8 * module_index + macro_index);
+      if (module_index < 0 || module_index > 3 || macro_index < 0 || macro_index > 7) return -1;
+      return 8 * module_index + macro_index;
+    endfunction
+
+    // One fail bit for each comma-separated entry, or none if any entry names no macro
+    function logic [39:0] stuck_fail_mask();
+      string request;
+      logic [39:0] mask;
+      int explicit_bit;
+      int first;
+      int fail_bit;
+      if ($value$plusargs("stuck_fail=%d", explicit_bit)) return 40'h1 << explicit_bit;
+      if (!$value$plusargs("stuck_bit=%s", request)) return '0;
+      mask = '0;
+      first = 0;
+      for (int i = 0; i <= request.len(); i++) begin
+        if (i < request.len() && request[i] != ",") continue;
+        fail_bit = stuck_fail_bit(request.substr(first, i - 1));
+        if (fail_bit < 0) return '0;
+        mask |= 40'h1 << fail_bit;
+        first = i + 1;
+      end
+      return mask;
     endfunction
 
     task test_mbist(input bit stuck);
@@ -1318,7 +1337,7 @@ package rxdk_tests_pkg;
       expected = '0;
       if (stuck) begin
         expected = stuck_fail_mask();
-        if (expected == 0) fail("bench", "+stuck_bit names no buffer or capture macro; give +stuck_fail=N");
+        if (expected == 0) fail("bench", "an entry of +stuck_bit names no buffer or capture macro; give +stuck_fail=N");
         note($sformatf("expecting fail bits %h", expected));
       end
       bring_up();
