@@ -115,6 +115,7 @@
       "+test=mbist",
       "+test=mbist_stuck +stuck_bit=u_module_2.u_ram_5.u_macro:17,u_capture_ram_6.u_macro:200",
       "+test=mbist_traffic",
+      "+test=mbist_sweep",
       "+test=tap",
       "+test=realign_race"
     ],

@@ -10,12 +10,14 @@ package rxdk_tests_pkg;
     bit          early_done;
     int          early_status;
     logic [31:0] early_value;
+    int          flit_streak;
 
     function new(virtual rxdk_bench_if bus, virtual rxdk_cfg_if cfg_port, virtual rxdk_tap_if tap_port);
       super.new(bus, cfg_port, tap_port);
       early_done = 0;
       early_status = 0;
       early_value = '0;
+      flit_streak = 0;
     endfunction
 
     task run();
@@ -31,6 +33,7 @@ package rxdk_tests_pkg;
         "mbist": test_mbist(0);
         "mbist_stuck": test_mbist(1);
         "mbist_traffic": test_mbist_traffic();
+        "mbist_sweep": test_mbist_sweep();
         "tap": test_tap();
         "realign_race": test_realign_race();
         default: fail("bench", {"unknown test ", test_name});
@@ -1376,6 +1379,179 @@ package rxdk_tests_pkg;
       check_capture(low, capture.since_start() + 4, 2, "capture after memory BIST");
       go_idle();
       check_drained("memory BIST in traffic");
+    endtask
+
+    // MEMORY BIST SWEEP
+    // Memory BIST mode set through the TAP in a back-to-back stream. The tck
+    // edge that leaves Update-DR lands an odd number of sixteenths of a core
+    // cycle after a core rising edge, so that it never meets a core or
+    // receive edge. Each receive setting takes all eight such phases, spread
+    // over a window of MBIST_SWEEP_SPAN core cycles, and the four settings
+    // together take every odd sixteenth of the window once.
+    localparam int MBIST_SWEEP_SETTINGS = 4;
+    localparam int MBIST_SWEEP_POINTS = 8;
+    localparam int MBIST_SWEEP_SPAN = 4;
+    localparam longint TCK_PERIOD_PS = 20000;
+    localparam int MBIST_SET_STEPS = 23;          // Test-Logic-Reset to the edge that leaves Update-DR
+    localparam int MBIST_STEADY_CYCLES = 8;
+    localparam int MBIST_GAP_DELAY = 16;
+    localparam int MBIST_AFTER_FLITS = 24;
+    localparam int MBIST_DONE_POLL_CYCLES = 120;  // one short status read, six TCK cycles
+
+    // The top sees the mode through a two-stage synchronizer, at most three
+    // core edges after the tck edge. Release stops in the cycle after that,
+    // and at most three flits already released still leave. So no flit may
+    // be loaded onto flit_data later than seven core edges after the tck edge.
+    localparam int MBIST_STOP_CYCLES = 7;
+
+    task count_flit_streak();
+      forever begin
+        @(negedge bus.core_clk);
+        flit_streak = (bus.core_rst_n === 1'b1 && bus.flit_valid === 1'b1) ? flit_streak + 1 : 0;
+      end
+    endtask
+
+    // One attempt: the mode, and the start with it if asked, with the update
+    // edge phase_ps into the window; the stop, the end of the mode, and the
+    // realign that follows
+    task mbist_attempt(input longint phase_ps, input bit start, input string where, inout int worst_stop);
+      logic [31:0] counts_before;
+      logic [31:0] counts_after;
+      logic [31:0] value;
+      logic [63:0] out;
+      logic [3:0]  ir;
+      logic [1:0]  captured;
+      longint      span_ps;
+      longint      natural_ps;
+      longint      extra_ps;
+      longint      first_group;
+      real         update_ns;
+      int          restarts_before;
+      int          stop;
+      int          polls;
+
+      restart_capture();
+      cfg_read(ADDR_ALIGN_COUNT, counts_before);
+      restarts_before = board.restarts;
+
+      // TCK is held low before Test-Logic-Reset by as much as it takes to put
+      // the update edge on the wanted phase of the window
+      span_ps = MBIST_SWEEP_SPAN * period_ps;
+      @(posedge tap.port.tck);
+      natural_ps = now_ps() + MBIST_SET_STEPS * TCK_PERIOD_PS;
+      extra_ps = ((period_ps / 2 + phase_ps - natural_ps) % span_ps + span_ps) % span_ps;
+      tap.port.low_extra_ns = real'(extra_ps) / 1000.0;
+
+      tap.steps(1'b1, 5);
+      tap.steps(1'b0, 1);
+      tap_write_mbist_ctrl({start, 1'b1}, captured);
+      update_ns = tap.last_update_ns;
+      forbid_release("memory BIST mode is on", update_ns + real'(MBIST_STOP_CYCLES) * period_ns);
+      if (captured !== 2'b00) fail("tap", $sformatf("%s: MBIST_CTRL captured %b after Test-Logic-Reset", where, captured));
+      if (longint'(update_ns * 1000.0) != natural_ps + extra_ps)
+        fail("bench", $sformatf("%s: update edge at %0.3f ns, expected %0.3f ns", where, update_ns,
+                                real'(natural_ps + extra_ps) / 1000.0));
+      if (flit_streak < MBIST_STEADY_CYCLES)
+        fail("release", $sformatf("%s: %0d flits in a row before the update edge, expected one in every core cycle",
+                                  where, flit_streak));
+
+      // stop
+      cycles(12);
+      stop = last_flit_ns > update_ns ? int'($ceil((last_flit_ns - update_ns) / period_ns)) : 0;
+      if (stop > worst_stop) worst_stop = stop;
+      cfg_read(ADDR_STATUS, value);
+      if (!value[STATUS_MBIST]) fail("mbist", $sformatf("%s: STATUS %h does not show memory BIST mode", where, value));
+      cfg_read(ADDR_CAPTURE_STATUS, value);
+      if (value[CAPTURE_RUNNING] || !value[CAPTURE_BY_MBIST])
+        fail("mbist", $sformatf("%s: CAPTURE_STATUS %h does not show capture stopped by memory BIST", where, value));
+
+      // march to done, then the mode ends
+      if (start) begin
+        tap.scan_ir(IR_MBIST_STATUS, ir);
+        polls = 0;
+        do begin
+          tap.scan_dr(1, '0, out);
+          polls++;
+        end while (out[0] !== 1'b1 && polls < MBIST_CYCLE_LIMIT / MBIST_DONE_POLL_CYCLES);
+        tap.scan_dr(MBIST_STATUS_BITS, '0, out);
+        if (out[0] !== 1'b1 || out[MBIST_STATUS_BITS-1:1] !== '0)
+          fail("mbist", $sformatf("%s: MBIST_STATUS %h, expected done and no fail", where, out[MBIST_STATUS_BITS-1:0]));
+        tap.scan_ir(IR_MBIST_CTRL, ir);
+      end
+      tap.scan_dr(2, 64'd0, out);
+      if (out[1:0] !== {start, 1'b1})
+        fail("tap", $sformatf("%s: MBIST_CTRL captured %b, expected %b", where, out[1:0], {start, 1'b1}));
+      board.declare_realign(tap.last_update_ns);
+      permit_release();
+
+      // realign on the flit after the next gap
+      cycles(MBIST_GAP_DELAY);
+      void'(link.append_idle(REALIGN_GAP + 4));
+      first_group = link.frontier;
+      wait_restart(restarts_before, 400, where);
+      if (board.restarts > restarts_before && board.stream_first_link_ui != 8 * first_group)
+        fail("align", $sformatf("%s: restart on the flit at link UI %0d, expected %0d after the gap",
+                                where, board.stream_first_link_ui, 8 * first_group));
+      wait_released(board.released + MBIST_AFTER_FLITS, 200, where);
+      cfg_read(ADDR_ALIGN_COUNT, counts_after);
+      if (counts_after != counts_before + 32'd1)
+        fail("align", $sformatf("%s: ALIGN_COUNT went from %h to %h", where, counts_before, counts_after));
+      read_error(value);
+      if (value != 0) fail("mbist", $sformatf("%s: ERROR is %h", where, value));
+    endtask
+
+    // The sweep stops at the first failing attempt, so that its errors are
+    // the last ones printed
+    task test_mbist_sweep();
+      longint first_group;
+      longint phase_ps;
+      int     cycle;
+      int     worst_stop;
+      int     attempts;
+      int     starts;
+      int     errors_before;
+      bit     start;
+      string  what;
+      string  where;
+      string  ending;
+
+      bring_up();
+      setup_modules(1, 4, 2);
+      cycles(30);
+      start_stream(0, first_group);
+      check_store = 1;
+      fork
+        count_flit_streak();
+      join_none
+      wait_released(64, 800, "stream before memory BIST");
+
+      worst_stop = 0;
+      attempts = 0;
+      starts = 0;
+      errors_before = errors;
+      ending = "";
+      for (int s = 0; s < MBIST_SWEEP_SETTINGS && errors == errors_before; s++) begin
+        for (int k = 0; k < MODULES; k++) move_phase(k, sweep_phase((s + k) % 4));
+        if (module_skew() > real'(SKEW_LIMIT)) fail("bench", "the receive settings moved the module skew beyond the tolerated limit");
+        for (int j = 0; j < MBIST_SWEEP_POINTS && errors == errors_before; j++) begin
+          cycle = (j + s) % MBIST_SWEEP_SPAN;
+          phase_ps = cycle * period_ps + (2 * j + 1) * period_ps / (2 * MBIST_SWEEP_POINTS);
+          start = (j == (2 * s + 1) % MBIST_SWEEP_POINTS);
+          what = "mode";
+          if (start) what = "mode and start";
+          where = $sformatf("%s set %0d/%0d of a cycle after core edge %0d of the window, receive setting %0d",
+                            what, 2 * j + 1, 2 * MBIST_SWEEP_POINTS, cycle, s);
+          mbist_attempt(phase_ps, start, where, worst_stop);
+          attempts++;
+          if (start) starts++;
+          if (errors != errors_before) ending = {", stopped at the first failing attempt: ", where};
+        end
+      end
+      note($sformatf("memory BIST sweep: %0d attempts, %0d with start, last flit at most %0d core edges after the update edge (bound %0d)%s",
+                     attempts, starts, worst_stop, MBIST_STOP_CYCLES, ending));
+      go_idle();
+      check_drained("memory BIST sweep");
+      check_counts("memory BIST sweep");
     endtask
 
     // TAP
