@@ -92,6 +92,7 @@ TOP_LEFS := $(LEF_DIR)/asap7_tech_1x_201209.lef $(LEF_DIR)/asap7sc7p5t_28_L_1x_2
 signoff:
 	$(MAKE) signoff-rx_module
 	$(MAKE) signoff-rxdk_top
+	$(MAKE) bench-sim
 	$(MAKE) flat-timing
 	$(MAKE) scan-shift
 	$(MAKE) fourstate
@@ -128,6 +129,24 @@ endef
 targets:
 	$(call target_scripts,build/rx_module,build/rxdk_top,rx_module,rxdk_top)
 
+# BENCH ON THE FLOW'S SIMULATOR
+# Every run of the bench on the RTL in the flow's simulator too. The sign-off's
+# simulator takes the register files' write pins one receive edge early, behind
+# the write-clock mux, which hides a write that the pointer counts and the
+# register files never take (review row R30).
+BENCH_SIM_DIR := build/bench_sim
+
+.PHONY: bench-sim
+
+bench-sim:
+	rm -rf $(BENCH_SIM_DIR)
+	python3 -c "import json; [print(p) for p in json.load(open('designs/rxdk_top.json'))['bench']['plusargs']]" \
+		| while read -r plusargs; do echo "bash tools/bench_sim.sh --out $(BENCH_SIM_DIR) $$plusargs"; done \
+		| xargs -P 4 -I{} sh -c '{}' | tee $(BENCH_SIM_DIR).log
+	@test $$(grep -c '^PASS bench_sim' $(BENCH_SIM_DIR).log) -eq \
+		$$(python3 -c "import json; print(len(json.load(open('designs/rxdk_top.json'))['bench']['plusargs']))") \
+		|| { echo "FAIL bench-sim: not every run passed"; exit 1; }
+
 # RESET HOLDS
 # No register that a synchronized reset leaves holding, and no macro pin, may
 # take that reset through logic, since it falls at any time against the clock.
@@ -148,6 +167,6 @@ model:
 
 # CI
 # Everything that runs on every landing.
-ci: lint reset-holds bench ci-rx_module check-placed-rx_module early-rx_module early-rxdk_top checks
+ci: lint reset-holds bench bench-sim ci-rx_module check-placed-rx_module early-rx_module early-rxdk_top checks
 
 test: ci

@@ -161,3 +161,12 @@ name = "write_counted_through_reset"
 patch = "tests/faults/write_counted_through_reset.patch"
 command = "make reset-holds"
 says = "FAIL register u_write_control.write_count"
+
+# The register files' write port handed over on the raw mode, as released, which
+# only test=mbist_sweep on the flow's simulator catches: the bench's simulator
+# writes the register files one receive edge early and hides it
+[[fault]]
+name = "port_handed_on_raw_mode"
+patch = "tests/faults/port_handed_on_raw_mode.patch"
+command = "bash tools/bench_sim.sh --out build/bench_sim/fault +test=mbist_sweep"
+says = "FAIL bench_sim: +test=mbist_sweep"
