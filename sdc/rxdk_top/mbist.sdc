@@ -6,10 +6,10 @@ source [file join $sdc_dir clocks.tcl]
 set_case_analysis 0 [get_ports test_mode]  ;# resets through their synchronizers
 set_case_analysis 0 [get_ports scan_en]    ;# scan flops take their functional input
 
-# Memory BIST mode on. The TAP register stores its value and drives it
-# inverted on QN, so QN at 0 is the mode set. Every partition's buffer ports
-# and the capture RAM's pins then follow the BIST engines.
-set_case_analysis 0 [get_pins u_tap/mbist_mode_q*/QN]
+# The TAP's mode is left free. Each partition takes it by a synchronizer and
+# hands its buffer ports over by a register of its own, which its own modes
+# hold, and the capture RAMs' pins follow bist_run, so both their paths are
+# timed here as in func.
 
 source [file join $sdc_dir interfaces.tcl]
 source [file join $sdc_dir crossings.tcl]
