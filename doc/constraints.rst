@@ -15,21 +15,21 @@ Clocks and modes
      - partition case analysis
      - top case analysis
    * - func
-     - ``test_mode`` 0, ``scan_en`` 0, ``bist_mode`` 0
-     - ``test_mode`` 0, ``scan_en`` 0, ``u_tap/mbist_mode_q*/QN`` 1
+     - ``test_mode`` 0, ``scan_en`` 0, ``bist_select*/QN`` 1
+     - ``test_mode`` 0, ``scan_en`` 0
    * - shift
-     - ``test_mode`` 1, ``scan_en`` 1, ``bist_mode`` 0
+     - ``test_mode`` 1, ``scan_en`` 1
      - ``test_mode`` 1, ``scan_en`` 1
    * - capture
-     - ``test_mode`` 1, ``scan_en`` 0, ``bist_mode`` 0
+     - ``test_mode`` 1, ``scan_en`` 0
      - ``test_mode`` 1, ``scan_en`` 0
    * - mbist
-     - ``test_mode`` 0, ``scan_en`` 0, ``bist_mode`` 1
-     - ``test_mode`` 0, ``scan_en`` 0, ``u_tap/mbist_mode_q*/QN`` 0
+     - ``test_mode`` 0, ``scan_en`` 0, ``bist_select*/QN`` 0
+     - ``test_mode`` 0, ``scan_en`` 0
 
-The TAP's mode register is a ``DFFASRHQNx1`` that keeps its value and drives it inverted on ``QN``, so ``QN`` at 0 is memory BIST mode on. Sign-off reads the layout flat, so the case analysis names that leaf pin. In shift and capture the mode is left free at the top, since ``test_mode`` already holds every multiplexer that it steers. In the partition ``bist_mode`` is set to 0 there for the same reason; either value gives the same timing.
+The partition's ``bist_select`` is the register that hands the register files' write and read ports to the engine, after the receive side has acknowledged its hold. It drives its value inverted on ``QN``, so ``QN`` at 0 is the engine's side, and sign-off reads the layout flat, so the case analysis names that leaf pin. In shift and capture the select is left free, since ``test_mode`` already holds every multiplexer that it steers. The top leaves the TAP's mode free in every mode, because only synchronizers take it, and the capture RAMs' pins follow ``bist_run``, so the top times their functional and BIST paths in func and mbist alike.
 
-Synthesis builds the write-clock multiplexer of the register files from an ``OA222`` with a consensus term, which passes both clocks whatever the select, and the floorplan stage rebuilds it as an ``AO22`` of the same function (review row R29). Its select is ``bist_mode & ~test_mode``, which case analysis holds in every mode. Each partition mode also stops the clock that the select leaves out at the eight ``wclk`` pins (``core_clk`` in func, shift and capture, ``rx_clk`` in mbist), so that the timing does not rest on the cell that synthesis picks. In mbist both ports of every register file run on ``core_clk``. ``bist_run`` is free in every mode, since it only starts the engine (review row R28).
+Synthesis builds the write-clock multiplexer of the register files from an ``OA222`` with a consensus term, which passes both clocks whatever the select, and the floorplan stage rebuilds it as an ``AO22`` of the same function (review row R29). Its select is ``bist_select & ~test_mode``, which case analysis holds in every mode. Each partition mode also stops the clock that the select leaves out at the eight ``wclk`` pins (``core_clk`` in func, shift and capture, ``rx_clk`` in mbist), so that the timing does not rest on the cell that synthesis picks. In mbist both ports of every register file run on ``core_clk``. ``bist_run`` is free in every mode, since it only starts the engine (review row R28).
 
 In func, capture and mbist the lockup-latch paths between domains are timed as if the clocks shared one waveform. The latch opens half a period after the launching edge, which meets that with about 400 ps to spare, so they need no exception.
 
@@ -112,15 +112,15 @@ The partition's budgets follow from the top's budgets and its wiring. They count
    * - ``wr_ptr_gray``, ``status_*``
      - bound 200 from the launching register to the pin
      - the top bounds the crossing by one core period. The rest covers the partition's clock insertion, which sits inside its view, the top's wire to the synchronizers and their setup.
-   * - ``ctrl_enable``, ``ctrl_realign``
+   * - ``ctrl_enable``, ``ctrl_realign``, ``ctrl_*_threshold``
      - bound 400 from the pin to the first synchronizer stage
      - the top bounds the crossing by one receive period, 600 of it from its register to the pin
-   * - ``ctrl_deskew``, ``ctrl_*_threshold``
+   * - ``ctrl_deskew``
      - bound 1,000 from the pin
-     - the top bounds them by 2,000, half of it for its own wiring from the configuration block
+     - the top bounds it by 2,000, half of it for its own wiring from the configuration block
    * - ``bist_mode``
-     - case analysis in every mode
-     - a TAP register that changes only before BIST starts
+     - bound 400 from the pin to the first synchronizer stage
+     - the top bounds the TAP's mode into ``core_clk`` by one core period
    * - ``rx_rst_n``, ``core_rst_n``
      - bound 1,000 from the pin
      - as at the top
@@ -149,15 +149,18 @@ Every crossing and asynchronous input keeps a bound: ``set_max_delay -ignore_clo
    * - status into ``core_clk``
      - 1,000
      - keeps the spread between modules within the two synchronizer cycles that the alignment window allows
-   * - ``ctrl_enable``, ``ctrl_realign`` into ``rx_clk``
+   * - ``ctrl_enable``, ``ctrl_realign`` and the thresholds into ``rx_clk``
      - 1,000
-     - levels, one receive period
-   * - deskew and thresholds
+     - levels, one receive period; a threshold value is used only after three equal samples
+   * - deskew
      - 2,000
-     - written only while the module shows itself disabled, and the enable follows at least two core cycles later and then passes two receive edges
+     - feeds only the gearboxes' data path; a write changes it only while the module shows itself disabled and writes nothing, and the enable follows at least two core cycles later and then passes two receive edges, and a core reset that returns it to its reset value is followed by a realign that discards every word written before it
    * - TAP mode and start into ``core_clk``
      - 1,000
-     - the engines start at least 8 core cycles after the synchronized mode
+     - levels into the synchronizers of the top and of each partition
+   * - hold request into ``rx_clk``, and the hold back into ``core_clk``, inside each partition
+     - 1,000
+     - levels of the memory BIST handover, each side waiting two edges of its own clock
    * - BIST done and fail into ``tck``
      - 1,000
      - both load on one core edge, and done passes two ``tck`` edges before the TAP shows it, so the fail bits are stable whenever done reads 1

@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was checked against the statement of work before design work began, by working concrete cases through it and recomputing its budgets. Each row below is a case that failed, with the fix now in the plan or the Interface specification and the test or run that covers it. Rows R1 to R19 come from the review of the first plan. Rows R20 to R23 come from the review of the fixed plan. Test names are the testbench's runs (``test=NAME``). The gate-level runs are those of each level's sign-off (``rx-s6``, ``top-s4``, and at Release 1.0 ``rx-r1``, ``top-r1``), which take every testbench run on that level's synthesized and final netlists from four start states, with the other level as RTL. The partition's runs place its netlist in all four places under the top's RTL, and the top's runs keep the partitions as RTL.
+The plan was checked against the statement of work before design work began, by working concrete cases through it and recomputing its budgets. Each row below is a case that failed, with the fix now in the plan or the Interface specification and the test or run that covers it. Rows R1 to R19 come from the review of the first plan. Rows R20 to R23 come from the review of the fixed plan. Rows R30 to R32 are faults of the RTL of Release 1.1, repaired in Release 1.2. Test names are the testbench's runs (``test=NAME``). The gate-level runs are those of each level's sign-off (``rx-s6``, ``top-s4``, and at Release 1.0 ``rx-r1``, ``top-r1``), which take every testbench run on that level's synthesized and final netlists from four start states, with the other level as RTL. The partition's runs place its netlist in all four places under the top's RTL, and the top's runs keep the partitions as RTL.
 
 .. list-table::
    :header-rows: 1
@@ -40,7 +40,7 @@ The plan was checked against the statement of work before design work began, by 
    * - R6
      - The TAP took its reset through a TCK synchronizer. With TCK stopped at power-up the TAP state and ``mbist_mode`` stayed unknown, and after ``trst_n`` rose the first TCK edges were lost.
      - serious
-     - The TAP registers are reset asynchronously by ``trst_n``. The multiplexers use ``mbist_mode & ~test_mode``. ``trst_n`` must be low at power-up.
+     - The TAP registers are reset asynchronously by ``trst_n``. The multiplexers use ``mbist_mode & ~test_mode``, since R30 through each partition's handover. ``trst_n`` must be low at power-up.
      - the four-state simulation, with TCK stopped from power-up until after ``trst_n`` has risen, which judges ``tdo`` and every partition's ``bist_mode``, and ``test=tap`` with an access in the first TCK cycle after ``trst_n`` rises
    * - R7
      - When ``rx_clk_2`` stopped in mid-traffic, lock was still shown. Release stalled while capture ran on and overwrote the flits before the failure.
@@ -150,13 +150,28 @@ The plan was checked against the statement of work before design work began, by 
    * - R28
      - Found by flat timing of the first finished top in mbist at SS. The partition's buffer muxes were steered by ``bist_run``, which the partition's mbist mode held at 1 and its other modes blocked with ``bist_mode`` at 0, so neither level timed ``bist_run`` into the register files' read and write ports. Flat, the path from ``u_mbist_control/bist_run`` to a read address of partition 0 missed by 123 ps.
      - serious
-     - The write-clock mux and the write port now follow ``bist_mode & ~test_mode`` alone, as the plan has it. The read port, which the top still uses for a few cycles after the TAP sets the mode, follows ``bist_run`` through a register beside the pins, which also starts the engine. The partition's mbist mode no longer holds ``bist_run``, so the start of a run is timed at both levels.
+     - The write-clock mux and the write port followed ``bist_mode & ~test_mode`` alone, as the plan then had it, until R30 put them behind the handover's select register. The read port, which the top still uses for a few cycles after the TAP sets the mode, follows ``bist_run`` through a register beside the pins, which also starts the engine. The partition's mbist mode no longer holds ``bist_run``, so the start of a run is timed at both levels.
      - flat timing in mbist at SS and FF (``flat-3``, ``flat-4``), the partition's sign-off, whose mbist constraints no longer hold ``bist_run``, and ``test=mbist`` and ``test=mbist_traffic``
    * - R29
      - Found by the partition's crossing check. Synthesis built the write-clock mux as an ``OA222`` with a consensus term, which keeps the clock that the mode leaves out on every write pin, so the check found 584 crossings a mode into a domain of both clocks. Once that was mended, the same form of the receive reset's test bypass let the raw ``rx_rst_n`` reach the write enables, which run on ``core_clk`` in mbist.
      - minor
      - The floorplan stage of both levels rebuilds every such cell as an ``AO22`` of the same function, which passes one input for each select value. The constraints still stop the unused clock at the write pins.
      - the crossing checks of both sign-offs (``rx-s6``, ``top-s4``, ``rx-r1``, ``top-r1``), which find no unlisted crossing in func, capture or mbist, and the equivalence check of each level's final netlist against its synthesized one
+   * - R30
+     - Found after Release 1.1, in simulation. Memory BIST mode set through the TAP in back-to-back traffic released, about 5 to 6 core cycles after the ``tck`` edge, the link flit of 128 entries earlier in all four slices with ``flit_valid`` high, at every TAP phase tried. The partition handed its register files' write port and write clock to the engine on the raw mode, while its write control went on counting every flit into the pointer, and the top stopped release only after its own synchronizer.
+     - serious
+     - Each partition synchronizes the mode to ``core_clk`` and asks its receive side to hold. The receive side stops writing and freezes its pointer on its own synchronized copy of that request, the port changes hands only once the hold has come back to ``core_clk``, and at the end of the mode the port returns one core edge before the hold is released. The engine and the read port start only after the port has changed hands. The capture macros at the top change hands with ``bist_run`` alone. The mode's crossings are listed as synchronizers in the partition's sign-off, and the static entries for the mode are gone (Interface specification, section Memory BIST).
+     - ``test=mbist_sweep``: 32 attempts in back-to-back traffic with the mode's update edge at every odd sixteenth of a core cycle over four cycles and four receive phase settings, four of them with start; every flit up to the stop must be the next link flit, none may leave later than the seventh core edge after the update edge, and the realign after the mode must stream exact flits again. In the flow's simulator (``make bench-sim``) it fails on the RTL of Release 1.1 at its first attempt and passes now. The sign-off's simulator writes the register files one receive edge early behind the write-clock mux and passes it on both, so the partition's sign-off plants the raw-mode handover as the fault ``port_handed_on_raw_mode``, which ``make bench-sim``'s run catches. The crossing checks hold the mode, the request and the hold to the synchronizer scheme.
+   * - R31
+     - Found after Release 1.1, from the RTL structure, since zero-delay simulation cannot show it. The write enable of the register files and the pointer's count were both ``write_pending & rst_n``, where ``rst_n`` is the receive reset synchronizer's output, which falls at any time against ``rx_clk``. The macros and the pointer took that signal through paths of different delay, so a receive reset close to an edge with a write pending could drop the write while the pointer counted it, and the top released the entry's old content in slice *k* before it saw the module down. The register files' read enable took the core reset in the same way.
+     - serious
+     - The macros and the pointer both take ``write_pending`` alone, so a write pending at the first edge of a receive reset is taken and counted, and the read enable takes ``rd_en`` alone (Interface specification, section Resets). No register that a synchronized reset leaves holding, and no macro pin, takes that reset through logic at either level.
+     - ``make reset-holds``, which runs in CI and finds on the released RTL the pointer, its Gray copy and all eight register files, and nothing now (``scripts/check_reset_holds.py``, with its own cases in ``tests/cases/reset_holds``); the sign-off fault ``write_counted_through_reset`` of the partition, which restores the released write enable and which that check catches
+   * - R32
+     - Found after Release 1.1, from the RTL structure. The valid detector read the thresholds, core-domain registers without a synchronizer, in every receive cycle, and loaded ``locked``, ``lock_select`` and the binary ``end_phase`` from one decision through separate cones. A threshold write while the module is disabled, or a core reset that returns the threshold to 4 while it is enabled, on the receive edge of a lock decision could split them, so that groups were classified at the new phase while the gearboxes cut every flit at the old one, with no error until the next loss of lock. The sign-off configurations and constraints called the thresholds static.
+     - serious
+     - The thresholds pass a two-stage synchronizer for each bit, and the detector takes a value only after three equal samples, so it never uses part of a change, even of two changes on successive core edges. The flit cut takes its phase from ``lock_select``, the register that classifies the groups, and keeps it through a loss of lock. The thresholds' crossing entries are synchronizers, the deskew keeps a static entry whose reason now holds, and the constraints say the same (Interface specification, section Lock).
+     - the crossing check of the partition's sign-off, which now holds ``ctrl_lock_threshold`` and ``ctrl_loss_threshold`` to the synchronizer scheme, and of the top's, which lists them as synchronized in the partitions; ``test=errors``, which writes the thresholds and locks at them, and every bench run that locks the modules
 
 The RTL frozen at commit 54056b2 held no assertion of the release control's invariants (every released entry lies below each module's write pointer and within 128 entries of it, release happens only while aligned, and the read pointer's Gray copy matches it), nor of the BIST engine's rule that it never reads and writes in one cycle. They had fired in the gate-level runs from random start states, before the reset had acted, and were removed. Commit c479394 restores all four, each judged only once its domain's synchronized reset has been seen low and then released. The synthesized netlists of both levels are byte-identical with and without them. Each assertion is seen to fire on a planted fault (``tests/faults``), which both sign-offs run as faults. The capture control's assertion on the readback multicycle path stays as it was.
 

@@ -6,7 +6,7 @@ Integration notes
 Hand-off
 --------
 
-``make handoff`` writes one folder for each level of release 1.1, ``build/handoff/rx_module/`` and ``build/handoff/rxdk_top/``, from the layouts with spare cells (``build/NAME_spares/``) and their sign-off runs (``signoff/NAME_spares.toml``). ``make handoff-1.0`` writes release 1.0 in the same form into ``build/handoff_1.0/NAME/``, from ``build/NAME/`` and the runs of ``signoff/NAME.toml``. Nothing of either is kept in the repository. An input that exists is taken as it stands, and a missing one is built by the target in the table below. We take existing files as they are because the rules of the views and of the GDS compare times with the flow's scripts, which a fresh checkout makes newer than any build, so a dependency on them would rebuild both layouts. To refresh an input, run its target first. The hand-off never starts a sign-off run, and it stops when a level has none. For 1.1 the targets are those of the spare builds (``make spares-NAME``, ``views-NAME_spares`` and ``gds-NAME_spares``, and ``signoff run signoff/NAME_spares.toml``).
+``make handoff`` writes one folder for each level, ``build/handoff/rx_module/`` and ``build/handoff/rxdk_top/``, from the layouts in ``build/NAME/`` and the runs of ``signoff/NAME.toml``. Nothing of it is kept in the repository. An input that exists is taken as it stands, and a missing one is built by the target in the table below. We take existing files as they are because the rules of the views and of the GDS compare times with the flow's scripts, which a fresh checkout makes newer than any build, so a dependency on them would rebuild both layouts. To refresh an input, run its target first. The hand-off never starts a sign-off run, and it stops when a level has none.
 
 .. list-table::
    :header-rows: 1
@@ -54,9 +54,6 @@ Hand-off
    * - ``test/NAME_mbist_sequence.tsv``
      - the sequence that runs the BIST, at the partition's ports or through the TAP at the top
      - as above
-   * - ``NAME_spares.tsv``
-     - the spare cells (1.1 only, see Spare list below)
-     - ``scripts/check_spares.py --list`` on the final DEF
    * - ``manifest.tsv``
      - every file of the folder with its size in bytes and its md5, written last
      - ``make handoff``
@@ -66,7 +63,7 @@ The scan and BIST tables are generated from the chain reports of the finish stag
 Pin order
 ~~~~~~~~~
 
-``scripts/pin_order.py`` reads the PINS section of the level's final DEF (``build/NAME/finish.def``, or ``build/NAME_spares/finish.def`` in 1.1). Each pin shape of a signal port gets one row with its edge (``north``, ``east``, ``south`` or ``west``), its place in the order along that edge, its direction and layer, the position of the pin's centre along the edge in um from the die's lower-left corner, and the pin's width along the edge. The edges follow in that order, each from the lowest position to the highest. ``VDD`` and ``VSS`` are left out, because at the top they are area pins on M9. The script fails on a DEF that it cannot read, a port without a pin shape, and a pin that does not touch the die edge.
+``scripts/pin_order.py`` reads the PINS section of the level's final DEF (``build/NAME/finish.def``). Each pin shape of a signal port gets one row with its edge (``north``, ``east``, ``south`` or ``west``), its place in the order along that edge, its direction and layer, the position of the pin's centre along the edge in um from the die's lower-left corner, and the pin's width along the edge. The edges follow in that order, each from the lowest position to the highest. ``VDD`` and ``VSS`` are left out, because at the top they are area pins on M9. The script fails on a DEF that it cannot read, a port without a pin shape, and a pin that does not touch the die edge.
 
 .. list-table::
    :header-rows: 1
@@ -89,25 +86,6 @@ Pin order
 
 No pin lies on the east edge of either level.
 
-Spare list
-~~~~~~~~~~
-
-The spare check writes each 1.1 level's list from its final DEF, with one row for every instance whose name begins with ``spare_``, tie cells included, sorted by name.
-
-.. list-table::
-   :header-rows: 1
-
-   * - column
-     - contents
-   * - ``instance``
-     - instance name, ``spare_cNN_FUNCTION_K`` or ``spare_cNN_tiehi`` and ``spare_cNN_tielo``
-   * - ``cell``
-     - library cell
-   * - ``cluster``
-     - cluster (``c00``, ``c01`` and so on), or ``-`` for a name outside that pattern, which the spare check also fails
-   * - ``x_um``, ``y_um``
-     - centre of the cell in um, in the level's DEF coordinates
-
 Parasitics and constraints
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -125,7 +103,7 @@ Before tape-out the memories' own GDS must be merged into these cells by name. T
 Checks
 ~~~~~~
 
-The partition's views in the hand-off must be exactly the ones that the top's layout and sign-off read. Before the top's floorplan runs, the flow writes the md5 of the four views that the top reads (``$(PARTITION_VIEWS)``) to ``build/rxdk_top/stamps/partition_views.md5``. ``make handoff-1.0`` then runs ``scripts/handoff_check.py``, which fails unless every copy in ``build/handoff_1.0/rx_module/`` has
+The partition's views in the hand-off must be exactly the ones that the top's layout and sign-off read. Before the top's floorplan runs, the flow writes the md5 of the four views that the top reads (``$(PARTITION_VIEWS)``) to ``build/rxdk_top/stamps/partition_views.md5``. ``make handoff`` then runs ``scripts/handoff_check.py``, which fails unless every copy in ``build/handoff/rx_module/`` has
 
 - the md5 that this record gives for the same file,
 - the md5 of the file that ``signoff/rxdk_top.toml`` names for the ``rx_module`` macro, with ``$partition_views`` from its ``[vars]``,
@@ -135,65 +113,10 @@ The GDS copy is compared with the last two. The check also fails unless both sig
 
 The record is written whenever make considers the top's floorplan, which is rebuilt whenever a view is newer. A view copied over with an old time would still escape it, but not the comparison with the sign-off run's inputs. In the release run (``rel-2``), which built both levels from an empty build folder, the record was written before the top's floorplan from the views that the partition's flow had just written, and ``make handoff`` found the five hand-off copies equal to it and to the inputs of ``top-r1`` in all nine comparisons.
 
-The 1.1 top starts from the 1.0 top database and runs no floorplan of its own, so the only record of the partition views that its floorplan read is the one of 1.0. ``make handoff`` therefore holds the partition's LEF and pins to 1.0, and its Liberty and GDS to the 1.1 top's sign-off. The check fails unless
-
-- the LEF copy has the md5 that the 1.0 record gives (``--record-views lef``),
-- ``rx_module_pins.tsv`` equals, row for row, the pin order of the 1.0 partition's ``build/rx_module/finish.def`` (``--pins``),
-- every copy, the LEF included, matches ``signoff/rxdk_top_spares.toml`` and the inputs of its run as in 1.0, and both 1.1 sign-off runs passed.
-
-The 1.1 Liberty models are not compared with the record, because the spares change the partition's parasitics slightly and the models differ from 1.0's by design. The cases in ``tests/cases/handoff`` pass with such models, and fail on a moved pin, on a LEF that differs from the record, and on the 1.0 models handed off in place of the 1.1 ones.
-
 Spare cells
 -----------
 
-Release 1.1 adds clusters of spare cells to both levels, so that a later fix can be made in metal alone. They were added as an ECO on the routed 1.0 databases, and no 1.0 cell moved. Each cluster holds the cells below, in the functions and drive strengths that the level's own netlist uses most, with its own tie cells. Every input is tied to the cluster's ``spare_cNN_high`` or ``spare_cNN_low`` net, and every output is open. The flip-flops have their clock, data, scan input and scan enable tied low and are in no scan chain.
-
-.. list-table::
-   :header-rows: 1
-
-   * - function
-     - partition
-     - top
-   * - inverter
-     - 2 INVx1
-     - 2 INVx1
-   * - buffer
-     - 1 BUFx8
-     - 1 BUFx4
-   * - NAND2, NOR2
-     - 2 each, x1
-     - 2 each, x1
-   * - AND2, OR2, XOR2
-     - 1 each, x2
-     - 1 each, x2
-   * - XNOR2
-     - 1 XNOR2x1
-     - 1 XNOR2x2
-   * - AOI22, OAI22, AO32, AO21
-     - 1 each, x1
-     - 1 each, x1
-   * - scan flip-flop
-     - 2 SDFHx1
-     - 2 SDFHx1
-   * - tie cells
-     - TIEHIx1, TIELOx1
-     - TIEHIx1, TIELOx1
-
-Every standard cell of a level lies within 25 um (Manhattan) of every cell of some cluster. The spare list in the hand-off gives each spare with its cluster and place. A spare that a fix uses is taken off its tie net and keeps its name.
-
-Metal-only ECO
---------------
-
-A metal-only ECO starts from the 1.1 routed database of a level, and its stage lives in its own folder under ``eco/``, with any RTL change as a patch that make applies to a copy under ``build/``. ``eco/realign_guard`` is the worked example.
-
-1. Synthesize the patched copy. That netlist is the reference of the equivalence proof.
-2. In one session, reconnect the spares that the fix needs in place of their ties, and take the wiring off every net whose pins changed, the cluster's tie nets included. Write the DEF. Then turn every other signal net into special wiring with the same shapes and write a second DEF.
-3. Route the ECO's nets in a session that reads the second DEF, so the router can move no other wire, and splice their wiring into the first DEF.
-4. Read the spliced DEF, extract, write the views and the GDS, and sign off with a ``[frozen]`` table against the 1.1 database that keeps ports, pins, pin order, outline, placement, base layers and clock tree, and compares every metal and via layer, with the ECO's nets as the only exceptions.
-
-No cell is added, moved or resized, and the fill stays as it was. The changed masks are the layers that the ``frozen`` check reports.
-
-A fix that uses a spare flip-flop must also list it under the clock-tree exceptions of ``[frozen]``, with the reason. Its clock pin joins the nearest leaf net of its domain, and hold at FF must be closed with the cluster's spare buffers and inverters, since the new sink may lie 25 um from its leaf buffer and the hold margin at FF is only a few picoseconds. The scan description must then list the flip-flop outside the chains.
+Release 1.2 is a new layout of the repaired RTL and carries no spare cells. Release 1.1 had spare clusters on both levels, added by an ECO on the routed 1.0 databases, and a metal-only ECO flow rehearsed on them (``eco/spares``, ``eco/realign_guard``). Those stages, their sign-off configurations (``signoff/*_spares.toml``, ``signoff/*_guard.toml``) and their test cases stay in the repository, outside the build and CI. They work on the 1.0 databases of the RTL of Release 1.1 and run at commit 8a7e41d, where the README of that commit describes them.
 
 Clocks and resets
 -----------------

@@ -212,13 +212,13 @@ Ports of ``rx_module``
    * - ``ctrl_lock_threshold``, ``ctrl_loss_threshold``
      - in
      - 4 each
-     - static
-     - lock and loss thresholds in groups
+     - ``core_clk`` level
+     - lock and loss thresholds in groups, synchronized in the partition and used after three equal samples
    * - ``bist_mode``
      - in
      - 1
-     - static
-     - memory BIST mode, from the TAP
+     - ``tck`` level
+     - memory BIST mode, from the TAP, synchronized in the partition
    * - ``bist_run``, ``bist_done``
      - in, out
      - 1 each
@@ -235,7 +235,7 @@ Ports of ``rx_module``
      -
      - as at the top
 
-The static inputs change only while the partition shows ``status_enabled`` low (deskew and thresholds) or while ``bist_run`` is low and BIST has not started (``bist_mode``).
+``ctrl_deskew`` changes by a write only while the partition shows ``status_enabled`` low, and by a core reset, after which a realign discards every word written before it. A threshold that changes while the module runs can at most delay or advance a lock.
 
 Receive path
 ------------
@@ -243,7 +243,7 @@ Receive path
 Lock
 ~~~~
 
-The detector searches all eight group phases. It declares lock at phase *p* after ``ctrl_lock_threshold`` consecutive valid groups at that phase, and raises ``status_lock``. While locked it classifies every group at phase *p*. It loses lock after ``ctrl_loss_threshold`` consecutive malformed groups, lowers ``status_lock`` and searches again. A valid or idle group clears the malformed count. A threshold of 0 acts as 1. Idle groups alone neither lock nor unlock. Reset values are 4 for lock and 2 for loss.
+The detector searches all eight group phases. It declares lock at phase *p* after ``ctrl_lock_threshold`` consecutive valid groups at that phase, and raises ``status_lock``. While locked it classifies every group at phase *p*. It loses lock after ``ctrl_loss_threshold`` consecutive malformed groups, lowers ``status_lock`` and searches again. A valid or idle group clears the malformed count. A threshold of 0 acts as 1, and a changed threshold is used from the sixth receive edge after the change at the latest, never in part. Idle groups alone neither lock nor unlock. Reset values are 4 for lock and 2 for loss.
 
 The lock decision is taken once per receive word. Any idle or malformed group at a phase ends that phase's run of valid groups, so a lock threshold above 4 needs bursts longer than one flit. Runs are counted at all eight phases at all times, and when two phases reach the threshold in one word the lower phase wins. Lock is declared at the end of the word in which a run reaches the threshold, and framing starts with the following word. The malformed count runs only while locked and clears at each lock. No lock is declared in the word in which lock is lost. From the next word on, lock is declared at the end of any word that begins with a run at or above the threshold or in which a run reaches it.
 
@@ -473,7 +473,7 @@ Memory BIST
 Memory BIST runs March C- (w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; r0) on all 40 macros in parallel, with a solid data background. The sequence through the TAP is:
 
 1. Write ``MBIST_CTRL`` with mode 1, start 0. Release and capture stop once the top has seen the mode.
-2. Write ``MBIST_CTRL`` with mode 1, start 1. The controller raises ``bist_run`` to the five engines at least 8 core cycles after it has seen the mode. In each partition the macros' write port and write clock belong to the BIST engine while ``bist_mode`` is high and ``test_mode`` is low, so they change hands in step 1, and the receive side's writes are dropped from then until the mode ends. Every pin of the capture macros moves to the top's engine with ``bist_run``, and the partitions' read ports move one core cycle later, when release has long stopped. The write-clock mux switches without regard to the clocks, and a write that the switch corrupts is overwritten by the march.
+2. Write ``MBIST_CTRL`` with mode 1, start 1. The controller raises ``bist_run`` to the five engines at least 8 core cycles after it has seen the mode. Each partition takes ``bist_mode`` through a synchronizer of its own and asks its receive side to hold. From the receive edge on which the hold is seen, the partition writes nothing and its pointer stands still, and a flit that arrives during the hold is neither written nor counted. Only when the hold has come back to ``core_clk`` do the macros' write port and write clock pass to the engine, which runs only from then on, so the port changes hands in step 1, or before the run when both bits are set in one scan. Every pin of the capture macros moves to the top's engine with ``bist_run``, and the partitions' read ports move when their engines start, when release has long stopped. When the mode ends, each write port returns to the receive side one core edge before the hold is released.
 3. Read ``MBIST_STATUS`` until done is 1. A macro's fail bit is set on any mismatch.
 4. Write ``MBIST_CTRL`` with 0. A realign follows. A memory BIST run overwrites the elastic and the capture buffers.
 
@@ -490,13 +490,13 @@ Every reset input is asynchronous. Each level synchronizes ``core_rst_n`` to ``c
    * - reset alone
      - what it does
    * - ``core_rst_n``
-     - Clears the top's core logic and the partitions' read ports and BIST engines. Registers return to their reset values. ``cfg_in_ready``, ``cfg_out_valid`` and ``flit_valid`` are low from the first core edge of the reset until it ends. ``flit_data`` holds its value. When the reset ends, ``cfg_in_ready`` is high within 3 core cycles and a realign starts. The receive domains run on. Settings that return to their reset values while a module is enabled do no harm, because the realign that follows discards everything written before it.
+     - Clears the top's core logic and the partitions' read ports and BIST engines. Registers return to their reset values. ``cfg_in_ready``, ``cfg_out_valid`` and ``flit_valid`` are low from the first core edge of the reset until it ends. ``flit_data`` holds its value. When the reset ends, ``cfg_in_ready`` is high within 3 core cycles and a realign starts. The receive domains run on. Settings that return to their reset values while a module is enabled do no harm, because a threshold change can at most delay or advance a lock, and the realign that follows discards everything written before it.
    * - ``rx_rst_n_k``
-     - Module *k* clears every status output (heartbeat, lock lost and fault included) on its first receive edge in reset and stops writing from that edge. ``wr_ptr_gray`` holds its value for four more receive edges and is 0 after the sixth, so the top stops release before the pointer jumps. While aligned, the top sets ``ERROR`` module down and stops release and capture. It realigns once the module is out of reset. After ``rx_rst_n_k`` rises, the words of the first two receive edges may be ignored, and every later word is used. The other modules and the configuration port are unaffected.
+     - Module *k* clears every status output (heartbeat, lock lost and fault included) on its first receive edge in reset. A write that is pending at that edge is taken and counted, and nothing is written after it. ``wr_ptr_gray`` holds its value for four more receive edges and is 0 after the sixth, so the top stops release before the pointer jumps. While aligned, the top sets ``ERROR`` module down and stops release and capture. It realigns once the module is out of reset. After ``rx_rst_n_k`` rises, the words of the first two receive edges may be ignored, and every later word is used. The other modules and the configuration port are unaffected.
    * - ``trst_n``
      - Puts the TAP in Test-Logic-Reset and clears ``MBIST_CTRL``. If memory BIST mode was on, it ends and a realign follows. Traffic is otherwise unaffected.
 
-No port accepts a transfer while the logic behind it is in reset. ``cfg_in_ready`` is low during the core reset. A module in receive reset writes nothing and its pointer does not advance. The TAP ignores ``tms`` while ``trst_n`` is low.
+No port accepts a transfer while the logic behind it is in reset. ``cfg_in_ready`` is low during the core reset. A module in receive reset writes nothing after its first receive edge in reset, and its pointer does not advance after that edge. The TAP ignores ``tms`` while ``trst_n`` is low.
 
 Where requests meet
 -------------------

@@ -56,9 +56,9 @@ The valid-pattern detector works beside the gearboxes on the valid lane of the i
 
 The buffer is eight ``fakeregfile_128x64`` register files (``u_ram_0`` to ``u_ram_7``). Register file *j* holds lanes 2\ *j* and 2\ *j* + 1, so one buffer entry is the module's whole 512-bit slice of a flit. Every write is a full word. The write pointer has seven address bits and a wrap bit. Its Gray copy leaves on ``wr_ptr_gray`` from a register clocked on the same edge as the macro write. A pointer seen by the top therefore never covers an unwritten entry, even when the receive clock stops between two edges.
 
-``ctrl_enable`` and ``ctrl_realign`` are levels that are synchronized into the receive domain and answered on ``status_enabled`` and ``status_realign_ack``. The deskew and threshold wires are held static by the top and change only while the module shows itself disabled. A heartbeat register toggles every four receive cycles, so that the top can see a stopped forwarded clock.
+``ctrl_enable`` and ``ctrl_realign`` are levels that are synchronized into the receive domain and answered on ``status_enabled`` and ``status_realign_ack``. The thresholds are synchronized too, and the detector takes a value only after three equal samples, because a write or a core reset can change them while the module runs. The deskew wires feed only the gearboxes' data path and are held static by the top, which writes them only while the module shows itself disabled. A heartbeat register toggles every four receive cycles, so that the top can see a stopped forwarded clock.
 
-The core-clock part of the partition is small. It contains the read ports of the eight register files, driven by ``rd_en`` and ``rd_addr``, whose outputs leave unregistered on ``rd_data``. It also contains the partition's BIST engine (March C- on all eight register files at once, with a sticky fail bit per macro) and the clock multiplexers that put every write port on ``core_clk`` in mbist mode. Each SRAM, clock multiplexer and synchronizer sits behind its own wrapper module. The design has no clock gates (see below).
+The core-clock part of the partition is small. It contains the read ports of the eight register files, driven by ``rd_en`` and ``rd_addr``, whose outputs leave unregistered on ``rd_data``. It also contains the partition's BIST engine (March C- on all eight register files at once, with a sticky fail bit per macro) and the clock multiplexers that put every write port on ``core_clk`` in mbist mode. The mode is synchronized to ``core_clk`` and asks the receive side to hold, and the port changes hands only when the hold has come back, so the pointer never counts a write that the register files did not take. Each SRAM, clock multiplexer and synchronizer sits behind its own wrapper module. The design has no clock gates (see below).
 
 Top pipeline
 ~~~~~~~~~~~~
@@ -148,7 +148,7 @@ The five 1.0 GHz clocks share a reference frequency but have unknown phase, so a
 
 Capture must close at the functional clock because some defects show only at speed. In the production-test study Digital IC Test Research Using Custom Chips (section N-Detect Test Sets), the same 313-pattern stuck-fault test let 3 defective parts escape at the characterized speed, 5 at a third of it and 7 at a thirtieth. In capture mode the domains remain asynchronous to one another, so a pattern pulses one domain at a time or masks the flip-flops that capture across domains.
 
-``mbist_mode`` is a TAP register. The mbist constraints set it by case analysis on that register's output pin, so the register keeps its name through synthesis. The multiplexers are steered by ``mbist_mode & ~test_mode``, which keeps shift and capture independent of the TAP's state.
+``mbist_mode`` is a TAP register, which only synchronizers take: the BIST controller's and one in each partition. In the partition the multiplexers are steered by the select register of the handover, gated by ``~test_mode``, which keeps shift and capture independent of the TAP's state. The partition's func and mbist constraints set that register by case analysis on its output pin, so the register keeps its name through synthesis.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -219,12 +219,12 @@ The partition's own budgets follow from these and from the top's wiring. They ar
    * - ``wr_ptr_gray``, ``status_*``
      - 0.2 ns from the launching register to the top's first synchronizer stage, datapath only
      - the pointer wire assumed in the latency budget
-   * - ``ctrl_enable``, ``ctrl_realign``
+   * - ``ctrl_enable``, ``ctrl_realign``, ``ctrl_*_threshold``, ``bist_mode``
      - 1.0 ns to the first synchronizer stage, datapath only
-     - levels that cross into ``rx_clk``
-   * - ``ctrl_deskew``, ``ctrl_*_threshold``, ``bist_mode``
-     - not timed, with the reason written in the constraints
-     - they change only while the module shows ``status_enabled`` low, or before BIST starts
+     - levels that cross into ``rx_clk``, and the mode into ``core_clk``
+   * - ``ctrl_deskew``
+     - 2 ns, with the reason written in the constraints
+     - it feeds only the gearboxes' data path and changes only while the module shows ``status_enabled`` low, or by a core reset that a realign follows
    * - ``bist_run``, ``bist_done``, ``bist_fail``
      - 0.5 ns in each direction
      - the MBIST controller is up to about 200 um away in the middle of the top
@@ -655,7 +655,7 @@ The first status capture comes 12 TCK cycles (240 core cycles) after the start a
 Release 1.1
 -----------
 
-Release 1.1 adds spare cells to both levels, so that a later fix can be made in the metal layers alone, and rehearses one such fix up to sign-off. The function, the RTL, the ports and the 1.0 placement stay as they are.
+Release 1.1 adds spare cells to both levels, so that a later fix can be made in the metal layers alone, and rehearses one such fix up to sign-off. The function, the RTL, the ports and the 1.0 placement stay as they are. Release 1.2 repairs three faults of the RTL (design review, rows R30 to R32) and lays both levels out anew by their own rules, without spare cells. The spare stage and the metal-only ECO below work on the 1.0 databases of the RTL of Release 1.1, so they stay in the repository outside the build and run at commit 8a7e41d.
 
 Spare clusters
 ~~~~~~~~~~~~~~

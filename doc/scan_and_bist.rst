@@ -489,7 +489,7 @@ Each of the five engines runs March C- on its eight macros in parallel, at the c
 
 Fail bit *m* belongs to macro *m* mod 8 of partition *m* / 8 for *m* below 32, and to capture macro *m* - 32 for the rest. Register file *j* of a partition holds lanes 2j and 2j + 1, and capture macro *j* holds ``flit_data[256j + 255 : 256j]``.
 
-In each partition the register files' write port and write clock belong to the engine while ``bist_mode`` is high and ``test_mode`` is low. The read port moves to the engine one core cycle after ``bist_run`` rises. At the top every pin of the capture macros moves to the engine with ``bist_run``. The MBIST controller raises ``bist_run`` only after the mode has been active for 8 core cycles, because the write-clock multiplexers switch without regard to either clock. A write that the switch corrupts is overwritten by the march.
+In each partition the mode passes a synchronizer on ``core_clk`` and asks the receive side to hold. The register files' write port and write clock pass to the engine once the hold has come back to ``core_clk``, and return one core edge before the hold is released, so no write is cut by the switch and the pointer counts only writes that the register files took. The engine and the read port start one core cycle after ``bist_run`` rises, and not before the write port has changed hands. At the top every pin of the capture macros moves to the engine with ``bist_run``, which the MBIST controller raises 8 core cycles after it has seen the mode at the earliest. The handover is in the Interface specification, section Memory BIST.
 
 TAP registers
 ~~~~~~~~~~~~~
@@ -514,7 +514,7 @@ Running the test
 
 ``test_mode`` must be low. The sequence through the TAP is:
 
-1. Write ``MBIST_CTRL`` with mode 1 and start 0. Release and capture stop once the top has seen the mode, and the register files' write ports change hands.
+1. Write ``MBIST_CTRL`` with mode 1 and start 0. Release and capture stop once the top has seen the mode, and the register files' write ports change hands once each receive side holds.
 2. Write ``MBIST_CTRL`` with mode 1 and start 1. The controller raises ``bist_run`` to the five engines.
 3. Read ``MBIST_STATUS`` until done is 1. Bit 1 shows whether any macro failed, and bits [41:2] which ones.
 4. Write ``MBIST_CTRL`` with 0. A realign follows.
