@@ -124,14 +124,35 @@ foreach instance {u_module_0 u_module_1 u_module_2 u_module_3} {
 # partitions' registers on rx_clk_k, which the top alone never sees, so the
 # PHY budgets are set again from the rx_clk_k edge at the port, as the top
 # counts them (review row R19). The partitions' own exceptions are not read,
-# so crossings inside a partition are timed here as plain paths; each
-# partition's run bounds them.
+# apart from those of the memory BIST handover below, so any other crossing
+# inside a partition is timed here as a plain path; each partition's run
+# bounds them.
 set ::clock_tree_built 1
 read_sdc $sdc
 foreach module {0 1 2 3} {
     set phy_inputs [get_ports phy_*_${module}*]
     set_input_delay -clock rx_clk_$module -max 400 $phy_inputs
     set_input_delay -clock rx_clk_$module -min 0 $phy_inputs
+}
+
+# Each partition's func and mbist constraints hold its handover's select
+# register, whose QN is 1 on the receive side and 0 on the engine's, and its
+# constraints bound the handover's request and hold, which cross between
+# core_clk and the partition's receive clock inside it.
+set selects [get_pins {u_module_*/bist_select*/QN}]
+if {$mode eq "func"} {
+    set_case_analysis 1 $selects
+} elseif {$mode eq "mbist"} {
+    set_case_analysis 0 $selects
+}
+foreach instance {u_module_0 u_module_1 u_module_2 u_module_3} {
+    set request_path [list -from [get_cells $instance/hold_request*] -to [get_pins $instance/u_hold_sync/stage_1*/D]]
+    set hold_path [list -from [get_cells $instance/u_hold_sync/stage_2*] \
+        -to [get_pins $instance/u_hold_acknowledge_sync/stage_1*/D]]
+    set_max_delay 1000 -ignore_clock_latency {*}$request_path
+    set_max_delay 1000 -ignore_clock_latency {*}$hold_path
+    set_false_path -hold {*}$request_path
+    set_false_path -hold {*}$hold_path
 }
 
 # The partitions' own constraints stop, at the register files' write clocks,
