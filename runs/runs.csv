@@ -98,3 +98,13 @@ topg-2,rxdk_top_guard,signoff,82.6,0.0,6.5,0,0,69106,8a7e41d,make rehearsal in t
 steps-g2,both,project_steps,0.0,0.0,6.5,,,,8a7e41d,rehearsal project steps in rel12-1 on rxg-2 and topg-2: flat timing every mode at SS and FF as steps-g1 (across the pins setup +90.5 ps and hold +26.6 ps); scan shift every chain at both levels; four-state; BIST on the whole netlist; targets-rehearsal
 rel12-1,both,release,,,,,,,8a7e41d,make signoff SIGNOFF_FLAGS=--release for Release 1.1 from a fresh clone with an empty build folder and the new reset bench (rx11-r2 and top11-r2 SIGNOFF PASS; flat timing as flat-6; scan shift; four-state; BIST and its fault twin; targets; hand-off: 103 min 7 s) then make rehearsal in the same clone (rxg-2 and topg-2 SIGNOFF PASS; frozen-rxdk_top_guard; steps-g2: 57 min 46 s); every step passed
 ci-14,both,ci,,,,,,,d56cb48,bash .ci/run from a fresh clone with an empty home folder on the commit with every record of rel12-1: passed in 9 min 57 s (73 own checks)
+holds-1,both,check,,,,,,,ecac252,make reset-holds: on the RTL of 410fe94 FAIL on wr_ptr_gray[0..7] and u_write_control.write_count[0..7] (rx_reset_n) and all eight register files (core_reset_n and rx_reset_n); on ecac252 PASS with 175 registers and macros in the partition and 169 at the top and none allowed
+bsim-1,both,bench,,,,,,,4422faa,make bench-sim: all twelve bench runs pass in the flow's simulator (2.4 s with four at a time); test=mbist_sweep on the RTL of 410fe94 fails at 739 ns with slice 1 of a flit 128 entries old and at seeds 2 and 3 with the raw-mode handover planted; passes on the repaired RTL (32 attempts; last flit 6 core edges after the update edge; bound 7)
+xing-1,rx_module,crossings,,,,,,,410fe94,signoff --only crossings on the synthesized and floorplanned partition of 410fe94 with the thresholds' entry as synchroniser: FAIL 10 of 11 (logic ahead of u_valid_detector.end_phase joins ctrl_lock_threshold and can glitch)
+rx12-s0,rx_module,signoff,0.0,0.0,8.8,0,,8957,ecac252,first sign-off of the new partition layout; stopped after its logic checks: crossings FAIL 11 of 13 with 16 unlisted crossings from u_mbist_engine.mem_write to u_ram_*.u_macro.wen_in in func and capture through a consensus term (AO21 fed by an OA21); every other check run passed
+rx12-s1,rx_module,signoff,0.0,0.0,8.2,0,0,8957,4422faa,--record: SIGNOFF PASS 29 checks on the partition with the split consensus mux rebuilt; faults 4 of 4; power 58.53 mW; IR VDD 0.373% VSS 0.319%; 19183 placed cells; coverage 100/99.2; mutants 96.7/100
+top12-f1,rxdk_top,route,,,,,,,4422faa,first top layout of the repaired RTL stopped at global route on STA-3793: the top's case analysis of u_tap/mbist_mode_q tied the partitions' bist_mode checks
+top12-s1,rxdk_top,signoff,150.3,0.0,3.0,0,0,69106,8f2d75d,--record: SIGNOFF PASS 30 checks with rx12-s1 as the partition's run; faults 5 of 5; power 286.38 mW; IR VDD 1.387% VSS 1.107%; 24665 placed cells; coverage 99.7/99.4; mutants 90/90; 33 min
+flat-7a,rxdk_top,flat_timing,0.0,0.0,-35.0,,,,8f2d75d,flat timing on rx12-s1 and top12-s1 before the script took the partitions' handover exceptions and select case analysis: hold -1.5 ps at FF in func shift and capture (u_hold_sync/stage_2 to u_hold_acknowledge_sync/stage_1) and -35.0 ps in mbist (receive data into the register files against core_clk)
+flat-7,rxdk_top,flat_timing,0.0,0.0,3.0,,,,302abd6,flat timing on rx12-s1 and top12-s1 with the flat script's handover constraints: every mode met at SS and FF; hold +3.0 ps at FF; across the partition pins setup +153.9 ps and hold +26.3 ps
+steps12-1,both,project_steps,,,,,,,8f2d75d,project steps on rx12-s1 and top12-s1: four-state both levels; scan shift every chain both levels; bist-netlist (done 1341 cycles after start; 3031 whole) and its fault twin; targets (SLVT 0.47% and 2.06%; channels 5.112 um; chains 458 and 411 or 412; IR sum 1.761%; utilization 56.01%)
