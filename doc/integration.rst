@@ -129,7 +129,7 @@ Clocks and resets
    * - ``core_clk``
      - 1.0 GHz
    * - ``rx_clk_0`` to ``rx_clk_3``
-     - the modules' forwarded clocks at 1.0 GHz, frequency-locked to the core clock's reference, any phase
+     - the modules' forwarded clocks at 1.0 GHz, frequency-locked to the core clock's reference, any phase; memory BIST needs them too (Interface specification, section Memory BIST, step 2)
    * - ``tck``
      - 50 MHz at most, asynchronous to the other clocks
    * - scan clocks

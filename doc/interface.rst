@@ -473,11 +473,11 @@ Memory BIST
 Memory BIST runs March C- (w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; r0) on all 40 macros in parallel, with a solid data background. The sequence through the TAP is:
 
 1. Write ``MBIST_CTRL`` with mode 1, start 0. Release and capture stop once the top has seen the mode.
-2. Write ``MBIST_CTRL`` with mode 1, start 1. The controller raises ``bist_run`` to the five engines at least 8 core cycles after it has seen the mode. Each partition takes ``bist_mode`` through a synchronizer of its own and asks its receive side to hold. From the receive edge on which the hold is seen, the partition writes nothing and its pointer stands still, and a flit that arrives during the hold is neither written nor counted. Only when the hold has come back to ``core_clk`` do the macros' write port and write clock pass to the engine, which runs only from then on, so the port changes hands in step 1, or before the run when both bits are set in one scan. Every pin of the capture macros moves to the top's engine with ``bist_run``, and the partitions' read ports move when their engines start, when release has long stopped. When the mode ends, each write port returns to the receive side one core edge before the hold is released.
+2. Write ``MBIST_CTRL`` with mode 1, start 1. The controller raises ``bist_run`` to the five engines at least 8 core cycles after it has seen the mode. Each partition takes ``bist_mode`` through a synchronizer of its own and asks its receive side to hold. From the receive edge on which the hold is seen, the partition writes nothing and its pointer stands still, and a flit that arrives during the hold is neither written nor counted. Only when the hold has come back to ``core_clk`` do the macros' write port and write clock pass to the engine, which runs only from then on, so the port changes hands in step 1, or before the run when both bits are set in one scan. Every pin of the capture macros moves to the top's engine with ``bist_run``, and the partitions' read ports move when their engines start, when release has long stopped. When the mode ends, each write port returns to the receive side one core edge before the hold is released. Memory BIST needs every receive clock running until the write ports have changed hands. A partition whose receive clock is stopped keeps its port, and done stays 0 until the clock returns.
 3. Read ``MBIST_STATUS`` until done is 1. A macro's fail bit is set on any mismatch.
 4. Write ``MBIST_CTRL`` with 0. A realign follows. A memory BIST run overwrites the elastic and the capture buffers.
 
-The whole sequence takes under 20,000 core cycles with ``tck`` at 50 MHz.
+With every receive clock running and ``tck`` at 50 MHz, the whole sequence takes under 20,000 core cycles.
 
 Resets
 ------

@@ -489,7 +489,7 @@ Each of the five engines runs March C- on its eight macros in parallel, at the c
 
 Fail bit *m* belongs to macro *m* mod 8 of partition *m* / 8 for *m* below 32, and to capture macro *m* - 32 for the rest. Register file *j* of a partition holds lanes 2j and 2j + 1, and capture macro *j* holds ``flit_data[256j + 255 : 256j]``.
 
-In each partition the mode passes a synchronizer on ``core_clk`` and asks the receive side to hold. The register files' write port and write clock pass to the engine once the hold has come back to ``core_clk``, and return one core edge before the hold is released, so no write is cut by the switch and the pointer counts only writes that the register files took. The engine and the read port start one core cycle after ``bist_run`` rises, and not before the write port has changed hands. At the top every pin of the capture macros moves to the engine with ``bist_run``, which the MBIST controller raises 8 core cycles after it has seen the mode at the earliest. The handover is in the Interface specification, section Memory BIST.
+How each partition hands its register files' write port to its engine, and what that needs of the receive clocks, is in the Interface specification, section Memory BIST, step 2.
 
 TAP registers
 ~~~~~~~~~~~~~
