@@ -21,11 +21,16 @@ done
 [ ${#plusargs[@]} -gt 0 ] || fail "no plusargs"
 command -v poppy > /dev/null || fail "cannot run: the simulator poppy is not installed"
 
+# The run's name, which its log and file list take, so that runs side by
+# side in one folder never read each other's files
+name=$(printf '%s' "${plusargs[*]}" | tr -c 'A-Za-z0-9_\n' '_')
+
 # SOURCES
 # The testbench and model, then the RTL and the macro models, as the design
 # description lists them for the sign-off's bench
 mkdir -p "$out"
-python3 - "$out/files.f" <<'PYTHON' || fail "cannot read designs/rxdk_top.json"
+files="$out/$name.f"
+python3 - "$files" <<'PYTHON' || fail "cannot read designs/rxdk_top.json"
 import json, sys
 design = json.load(open("designs/rxdk_top.json"))
 files = design["bench"]["files"] + design["files"] + ["macros/fakeregfile_128x64.sv", "macros/fakeram7_64x256.sv"]
@@ -34,9 +39,8 @@ PYTHON
 
 # RUN
 # Four states, with the run's own period last, as the sign-off adds it
-name=$(printf '%s' "${plusargs[*]}" | tr -c 'A-Za-z0-9_\n' '_')
 log="$out/$name.log"
-timeout 600 poppy sim -f "$out/files.f" --top rxdk_tb --timescale 1ns/1ps --seed "$seed" \
+timeout 600 poppy sim -f "$files" --top rxdk_tb --timescale 1ns/1ps --seed "$seed" \
     "${plusargs[@]}" +period_ns=1 > "$log" 2>&1
 status=$?
 [ $status -eq 124 ] && fail "time-out: ${plusargs[*]}, see $log"
