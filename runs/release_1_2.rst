@@ -115,7 +115,23 @@ The top keeps less hold margin at FF than 1.1 (+3.0 ps against +6.5 ps), on a sc
 
 The project steps on the record runs' layouts passed (run ``steps12-1``): four-state power-up at both levels (11 and 82 signals judged), the scan shift of every chain at both levels, BIST on the whole netlist (done 1,341 core cycles after the start, 3,031 for the whole sequence) and its planted-fault twin, and the target scripts (SLVT 0.47% and 2.06%, channels 5.112 um, partition chains of 458 flops and top chains of 411 or 412, IR sum 1.761%, partition utilization 56.01%).
 
-RELEASE_RUN
+Release run (``rel-6``)
+-----------------------
+
+A first release run, ``rel-5``, ran ``make signoff SIGNOFF_FLAGS=--release`` from a fresh clone of commit 4da859b and ended with every step passed in 75 min 26 s: SIGNOFF PASS ``rx_module`` with 30 checks (``rx12-r1``) and ``rxdk_top`` with 31 (``top12-r1``). The machine was replaced before its figures were compared with the record runs, and its reports went with it, so it is listed in ``runs.csv`` and no figure here is taken from it. CI passed on the same commit in 14 min 10 s (``ci-15``).
+
+On the new machine CI failed once, on commit b935ab4, which changes only documents (``ci-16``): ``make bench-sim`` runs four bench runs at a time in one folder, and each wrote the same file list while another could be reading it, so ``test=mbist_sweep`` got an empty list and stopped with ``-top names no module``. The same race failed 1 of 6 ``make bench-sim`` runs in the main checkout. Commit aa68e27 gives each run a file list of its own name, and 9 of 9 runs then passed (``bsim-2``), as did CI on that commit in 8 min 42 s (``ci-17``).
+
+From a fresh clone of commit aa68e27, with ``build/`` a link to an empty folder, ``make signoff SIGNOFF_FLAGS=--release`` ran from 16:16:51 to 16:53:04 UTC (36 min 13 s, with 8 threads a layout run):
+
+- ``rx12-r2``: SIGNOFF PASS ``rx_module``, 30 checks with the release bars, the record compared (20 of 20 rows), faults 4 of 4. Every figure of its report equals that of ``rx12-s1`` except ``rtl_simulation_s`` (6.5 s).
+- ``top12-r2``: SIGNOFF PASS ``rxdk_top``, 31 checks with the release bars, the record compared (21 of 21 rows), faults 5 of 5. Every figure equals that of ``top12-s1`` except ``rtl_simulation_s`` (5.3 s).
+- ``make bench-sim`` passed all twelve runs, flat timing gave the table of ``flat-7``, and the scan shift of every chain at both levels, the four-state runs (11 and 82 signals judged), BIST on the whole netlist (done 1,341 core cycles after the start, 3,031 for the whole sequence) with its planted-fault twin, ``make targets`` (SLVT 0.47% and 2.06%, channels 5.112 um, IR sum 1.761%, utilization 56.01%) and ``make handoff`` (5 copies, 9 comparisons) all passed.
+
+.. code-block:: text
+
+   SIGNOFF PASS rx_module: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+   SIGNOFF PASS rxdk_top: 31 passed; not applicable: frozen, antenna, rebuilt
 
 Not run or not checked
 ----------------------

@@ -108,3 +108,13 @@ top12-s1,rxdk_top,signoff,150.3,0.0,3.0,0,0,69106,8f2d75d,--record: SIGNOFF PASS
 flat-7a,rxdk_top,flat_timing,0.0,0.0,-35.0,,,,8f2d75d,flat timing on rx12-s1 and top12-s1 before the script took the partitions' handover exceptions and select case analysis: hold -1.5 ps at FF in func shift and capture (u_hold_sync/stage_2 to u_hold_acknowledge_sync/stage_1) and -35.0 ps in mbist (receive data into the register files against core_clk)
 flat-7,rxdk_top,flat_timing,0.0,0.0,3.0,,,,302abd6,flat timing on rx12-s1 and top12-s1 with the flat script's handover constraints: every mode met at SS and FF; hold +3.0 ps at FF; across the partition pins setup +153.9 ps and hold +26.3 ps
 steps12-1,both,project_steps,,,,,,,8f2d75d,project steps on rx12-s1 and top12-s1: four-state both levels; scan shift every chain both levels; bist-netlist (done 1341 cycles after start; 3031 whole) and its fault twin; targets (SLVT 0.47% and 2.06%; channels 5.112 um; chains 458 and 411 or 412; IR sum 1.761%; utilization 56.01%)
+ci-15,both,ci,,,,,,,4da859b,bash .ci/run from a fresh clone with an empty home folder: passed in 14 min 10 s (56 own checks)
+rx12-r1,rx_module,signoff,,,,,,,4da859b,inside rel-5: SIGNOFF PASS 30 checks with the release bars; its report was lost with the machine before its figures were compared
+top12-r1,rxdk_top,signoff,,,,,,,4da859b,inside rel-5: SIGNOFF PASS 31 checks with the release bars; its report was lost with the machine before its figures were compared
+rel-5,both,release,,,,,,,4da859b,make signoff SIGNOFF_FLAGS=--release from a fresh clone with an empty build folder: every step passed in 75 min 26 s (rx12-r1 and top12-r1 SIGNOFF PASS); figures not compared before the machine was replaced
+ci-16,both,ci,,,,,,,b935ab4,bash .ci/run from a fresh clone with an empty home folder: FAIL at make bench-sim: test=mbist_sweep stopped with '-top names no module' because the four runs side by side shared one file list; 4 min 51 s
+bsim-2,both,bench,,,,,,,aa68e27,make bench-sim with the file list written under each run's name: 9 of 9 runs passed; the previous script failed 1 of 6 (test=mbist_traffic with '-top names no module')
+ci-17,both,ci,,,,,,,aa68e27,bash .ci/run from a fresh clone with an empty home folder: passed in 8 min 42 s (56 own checks)
+rx12-r2,rx_module,signoff,0.0,0.0,8.2,0,0,8957,aa68e27,inside rel-6: SIGNOFF PASS 30 checks with the release bars; record compared 20 of 20; faults 4 of 4; every figure equal to rx12-s1 except rtl_simulation_s 6.5 s
+top12-r2,rxdk_top,signoff,150.3,0.0,3.0,0,0,69106,aa68e27,inside rel-6: SIGNOFF PASS 31 checks with the release bars; record compared 21 of 21; faults 5 of 5; every figure equal to top12-s1 except rtl_simulation_s 5.3 s
+rel-6,both,release,,,,,,,aa68e27,make signoff SIGNOFF_FLAGS=--release from a fresh clone with an empty build folder: rx12-r2 and top12-r2 SIGNOFF PASS; bench-sim 12 of 12; flat timing as flat-7; scan shift; four-state; BIST on the whole netlist and its fault twin; targets; hand-off; every step passed in 36 min 13 s

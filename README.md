@@ -4,13 +4,13 @@ Guillemot-RXDK is the receive deskew and flit-alignment unit of one four-module 
 
 ![The finished top: four partitions on the south edge, the capture RAM pairs above them](doc/images/rxdk_top_layout.png)
 
-**Release 1.2** is the design of this commit. It repairs three faults of the RTL of Release 1.1 (design review, rows R30 to R32, record in `runs/release_1_2.rst`): memory BIST mode set in traffic could release flits of 128 entries earlier, a receive reset could count a write that the register files did not take, and a threshold change at a lock decision could frame a module's flits at the wrong phase. Both levels are laid out anew by their own rules and signed off with `--record` (runs `rx12-s1`, 29 checks, and `top12-s1`, 30 checks, SIGNOFF PASS at commits 4422faa and 8f2d75d), and every project step passed on those layouts (`flat-7`, `steps12-1`). The release run from a fresh clone with the release bars has not yet been made. Release 1.2 carries no spare cells. The spare stage and the metal-only ECO rehearsal of Release 1.1 work on the earlier databases, so they stay in `eco/`, `signoff/*_spares.toml`, `signoff/*_guard.toml` and `tests/cases`, outside the build and CI, and run at commit 8a7e41d, whose README describes them.
+**Release 1.2** is the design of this commit. It repairs three faults of the RTL of Release 1.1 (design review, rows R30 to R32, record in `runs/release_1_2.rst`): memory BIST mode set in traffic could release flits of 128 entries earlier, a receive reset could count a write that the register files did not take, and a threshold change at a lock decision could frame a module's flits at the wrong phase. Both levels are laid out anew by their own rules and signed off with `--record` (runs `rx12-s1`, 29 checks, and `top12-s1`, 30 checks, SIGNOFF PASS at commits 4422faa and 8f2d75d), and every project step passed on those layouts (`flat-7`, `steps12-1`). The release run `rel-6` (`make signoff SIGNOFF_FLAGS=--release` from a fresh clone of commit aa68e27, `build/` empty) gave SIGNOFF PASS on both levels with the release bars (`rx12-r2`, 30 checks, and `top12-r2`, 31 checks), passed every project step, and took 36 min 13 s; every figure below came out equal in it. Commits after aa68e27 change only documents and records. Release 1.2 carries no spare cells. The spare stage and the metal-only ECO rehearsal of Release 1.1 work on the earlier databases, so they stay in `eco/`, `signoff/*_spares.toml`, `signoff/*_guard.toml` and `tests/cases`, outside the build and CI, and run at commit 8a7e41d, whose README describes them.
 
 Earlier releases, each signed off from a fresh clone with the release bars: **Release 1.1** (spare clusters on both levels by an ECO on the 1.0 databases, and a metal-only ECO rehearsal), commit 2207d15, runs `rel11-1` and, with the later reset bench, `rel12-1` at commit 8a7e41d (`runs/release_1_1.rst`); **Release 1.0**, commit c887bc9, runs `rel-2`, `rel-3` and `rel-4` (`runs/release_runs.rst`). Figures name their runs, which `runs/runs.csv` lists with their commits. The sign-off records in `runs/signoff.csv` come from the `--record` runs `rx12-s1` and `top12-s1` for `rx_module` and `rxdk_top`, and from earlier runs for the 1.1 and rehearsal configurations.
 
 ## Targets and results
 
-All figures are from the record runs `rx12-s1` and `top12-s1` and the project steps on their layouts (`flat-7`, `steps12-1`).
+All figures are from the record runs `rx12-s1` and `top12-s1` and the project steps on their layouts (`flat-7`, `steps12-1`), and the release run `rel-6` at commit aa68e27 (`rx12-r2`, `top12-r2`) gave each of them again.
 
 | target | limit | result | run |
 |---|---|---|---|
@@ -52,13 +52,13 @@ Closed:
 - Specification, interface, plan with derived sizes, constraints and the design review (R1 to R32, E1 to E7 after Release 1.0, S1 to S7 for Release 1.1) are in `doc/`, with the scan chain and BIST description in `doc/scan_and_bist.rst` and the hand-off in `doc/integration.rst`. The alignment and release protocol was model-checked before the RTL (`model/murphi`, run by `make model`, which needs Debian's `rumur`).
 - RTL of both levels at full size, `DESKEW_UI` = 48 (`runs/deskew_sizing.rst`). The testbench passes all twelve runs on the RTL and on both levels' netlists from every start state, with the release control's and the BIST engine's invariant assertions in place, and `make bench-sim` passes the twelve runs in the flow's simulator too. Each assertion fires on a planted fault (`tests/faults`), which the sign-offs run beside planted faults of the receive reset's handling, of the BIST handover and of the write enable.
 - The three RTL faults of Release 1.1 are repaired (R30 to R32). `test=mbist_sweep` sets memory BIST mode in traffic at 32 phases and fails on the RTL of 1.1 in the flow's simulator (`bsim-1`); `make reset-holds` finds the counted write on the RTL of 1.1 (`holds-1`); the threshold crossing entry fails on the partition of 1.1 (`xing-1`). All three pass now.
-- Both levels give SIGNOFF PASS at Release 1.2, nothing pending, in the four modes at SS, TT and FF, with DRC, LVS, IR drop at the bumps on the steady window, crossings and gate-level runs from every start (`rx12-s1`, `top12-s1`).
+- Both levels give SIGNOFF PASS at Release 1.2, nothing pending, in the four modes at SS, TT and FF, with DRC, LVS, IR drop at the bumps on the steady window, crossings and gate-level runs from every start (`rx12-s1`, `top12-s1`), and again with the release bars from a fresh clone of commit aa68e27 (`rel-6`: `rx12-r2`, `top12-r2`, and every project step).
+- The Interface specification (section Memory BIST, step 2) states that memory BIST needs every receive clock running until the write ports have changed hands, and the integration notes' clock table points to it.
 - Memory BIST of all 40 macros on the whole final netlist through the TAP, flat timing, scan shift through every chain, the four-state power-up, the target scripts and the hand-off views, all on the record runs' layouts.
 - R27 of the design review is closed as unreachable under the reset rule of the Interface specification (`runs/r27_reachability.rst`), and the reset bench's capture probes and receive-reset checks (E6, E7) run in every sign-off.
 
 Open:
 
-- The release run of Release 1.2 (`make signoff SIGNOFF_FLAGS=--release` from a fresh clone) has not yet been made.
 - `test=mbist_sweep` passes in the sign-off's bench simulator on the RTL of 1.1 as well, because that simulator takes the register files' write pins one receive edge early behind the write-clock mux. The sign-off catches the fault only through the planted fault `port_handed_on_raw_mode`, which `make bench-sim` catches in the flow's simulator. The sweep's phases lie on a grid of sixteenths of a core cycle with four receive phase patterns.
 - R31 and R32 are shown by structure (the reset-hold check and the crossing check), not by a simulation with delays.
 - Release 1.2 carries no spare cells. The spare stage and the metal-only ECO rehearsal run at commit 8a7e41d on the layouts of 1.1 and were not run on the new layout.
